@@ -10,10 +10,11 @@ all: flow-place
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # Function checks that CI runs on every landing
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # Constraints and taps on the placed database
 early: flow-place
@@ -22,9 +23,17 @@ early: flow-place
 # Everything CI runs
 ci: test flow-place flow-check flow-check-test early
 
-# Every level from a clean checkout, then the whole sign-off
-signoff: flow-place flow-check
-	$(SIGNOFF) run $(CONFIG)
+# Every level from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks on the final database; every step runs, and the
+# target fails if any of them failed
+FINAL = build/flow/results/sky130hd/heather_aqm/base/6_final.odb
+signoff: flow-final
+	@failed=0; \
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FINAL) || failed=1; \
+	$(MAKE) --no-print-directory scan-sim xsim CHECKS_STAGE=6_final || failed=1; \
+	$(MAKE) --no-print-directory checks-test CHECKS_STAGE=6_final || failed=1; \
+	$(SIGNOFF) run $(CONFIG) || failed=1; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/flow build/signoff build/murphi

@@ -430,6 +430,119 @@ With ``drop_ready`` high the FIFO drains one handle per cycle and receives at mo
 it never holds more than one. Sixteen entries keep the reserve with eight entries of slack for
 ``drop_ready`` stalls before ``enq_ready`` falls.
 
+Cell count
+~~~~~~~~~~
+
+``HOT_FLOWS`` is 32, the RTL default, because at 32 the design comes nearest the planned 36,000
+logic cells. The first synthesis of the full design (RTL of commit 8ebed14) was run at 16, 32 and
+64 entries. The planned size counts logic cells as the sign-off size check does, without buffers
+and tie cells, because the repair steps of the flow remove and add buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HOT_FLOWS``
+     - Cells
+     - Buffers and ties
+     - Logic cells
+     - Flip-flops
+     - Against 36,000
+   * - 16
+     - 36,328
+     - 2,517
+     - 33,811
+     - 10,261
+     - -6.1%
+   * - 32
+     - 38,905
+     - 2,783
+     - 36,122
+     - 10,889
+     - +0.3%
+   * - 64
+     - 43,870
+     - 3,311
+     - 40,559
+     - 12,141
+     - +12.7%
+
+These are flat counts of standard cells, without the eight macros. They come from the flow's own
+synthesis (ORFS ``do-yosys`` with ``flow/config.mk`` and the slow-corner libraries, as
+``flow-synth`` runs it), with the size set by ``VERILOG_TOP_PARAMS="HOT_FLOWS 16"`` in the
+environment. At 32 the netlist matches the flow's own synthesis cell for cell. The logic cells,
+buffers and flip-flops are the figures that ``signoff run signoff/heather_aqm.toml --only size``
+gives for each netlist. Note that with its buffers counted, the design at 16 entries would be the
+nearest (36,328 cells).
+
+The counts by unit come from ``make -f flow/flow.mk flow-units``, which maps each unit on its own
+without flattening. For 16 and 64 entries the same script was run with ``-G HOT_FLOWS=16`` (or 64)
+added to its ``read_slang`` line. Each count includes the unit's clock gates, synchronizers and
+SRAM wrappers and leaves out the macros. The unit lines that ``flow-units`` prints leave out a
+unit's submodules, so the table adds up the module counts of its report
+(``build/flow/reports/units_base.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 16
+     - 32
+     - 64
+   * - ``enqueue_front``
+     - 2,539
+     - 2,531
+     - 2,530
+   * - ``queue_state``
+     - 6,164
+     - 6,066
+     - 6,164
+   * - ``descriptor_store``
+     - 5,535
+     - 5,541
+     - 5,535
+   * - ``aqm_decide``
+     - 3,976
+     - 3,976
+     - 3,976
+   * - ``pi_update``
+     - 3,792
+     - 3,792
+     - 3,792
+   * - ``drain_rate``
+     - 4,817
+     - 7,825
+     - 13,364
+   * - ``dequeue_front``
+     - 547
+     - 547
+     - 547
+   * - ``csr``
+     - 8,414
+     - 8,420
+     - 8,444
+   * - ``ahb_slave``
+     - 142
+     - 142
+     - 142
+   * - ``reset_sync`` of ``core_rst_n``
+     - 3
+     - 3
+     - 3
+   * - ``heather_aqm`` itself
+     - 33
+     - 33
+     - 33
+   * - Total
+     - 35,962
+     - 38,876
+     - 44,530
+
+Only ``drain_rate`` follows the table size, by about 180 cells an entry. The other units move by
+up to 100 cells between runs because ABC maps them differently. The sum by unit is above the flat
+logic-cell count because the flat synthesis optimizes across unit boundaries, and because
+``flow-units`` maps without the flow's list of cells not to use (393 of its cells at 32 are
+``sky130_fd_sc_hd__lpflow_isobufsrc_1``).
+
 Clocks, resets and test
 -----------------------
 
@@ -464,28 +577,71 @@ groups with a common enable: parameter sets, hot-flow table entries, map words a
 Floorplan
 ---------
 
-Utilization is the placed standard-cell area (with scan and repair, without taps and fill) over the
-core area less the macros and the keep-out. The 512x32 macro is 683.1 x 416.54 um and the 256x32
-macro 479.78 x 397.5 um, together 2.09 mm\ :sup:`2`. At 44% and an estimated 0.45 mm\ :sup:`2` of
-cells, the core is about 3.2 mm\ :sup:`2`, about 2.05 x 1.58 mm. The outline is fixed at RTL freeze
-from the measured area.
-
-Macros keep R0 or MX, because their supply pins run north-south on met4 and the met5 straps cross
-them. Three rows, with FS at the west:
+The core is 2200 x 1700 um, 10 um inside a die of 2220 x 1720 um. The 512x32 macro is 683.1 x
+416.54 um and the 256x32 macro 479.78 x 397.5 um. Macros keep R0 or MX, because their supply pins
+run north-south on met4 and the met5 straps cross them. Three rows, with FS at the west:
 
 * south row: FS0, DESC0LO, DESC0HI
 * middle row: FS1, QS0, QS1
 * north row: DESC1LO, DESC1HI, with the AHB and register logic west of them and the keep-out east
 
-One gap of about 40 um separates macros from each other, from the row ends and from the keep-out.
-The read pipelines sit in the channels that face the macros' north edges, where read data leaves.
+The macros of a row stand 40 um apart. The south and middle rows are 479.78 + 2 x 683.1 + 2 x 40 =
+1,926 um long and are centred, with 137 um at each end. The north row ends 40 um west of the
+keep-out, which leaves 464 um west of DESC1LO for the AHB and register logic. The 256x32 macros are
+19 um shorter than the others and share the top edge of their row.
+
+Port 1 read data leaves a macro on its north edge in R0 and on its south edge in MX. The south and
+middle rows are placed R0 and the north row MX, so the read pipelines sit in the channels above the
+south and middle rows, and the north row's head reads arrive beside the QS reads that address them.
 The keep-out is a placement and routing blockage on every layer, the power grid included, 300 x
-300 um at the north-east corner.
+300 um at the north-east corner of the die.
 
 Pins: ``enq_`` and ``drop_`` on the west edge, ``deq_req_`` and ``deq_rsp_`` on the east edge,
 ``ahb_``, ``hclk``, ``hresetn`` and ``ts_count`` on the north edge west of the keep-out with
 ``core_clk`` next to the keep-out, ``scan_`` and ``core_rst_n`` on the south edge. Signals use met1
 to met4, and the power grid met4 stripes in the channels and met5 straps over everything.
+
+Channels
+~~~~~~~~
+
+The macro placement script (``flow/macro_place.tcl``) shares the height that three rows of
+416.54 um leave among four channels. On the row grid the core is 1697.28 um high, so each channel is
+(1697.28 - 3 x 416.54) / 4 = 111.9 um. The script then sets each row's top edge 0.8 um above a
+multiple of 6.9 um, where the macro pins fall on the routing tracks. From south to north the
+channels are therefore 111.6, 114.8, 107.9 and 113.5 um high.
+
+Outline
+~~~~~~~
+
+Utilization is the placed standard-cell area (with scan and repair, without taps, fill and decap)
+over the core area less the macros and the part of the keep-out inside the core. The outline is
+derived from the placement in a 2150 x 1650 um core at ``HOT_FLOWS`` = 32, which measured
+684,749 um\ :sup:`2` of standard cells (46,452 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Arithmetic
+     - um\ :sup:`2`
+   * - macros
+     - 6 x 683.1 x 416.54 + 2 x 479.78 x 397.5
+     - 2,088,656
+   * - keep-out inside the core
+     - 290 x 290, because the core lies 10 um inside the die
+     - 84,100
+   * - free area at 44%
+     - 684,749 / 0.44
+     - 1,556,248
+   * - core
+     - 1,556,248 + 2,088,656 + 84,100
+     - 3,729,004
+
+At 1.3:1 that core is 2,202 um wide (the square root of 1.3 x 3,729,004) and 1,694 um high. It is
+rounded to 2200 x 1700 um (1.29:1), which gives 684,749 / (3,740,000 - 2,088,656 - 84,100) =
+43.7%. The rows and sites trim the core to 2199.72 x 1697.28 um and the keep-out's share to
+289.84 x 288.16 um, so the free area is 1,561,365 um\ :sup:`2` and the same cells fill 43.9%. The
+floorplan check (``make -f flow/flow.mk flow-check``) reports the placed figure.
 
 Budgets
 -------
@@ -495,9 +651,11 @@ Budgets
 
    * - Item
      - Budget
-   * - SRAM read, falling edge to capture (12.2 ns, ss)
-     - 6.1 ns less 0.53 ns access, 0.37 ns uncertainty and 0.1 ns setup leaves about 5 ns for wire
-       and one multiplexer
+   * - SRAM read, falling edge to capture (ss)
+     - 4.90 ns at 12.6 ns and 4.71 ns at 12.2 ns for wire, clock skew and one multiplexer
+       (estimates)
+   * - SRAM address and mask pin transition
+     - 75 ps
    * - same-queue dequeue loop
      - compare, 24-bit subtraction and select in one 12.2 ns cycle
    * - crossing bound
@@ -506,6 +664,56 @@ Budgets
      - 3% of 1.8 V (54 mV) per rail, with 10 mW per 512x32 and 6 mW per 256x32 macro (estimates)
    * - macro power
      - 72 mW (estimate)
+
+SRAM read
+~~~~~~~~~
+
+A macro's read data leaves after the falling edge of its clock and is captured at the next rising
+edge by the flip-flop in its wrapper, so every read has half a period. The macros have a typical
+Liberty view only, which every corner reads, so these figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ns)
+     - 12.6 ns
+     - 12.2 ns
+   * - half period
+     - 6.30
+     - 6.10
+   * - read data after the falling edge, 0.53 plus the 10% macro derate
+     - 0.58
+     - 0.58
+   * - setup uncertainty, 3% of the period
+     - 0.38
+     - 0.37
+   * - setup of the capturing scan flip-flop (``sky130_fd_sc_hd__sdfxtp_1`` at ss)
+     - 0.44
+     - 0.44
+   * - left for wire, clock skew and one multiplexer
+     - 4.90
+     - 4.71
+
+The 0.53 ns is the 512x32 macro's figure at the largest load in its table (27.6 fF). A flip-flop
+beside the pins and its wire load it with about 5 fF, which gives about 0.40 ns, and the 256x32
+macro is 0.04 ns faster. The macro's own 0.103 ns setup time applies to its inputs at the rising
+edge, not to this path.
+
+SRAM pin transition
+~~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty limits the transition at the address and mask pins (``addr0``, ``addr1``,
+``wmask0``) to 0.04 ns. No kit buffer meets that at ss, even into the 6.9 fF pin alone, where a
+``sky130_fd_sc_hd__buf_8`` gives 45 ps. These pins are held to 75 ps instead. A ``buf_8`` at ss
+that drives the pin through 10 um of met2 or met3 (8 to 9 fF in all) gives 48 to 59 ps for input
+transitions of 0.1 to 0.6 ns, and a ``buf_12`` gives 46 to 55 ps. The placement puts a ``buf_8``
+within about 10 um of each of these 172 pins, so 75 ps leaves at least 16 ps for extraction. A
+``buf_8`` reaches 75 ps at about 20 fF, which is about 60 um of met3 or 95 um of met2, so a
+distant driver fails.
+
+An SDC can set a transition limit only on a design, a port or a clock, so the 75 ps is carried
+by the copy of the macros' Liberty that the flow reads (written by ``scripts/flow_views.py``).
+``constraints/heather_aqm_func.sdc`` holds every net, these included, to 0.75 ns.
 
 Verification
 ------------

@@ -54,12 +54,10 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE :=
 
 # Floorplan outline
-# The core is a variable until RTL freeze, when it is derived from the
-# measured cell area at 44% utilization.
-# The first placement measured 0.65 mm2 of cells at 2050 x 1580 um (62%), so
-# the outline grew to 2150 x 1650 um, 1.30:1; RTL freeze sets the final one.
-export CORE_WIDTH ?= 2150
-export CORE_HEIGHT ?= 1650
+# Derived at RTL freeze in the plan's utilization section from the measured
+# placed cell area (684,749 um2 at 44%, plus macros and keep-out).
+export CORE_WIDTH ?= 2200
+export CORE_HEIGHT ?= 1700
 export CORE_MARGIN_UM ?= 10
 export KEEPOUT_SIZE ?= 300
 export MACRO_GAP ?= 40
@@ -72,6 +70,7 @@ export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
                    $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_UM)" | bc)
 
 # Floorplan scripts
+export PRE_FLOORPLAN_TCL = $(HEATHER_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(HEATHER_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HEATHER_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(HEATHER_ROOT)/flow/tapcell.tcl
@@ -97,9 +96,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HEATHER_ROOT)/flow/first_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(HEATHER_ROOT)/flow/release_trees.tcl
 export PRE_DETAIL_PLACE_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl
-export PRE_CTS_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(HEATHER_ROOT)/flow/post_place_repair.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0.0
+
+# Clock tree and routing settings
+# They live apart, so that a change there redoes only the stages after placement.
+include $(HEATHER_ROOT)/flow/route.mk

@@ -38,23 +38,31 @@ FLOW_SETTINGS = $(FLOW_VARIANT) $(CORE_CLK_PERIOD) $(FLOW_HOME) $(PDK_ROOT)
 FLOW_VIEWS_INPUTS = $(FLOW_ROOT)/scripts/flow_views.py
 FLOW_SYNTH_INPUTS = $(FLOW_KEYS)/views.key $(FLOW_VERILOG) $(FLOW_ROOT)/flow/config.mk \
                     $(FLOW_ROOT)/constraints/heather_aqm_func.sdc $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
-FLOW_FLOORPLAN_INPUTS = $(FLOW_KEYS)/synth.key $(FLOW_ROOT)/flow/floorplan.tcl \
+FLOW_FLOORPLAN_INPUTS = $(FLOW_KEYS)/synth.key $(FLOW_ROOT)/flow/dont_use.tcl $(FLOW_ROOT)/flow/floorplan.tcl \
                         $(FLOW_ROOT)/flow/scan_replace.tcl $(FLOW_ROOT)/flow/macro_place.tcl \
                         $(FLOW_ROOT)/flow/tapcell.tcl $(FLOW_ROOT)/flow/pdn.tcl \
                         $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
 FLOW_PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_ROOT)/flow/first_place.tcl \
                     $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/sram_drivers.tcl \
                     $(FLOW_ROOT)/flow/fanout_trees.tcl $(FLOW_ROOT)/flow/pins.tcl \
-                    $(FLOW_ROOT)/flow/release_trees.tcl $(FLOW_ROOT)/flow/tie_padding.tcl
+                    $(FLOW_ROOT)/flow/release_trees.tcl $(FLOW_ROOT)/flow/tie_padding.tcl \
+                    $(FLOW_ROOT)/flow/post_place_repair.tcl
+FLOW_CTS_INPUTS = $(FLOW_KEYS)/place.key $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
+FLOW_GRT_INPUTS = $(FLOW_KEYS)/cts.key $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/post_global_route.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_KEYS)/grt.key
 
 .PHONY: flow-views flow-synth flow-floorplan flow-global-place flow-place flow-report flow-units \
-        flow-check flow-check-test flow-clean flow-key-force
+        flow-check flow-check-test flow-clean flow-key-force flow-cts flow-grt flow-route flow-final
 
 flow-views: $(FLOW_KEYS)/views.done
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
 
 # Stage keys
 $(FLOW_KEYS)/views.key: flow-key-force
@@ -68,6 +76,15 @@ $(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.key flow-key-force
 
 $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.key flow-key-force
 	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $@ --text "$(FLOW_SETTINGS)" $(FLOW_PLACE_INPUTS)
+
+$(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.key flow-key-force
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $@ --text "$(FLOW_SETTINGS)" $(FLOW_CTS_INPUTS)
+
+$(FLOW_KEYS)/grt.key: $(FLOW_KEYS)/cts.key flow-key-force
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $@ --text "$(FLOW_SETTINGS)" $(FLOW_GRT_INPUTS)
+
+$(FLOW_KEYS)/route.key: $(FLOW_KEYS)/grt.key flow-key-force
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $@ --text "$(FLOW_SETTINGS)" $(FLOW_ROUTE_INPUTS)
 
 # Run-time SRAM views
 $(FLOW_KEYS)/views.done: $(FLOW_KEYS)/views.key
@@ -93,6 +110,23 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
 	$(FLOW_ORFS) do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $@
+
+# Clock trees, then repair against the constraints read again
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts.key | $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) do-cts
+
+# Global routing with antenna repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key | $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS) do-5_1_grt
+
+# Detailed routing and fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, reports and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
 
 # Floorplan and scan check on the placed database
 FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -84,24 +84,43 @@ set south_orient R0
 set middle_orient R0
 set north_orient MX
 
-# Centre the south and middle rows with one gap between macros
-# A row end shorter than a tap row (14 um) is set flush with the core edge.
-foreach {row top orient} [list [list $fs0 $desc0lo $desc0hi] $south_top $south_orient \
-                               [list $fs1 $qs0 $qs1] $middle_top $middle_orient] {
-  set width [expr {$gap * ([llength $row] - 1)}]
+# Share the width among the gaps
+# One gap width separates macros from each other, from the row ends and
+# from the keep-out. The south and middle rows are the widest, and their
+# four gaps share the width that their macros leave; MACRO_GAP is the least.
+set widest 0.0
+foreach row [list [list $fs0 $desc0lo $desc0hi] [list $fs1 $qs0 $qs1]] {
+  set width 0.0
   foreach inst $row {
     set width [expr {$width + [macro_width $inst]}]
   }
-  set end_gap [expr {($core_x2 - $core_x1 - $width) / 2.0}]
-  if {$end_gap < 14.0} {
-    set end_gap 0.0
-  }
-  set x [snap_site [expr {$core_x1 + $end_gap}]]
+  set widest [expr {max($widest, $width)}]
+}
+set gap [expr {max($gap, floor(($core_x2 - $core_x1 - $widest) / 4.0 / 0.46) * 0.46)}]
+puts [format "macro_place: gaps of %.2f um" $gap]
+
+# Place the south and middle rows from the west end
+foreach {row top orient} [list [list $fs0 $desc0lo $desc0hi] $south_top $south_orient \
+                               [list $fs1 $qs0 $qs1] $middle_top $middle_orient] {
+  set x [snap_site [expr {$core_x1 + $gap}]]
   foreach inst $row {
     place_sram $inst $x $top $orient
     set x [snap_site [expr {$x + [macro_width $inst] + $gap}]]
   }
 }
+
+# Keep the middle row's gaps for routing
+# More nets cross the middle row than either other row (1,124 of the first
+# placement's nets, against about 850 tracks through its gaps and ends), so
+# its two inner gaps carry soft blockages that keep the global placer's
+# cells out and leave met2 and met4 to the crossing wires.
+foreach {west east} [list $fs1 $qs0 $qs0 $qs1] {
+  set box_west [$west getBBox]
+  set box_east [$east getBBox]
+  set blockage [odb::dbBlockage_create $block [$box_west xMax] [$box_west yMin] [$box_east xMin] [$box_west yMax]]
+  $blockage setSoft
+}
+puts "macro_place: soft blockages in the middle row's two inner gaps"
 
 # Pack the north row against the keep-out, one gap away
 set x [snap_site [expr {$keepout_x1 - $gap - [macro_width $desc1hi]}]]

@@ -8,10 +8,14 @@ set keepout_x1 [expr {[$die xMax] - $keepout}]
 set keepout_y1 [expr {[$die yMax] - $keepout}]
 
 # Shorten the rows that reach into the keep-out
+# A row whose top rail (0.24 um half width and 0.14 um spacing) would enter
+# the keep-out is shortened too, since the power grid trims that rail at the
+# keep-out's met1 obstruction and would leave the row's east end unpowered.
+set rail_margin [expr {round(0.38 * $dbu)}]
 set shortened 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
+  if {[$box yMax] + $rail_margin <= $keepout_y1 || [$box xMax] <= $keepout_x1} {
     continue
   }
   set site [$row getSite]

@@ -289,6 +289,37 @@ foreach net [$block getNets] {
     }
   }
 }
+# Find standard cells with geometry on met5, such as the kit's probe cells
+set met5_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || [dict exists $met5_masters [$master getName]]} {
+    continue
+  }
+  set on_met5 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met5"} {
+      set on_met5 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met5"} {
+          set on_met5 1
+        }
+      }
+    }
+  }
+  dict set met5_masters [$master getName] $on_met5
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $met5_masters [[$inst getMaster] getName]]
+      && [dict get $met5_masters [[$inst getMaster] getName]]} {
+    lappend layer_faults "[$inst getName] ([[$inst getMaster] getName]) reaches met5"
+  }
+}
+
 set met5_power 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -398,6 +429,23 @@ proc is_scan_flop {inst} {
   return [string match sky130_fd_sc_hd__s*df* [[$inst getMaster] getName]]
 }
 
+# A cell with one signal input and one output, such as a buffer or a delay
+proc single_stage {inst} {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
 # The scan data pins and output ports that a net reaches through buffers
 proc chain_loads {net} {
   set found {}
@@ -418,7 +466,7 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" && [is_scan_flop $inst]} {
         lappend found $iterm
-      } elseif {$pin eq "A" && [regexp {__(clk)?(buf|dlybuf|dlygate|dlymetal|inv)} [[$inst getMaster] getName]]} {
+      } elseif {[single_stage $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -1,0 +1,15 @@
+# Before global routing
+
+# Reserve routing resources
+# The SRAMs block met1 to met4, so every wire runs in the channels and gaps.
+# Shares of 0.45, 0.35, 0.1 and 0.1 left the first global route in overflow
+# after 180 iterations; these keep a margin on met1 and met2, where the
+# cells' pins crowd, and give the upper layers to the router.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+# Keep repairs off the kit's probe cells and ties apart
+source [file join $::env(HEATHER_ROOT) flow dont_use.tcl]
+source [file join $::env(HEATHER_ROOT) flow tie_padding.tcl]

@@ -1,0 +1,67 @@
+# Scan shift and reset simulations
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_STAGE ?= 3_place
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/sky130hd/heather_aqm/$(or $(FLOW_VARIANT),base)
+CHECKS_WORK = $(CHECKS_ROOT)/build/checks
+CHECKS_NETLIST = $(CHECKS_WORK)/$(CHECKS_STAGE).v
+CHECKS_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
+
+.PHONY: scan-sim xsim checks-test
+
+# Netlist of a database
+# Taps, decaps and fill have no function, so they are left out to keep the
+# simulations small.
+$(CHECKS_WORK)/%.v: $(CHECKS_RESULTS)/%.odb
+	mkdir -p $(CHECKS_WORK)
+	printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $< \
+	  "sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_ef_sc_hd__decap_*" \
+	  $@.partial > $(CHECKS_WORK)/write_$*.tcl
+	openroad -no_init -exit $(CHECKS_WORK)/write_$*.tcl > $(CHECKS_WORK)/write_$*.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_WORK)/write_$*.log; exit 1; }
+	mv $@.partial $@
+
+# Shift through every chain
+scan-sim: $(CHECKS_NETLIST)
+	tclsh $(CHECKS_ROOT)/scripts/scan_shift_sim.tcl $(CHECKS_NETLIST) $(CHECKS_CHAINS) \
+	  $(CHECKS_WORK)/scan_$(CHECKS_STAGE)
+
+# Control outputs through both resets
+xsim: $(CHECKS_NETLIST)
+	tclsh $(CHECKS_ROOT)/scripts/reset_xsim.tcl $(CHECKS_NETLIST) $(CHECKS_WORK)/xsim_$(CHECKS_STAGE)
+
+# Both simulations against their bad inputs
+# Each recipe edits the chain list or the netlist of the current stage. An
+# edit that changes nothing, a missing line or a run that passes is a miss.
+checks-test: $(CHECKS_NETLIST)
+	@cd $(CHECKS_ROOT) && mkdir -p $(CHECKS_WORK)/cases && missed=0 && \
+	for check in scan xsim; do \
+	  while read recipe expected; do \
+	    case "$$recipe" in ""|"#"*) continue ;; esac; \
+	    name=$${recipe%.*}; \
+	    echo "checks-test: $$recipe, expecting '$$expected'"; \
+	    if [ $$check = scan ]; then \
+	      input=$(CHECKS_CHAINS); edited=$(CHECKS_WORK)/cases/$$name.txt; \
+	      awk -f tests/cases/$$recipe $$input > $$edited; \
+	      run="tclsh scripts/scan_shift_sim.tcl $(CHECKS_NETLIST) $$edited $(CHECKS_WORK)/cases/$$name"; \
+	    else \
+	      input=$(CHECKS_NETLIST); edited=$(CHECKS_WORK)/cases/$$name.v; \
+	      sed -f tests/cases/$$recipe $$input > $$edited; \
+	      run="tclsh scripts/reset_xsim.tcl $$edited $(CHECKS_WORK)/cases/$$name"; \
+	    fi; \
+	    if cmp -s $$input $$edited; then \
+	      echo "  MISS: the recipe changed nothing"; missed=$$((missed + 1)); continue; \
+	    fi; \
+	    $$run < /dev/null > $(CHECKS_WORK)/cases/$$name.log 2>&1; \
+	    status=$$?; \
+	    grep "^[a-z_]*: \(PASS\|FAIL\)" $(CHECKS_WORK)/cases/$$name.log | sed 's/^/  /'; \
+	    if ! grep -qF -- "$$expected" $(CHECKS_WORK)/cases/$$name.log; then \
+	      echo "  MISS: line not printed"; missed=$$((missed + 1)); \
+	    elif [ $$status -eq 0 ]; then \
+	      echo "  MISS: the check passed"; missed=$$((missed + 1)); \
+	    else \
+	      echo "  ok, failed as expected"; \
+	    fi; \
+	  done < tests/cases/$${check}_cases.txt; \
+	done; \
+	echo "checks-test: $$missed missed"; [ $$missed -eq 0 ]
