@@ -33,6 +33,10 @@ module aqm_decide (
   // Slot n holds an arrival in cycles c(2n) and c(2n+1) and loads at the end of c(2n-1)
   localparam int SLOTS = 5;
 
+  // Product bits added in c6, after the carry-save rows
+  localparam int LOW_BITS = 12;
+  localparam int HIGH_BITS = 37 - LOW_BITS;
+
   // Reciprocal table, floor(131072 / (32 + m))
   function automatic logic [12:0] reciprocal(input logic [4:0] mantissa);
     case (mantissa)
@@ -168,10 +172,14 @@ module aqm_decide (
   logic [2*37-1:0]   level3_b_c6;
   logic [2*37-1:0]   level4_c6;
   logic [2*37-1:0]   level5_c6;
+  logic [LOW_BITS:0] product_low_c6;
   logic              product_load;
   logic              product_clk;
-  logic [36:0]       product_sum_c7;
-  logic [36:0]       product_carry_c7;
+  logic [HIGH_BITS-1:0] product_sum_c7;
+  logic [HIGH_BITS-1:0] product_carry_c7;
+  logic [LOW_BITS-1:0]  product_low_c7;
+  logic              product_low_carry_c7;
+  logic [HIGH_BITS-1:0] product_high_c7;
 
   logic [3:0]        group_c8;
   logic [36:0]       product_c8;
@@ -328,6 +336,9 @@ module aqm_decide (
   assign level3_b_c6 = carry_save(level2_b_c6[73:37], level2_c_c6[36:0], level2_c_c6[73:37]);
   assign level4_c6 = carry_save(level3_a_c6[36:0], level3_a_c6[73:37], level3_b_c6[36:0]);
   assign level5_c6 = carry_save(level4_c6[36:0], level4_c6[73:37], level3_b_c6[73:37]);
+
+  // Add the low bits of the two rows here, where the carry-save tree leaves time
+  assign product_low_c6 = {1'b0, level5_c6[LOW_BITS-1:0]} + {1'b0, level5_c6[37 +: LOW_BITS]};
   assign product_load = phase_d & slot_valid[3];
 
   clock_gate u_product_gate (
@@ -338,17 +349,21 @@ module aqm_decide (
   );
 
   always_ff @(posedge product_clk) begin
-    product_sum_c7 <= level5_c6[36:0];
-    product_carry_c7 <= level5_c6[73:37];
+    product_sum_c7 <= level5_c6[36:LOW_BITS];
+    product_carry_c7 <= level5_c6[73:37 + LOW_BITS];
+    product_low_c7 <= product_low_c6[LOW_BITS-1:0];
+    product_low_carry_c7 <= product_low_c6[LOW_BITS];
   end
 
   // c7: resolve the product
+  assign product_high_c7 = product_sum_c7 + product_carry_c7 + HIGH_BITS'(product_low_carry_c7);
+
   always_ff @(posedge slot_clk[4]) begin
     ll_c8 <= ll_c6;
     ecn_c8 <= ecn_c6;
     draw_c8 <= draw_c6;
     group_c8 <= group_c6;
-    product_c8 <= product_sum_c7 + product_carry_c7;
+    product_c8 <= {product_high_c7, product_low_c7};
     amount_c8 <= amount_c6;
     limit_hit_c8 <= limit_hit_c6;
     ramp_min_c8 <= ramp_min_c6;

@@ -22,6 +22,7 @@ module csr (
   output logic [127:0] grp_beta,
   output logic [63:0]  grp_k,
   output logic [143:0] grp_weight,
+  output logic [15:0]  weight_write,
   output logic [175:0] grp_limit,
   output logic [207:0] grp_floor,
   output logic [255:0] channel_group,
@@ -592,6 +593,7 @@ module csr (
     assign grp_beta[group*8 +: 8] = beta_q;
     assign grp_k[group*4 +: 4] = k_q;
     assign grp_weight[group*9 +: 9] = weight_q;
+    assign weight_write[group] = register_enable[4] && !in_reset;
     assign grp_limit[group*11 +: 11] = limit_q;
     assign grp_floor[group*13 +: 13] = floor_q;
   end

@@ -18,6 +18,7 @@ module dequeue_front (
 
   input  logic [255:0] channel_group,
   input  logic [143:0] grp_weight,
+  input  logic [15:0]  weight_write,
   input  logic [5:0]   rate_epoch,
   input  logic         pick_seed_write,
   input  logic [15:0]  seed_value,
@@ -45,16 +46,21 @@ module dequeue_front (
   localparam logic [15:0] PICK_RESET = 16'hACE1;
 
   // Accept stage
-  logic       accept;
-  logic       deq_valid_c1;
-  logic [5:0] channel_c1;
-  logic [3:0] group_c1;
-  logic       c1_clk;
+  logic             accept;
+  logic             deq_valid_c1;
+  logic [5:0]       channel_c1;
+  logic [15:0][3:0] candidate_group_c1;
+  logic [3:0]       group_c1;
+  logic             c1_clk;
 
   // Weighted pick
-  logic [8:0] weight_c1;
-  logic       prefer_low_latency;
-  logic       both_nonempty;
+  logic [7:0]  draw_next;
+  logic        prefer_written;
+  logic [15:0] prefer_next;
+  logic [15:0] prefer_group;
+  logic        prefer_clk;
+  logic        prefer_low_latency;
+  logic        both_nonempty;
 
   // Stage registers, c2..c3 and c4..c5
   logic       valid_c2;
@@ -96,7 +102,7 @@ module dequeue_front (
 
   assign accept = deq_req_valid & deq_req_ready;
 
-  // Register the request and its channel's group
+  // Register the request
   // Every clock gate is also open in reset, so that gated flops reset in simulation runs whose reset
   // never falls (flops start at zero); the asynchronous reset alone covers silicon.
   clock_gate u_c1_gate (
@@ -106,17 +112,24 @@ module dequeue_front (
     .gated_clk   (c1_clk)
   );
 
+  // Look the group up in two steps, so that the channel port passes only one multiplexer level before
+  // a flop. The low two channel bits select one group of every four channels at the acceptance edge,
+  // from the map as it stands in c0, and the high four bits select among those sixteen in c1.
   always_ff @(posedge c1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      deq_flow_c1 <= 8'd0;
-      channel_c1  <= 6'd0;
-      group_c1    <= 4'd0;
+      deq_flow_c1        <= 8'd0;
+      channel_c1         <= 6'd0;
+      candidate_group_c1 <= '0;
     end else begin
       deq_flow_c1 <= deq_req_flow;
       channel_c1  <= deq_req_channel;
-      group_c1    <= channel_group[deq_req_channel * 4 +: 4];
+      for (int quad = 0; quad < 16; quad++) begin
+        candidate_group_c1[quad] <= channel_group[quad * 16 + deq_req_channel[1:0] * 4 +: 4];
+      end
     end
   end
+
+  assign group_c1 = candidate_group_c1[channel_c1[5:2]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,9 +139,31 @@ module dequeue_front (
     end
   end
 
+  // Compare the draw with every group's weight at each phase-E edge, so that c1 only selects a
+  // registered bit. Because c1 is a phase-D cycle, only a seed or weight write at that edge can change
+  // the draw or a weight that c1 sees, and the compare takes both. A weight write's value is on
+  // seed_value, which carries the data of every register write.
+  assign draw_next      = pick_seed_write ? seed_value[7:0] : pick_state[7:0];
+  assign prefer_written = {1'b0, draw_next} < seed_value[8:0];
+
+  for (genvar group = 0; group < 16; group++) begin : g_prefer
+    assign prefer_next[group] = weight_write[group] ? prefer_written
+                                                    : ({1'b0, draw_next} < grp_weight[group * 9 +: 9]);
+  end
+
+  clock_gate u_prefer_gate (
+    .clk         (clk),
+    .enable      (!phase_d),
+    .test_enable (scan_mode),
+    .gated_clk   (prefer_clk)
+  );
+
+  always_ff @(posedge prefer_clk) begin
+    prefer_group <= prefer_next;
+  end
+
   // Pick the queue: L below the weight when both hold descriptors
-  assign weight_c1          = grp_weight[group_c1 * 9 +: 9];
-  assign prefer_low_latency = {1'b0, pick_state[7:0]} < weight_c1;
+  assign prefer_low_latency = prefer_group[group_c1];
   assign both_nonempty      = deq_valid_c1 & deq_ne_l_c1 & deq_ne_c_c1;
   assign deq_pick_valid_c1  = deq_valid_c1 & (deq_ne_l_c1 | deq_ne_c_c1);
   assign deq_pick_ll_c1     = deq_ne_l_c1 & (~deq_ne_c_c1 | prefer_low_latency);

@@ -172,7 +172,7 @@ module drain_rate #(
   logic [5:0]             fold2_epoch;
   logic [12:0]            fold2_value;
   logic                   fold2_suppress;
-  logic                   fold2_taken;
+  logic                   fold_use_last;
   logic                   fold_take;
   logic                   fold_keep;
   logic                   fold_write_clk;
@@ -610,16 +610,17 @@ module drain_rate #(
   // Fold slot 2, phase E: take a window or init write of the held flow
   assign fold_take = ~phase_d & fold2_valid & port_write_q & (port_addr_q == fold2_flow);
 
+  // Choose the base word of phase D at the phase-E edge; fold2_suppress holds through phase D
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fold2_taken <= 1'b0;
+      fold_use_last <= 1'b0;
     end else if (!phase_d) begin
-      fold2_taken <= fold_take;
+      fold_use_last <= fold2_suppress | fold_take;
     end
   end
 
   // Fold slot 2, phase D: fold the value into the word and write it back
-  assign fold_base = (fold2_suppress | fold2_taken) ? fold_last_word : port1_word;
+  assign fold_base = fold_use_last ? fold_last_word : port1_word;
   assign fold_age = fold2_epoch - fold_base[31:26];
 
   always_comb begin

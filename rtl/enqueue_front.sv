@@ -133,6 +133,7 @@ module enqueue_front (
   logic [23:0] fifo_handle [FIFO_BUFFER];
   logic [FIFO_BUFFER-1:0] fifo_clk;
   logic [4:0]  fifo_occupancy;
+  logic [5:0]  reserve_level;
   logic        reserve_ok;
 
   // Gated clocks of the stage registers
@@ -398,7 +399,9 @@ module enqueue_front (
   assign fifo_occupancy = {1'b0, fifo_count} + {4'd0, drop_valid};
 
   // Judge the reserve on the FIFO and the undecided arrivals as they stand after this edge
-  assign reserve_ok     = ({1'b0, fifo_occupancy} + {3'd0, undecided} - {5'd0, pop} - {5'd0, join_c13}) <= 6'd14;
+  // Judge it with and without a pop from registers alone, so that drop_ready only selects the result.
+  assign reserve_level  = {1'b0, fifo_occupancy} + {3'd0, undecided} - {5'd0, join_c13};
+  assign reserve_ok     = pop ? ((reserve_level - 6'd1) <= 6'd14) : (reserve_level <= 6'd14);
 
   for (genvar entry = 0; entry < FIFO_BUFFER; entry++) begin : g_fifo
     clock_gate u_gate (

@@ -66,6 +66,7 @@ module heather_aqm #(
   logic [127:0] grp_beta;
   logic [63:0]  grp_k;
   logic [143:0] grp_weight;
+  logic [15:0]  weight_write;
   logic [175:0] grp_limit;
   logic [207:0] grp_floor;
   logic [255:0] channel_group;
@@ -410,6 +411,7 @@ module heather_aqm #(
     .deq_rsp_desc      (deq_rsp_desc),
     .channel_group     (channel_group),
     .grp_weight        (grp_weight),
+    .weight_write      (weight_write),
     .rate_epoch        (rate_epoch),
     .pick_seed_write   (pick_seed_write),
     .seed_value        (seed_value[15:0]),
@@ -453,6 +455,7 @@ module heather_aqm #(
     .grp_beta        (grp_beta),
     .grp_k           (grp_k),
     .grp_weight      (grp_weight),
+    .weight_write    (weight_write),
     .grp_limit       (grp_limit),
     .grp_floor       (grp_floor),
     .channel_group   (channel_group),

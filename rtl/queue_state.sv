@@ -106,13 +106,17 @@ module queue_state (
   logic                 young_nonempty;
   logic                 young_got;
   logic [WORD_BITS-1:0] young_word;
+  logic                 young_clk;
   logic                 op_reads_qs;
   logic [WORD_BITS-1:0] raw_pre;
   logic [WORD_BITS-1:0] view_pre;
 
   // Operations from c4 to c14
-  logic [2:0]           ring_pointer;
-  logic [2:0]           ring_next;
+  logic [RING_SIZE-1:0] ring_select;
+  logic                 next_active;
+  logic                 next_arrival;
+  logic                 next_write0;
+  logic                 next_write1;
   logic                 ring_active  [RING_SIZE];
   logic                 ring_arrival [RING_SIZE];
   logic                 ring_write0  [RING_SIZE];
@@ -229,10 +233,8 @@ module queue_state (
   // Phase-E event: join, dropped arrival (its word unchanged) or window write
   assign window_write0_c13 = op_valid_c13 && (op_kind_c13 == KIND_WINDOW_WRITE) && (op_mem_c13 == 3'd0);
   assign window_write1_c13 = op_valid_c13 && (op_kind_c13 == KIND_WINDOW_WRITE) && (op_mem_c13 == 3'd1);
-  assign e_merged = ring_word[ring_next];
   assign e_queue  = op_index_c13;
-  assign e_valid  = !phase_d && ring_active[ring_next]
-                 && (ring_arrival[ring_next] || ring_write0[ring_next] || ring_write1[ring_next]);
+  assign e_valid  = !phase_d && next_active && (next_arrival || next_write0 || next_write1);
   assign e_links  = join_c13 && (e_merged[COUNT +: 11] != 11'd0);
 
   always_comb begin
@@ -248,9 +250,9 @@ module queue_state (
         e_word[COUNT +: 11] = e_merged[COUNT +: 11] + 11'd1;
         e_word[BYTES +: 24] = e_merged[BYTES +: 24] + {10'd0, op_data_c13[15:2]};
       end
-    end else if (ring_write0[ring_next]) begin
+    end else if (next_write0) begin
       e_word[30:0] = op_data_c13[30:0];
-    end else if (ring_write1[ring_next]) begin
+    end else if (next_write1) begin
       e_word[54:31] = op_data_c13[23:0];
     end
   end
@@ -337,12 +339,16 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!phase_d) begin
-      young_word <= e_word;
-    end else if (d_valid && (d_queue == young_queue)) begin
-      young_word <= d_word;
-    end
+  // Gate the word's clock instead of using an enable flop, whose setup at ss is about 0.9 ns
+  clock_gate u_young_gate (
+    .clk         (clk),
+    .enable      (!phase_d || (d_valid && (d_queue == young_queue))),
+    .test_enable (scan_mode),
+    .gated_clk   (young_clk)
+  );
+
+  always_ff @(posedge young_clk) begin
+    young_word <= phase_d ? d_word : e_word;
   end
 
   // Word of the c3 operation; a queue that the map holds empty starts from zero
@@ -350,13 +356,28 @@ module queue_state (
   assign view_pre = (young_got || young_nonempty) ? raw_pre : '0;
 
   // Ring of operations from c4 to c14; every write to their queue replaces their word
-  assign ring_next = (ring_pointer == 3'(RING_SIZE - 1)) ? 3'd0 : ring_pointer + 3'd1;
-
+  // The entry of the c13 operation, which the young operation replaces, is kept one-hot, so that its
+  // word is an AND-OR of the entries with no decode in front.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_pointer <= 3'd0;
+      ring_select <= RING_SIZE'(2);
     end else if (!phase_d) begin
-      ring_pointer <= ring_next;
+      ring_select <= {ring_select[RING_SIZE-2:0], ring_select[RING_SIZE-1]};
+    end
+  end
+
+  always_comb begin
+    e_merged     = '0;
+    next_active  = 1'b0;
+    next_arrival = 1'b0;
+    next_write0  = 1'b0;
+    next_write1  = 1'b0;
+    for (int entry = 0; entry < RING_SIZE; entry++) begin
+      e_merged     = e_merged | ({WORD_BITS{ring_select[entry]}} & ring_word[entry]);
+      next_active  = next_active | (ring_select[entry] & ring_active[entry]);
+      next_arrival = next_arrival | (ring_select[entry] & ring_arrival[entry]);
+      next_write0  = next_write0 | (ring_select[entry] & ring_write0[entry]);
+      next_write1  = next_write1 | (ring_select[entry] & ring_write1[entry]);
     end
   end
 
@@ -370,7 +391,7 @@ module queue_state (
     logic [8:0]           queue_q;
     logic [WORD_BITS-1:0] word_q;
 
-    assign load = !phase_d && (ring_next == 3'(entry));
+    assign load = !phase_d && ring_select[entry];
     assign hit  = active_q && (phase_d ? (d_valid && (d_queue == queue_q))
                                        : (e_valid && (e_queue == queue_q)));
 

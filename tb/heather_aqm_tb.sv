@@ -1459,6 +1459,24 @@ module heather_aqm_tb;
       traffic_arrivals = 1;
       traffic_requests = 1;
       core_wait(800);
+
+      // Map neighbouring channels of a map word to complementary groups, so that a lookup that takes
+      // any part of a neighbour's group shows in the counters
+      progress("one request on each of the 64 channels");
+      traffic_arrivals = 0;
+      traffic_requests = 0;
+      wait_core_idle();
+      for (int word = 0; word < 8; word++) begin
+        reg_write(REG_CHANNEL_MAP + 16'(4 * word), 32'h5A5A_5A5A ^ (32'h1111_1111 * 32'(word)));
+      end
+      for (int i = 0; i < 64; i++) begin
+        push_arrival(make_desc(9, 0, 2'b10, 100 + i, next_handle(), 8'(i)));
+      end
+      wait_core_idle();
+      for (int channel = 0; channel < 64; channel++) begin
+        push_request(channel, 9);
+      end
+      wait_core_idle();
       final_checks(1);
     endtask
 
