@@ -121,10 +121,12 @@ Dequeue pipeline
      - Work
    * - c0
      - E
-     - accept, look up the channel's group and weight
+     - accept; register, for each group of four channels, the group of the channel with the
+       request's low two channel bits; compare the pick draw with all sixteen weights
    * - c1
      - D
-     - pick the queue from the non-empty bits, corrected for dequeues in flight; read QS
+     - select the group by the high four channel bits and its registered compare; pick the queue
+       from the non-empty bits, corrected for dequeues in flight; read QS
    * - c3
      - D
      - QS word merged with forwarded writes; head index; read the head descriptor; clear the
@@ -417,6 +419,10 @@ Every unit keeps its own stage registers for the fields that it needs later.
    * - seeds
      - ``csr`` to ``aqm_decide``, ``dequeue_front``
      - ``aqm_seed_write``, ``pick_seed_write``, ``seed_value``; states back for reads
+   * - ``weight_write``
+     - ``csr`` to ``dequeue_front``
+     - one bit for each group, high in the cycle that writes the group's weight from
+       ``seed_value``, so that the registered compare takes the new weight at once
    * - counter events
      - fronts to ``csr``
      - ``cnt_enq_*`` at c13, ``cnt_deq_*`` at c5

@@ -109,19 +109,6 @@ foreach {row top orient} [list [list $fs0 $desc0lo $desc0hi] $south_top $south_o
   }
 }
 
-# Keep the middle row's gaps for routing
-# More nets cross the middle row than either other row (1,124 of the first
-# placement's nets, against about 850 tracks through its gaps and ends), so
-# its two inner gaps carry soft blockages that keep the global placer's
-# cells out and leave met2 and met4 to the crossing wires.
-foreach {west east} [list $fs1 $qs0 $qs0 $qs1] {
-  set box_west [$west getBBox]
-  set box_east [$east getBBox]
-  set blockage [odb::dbBlockage_create $block [$box_west xMax] [$box_west yMin] [$box_east xMin] [$box_west yMax]]
-  $blockage setSoft
-}
-puts "macro_place: soft blockages in the middle row's two inner gaps"
-
 # Pack the north row against the keep-out, one gap away
 set x [snap_site [expr {$keepout_x1 - $gap - [macro_width $desc1hi]}]]
 place_sram $desc1hi $x $north_top $north_orient
@@ -130,4 +117,3 @@ place_sram $desc1lo $x $north_top $north_orient
 if {$x - $core_x1 < 14.0} {
   utl::error FLW 911 "north row leaves [expr {$x - $core_x1}] um west of DESC1LO"
 }
-

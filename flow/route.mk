@@ -4,6 +4,12 @@
 # Repair waits for POST_CTS_TCL, which reads the constraints again with the
 # tree built, so that port budgets count from the mean clock arrival.
 export PRE_CTS_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl
+
+# Build the trees without non-default rules
+# Global routing dropped the double-spacing rule from 821 clock nets in
+# rounds to reduce overflow; without it from the start, the router gets
+# that capacity at once.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HEATHER_ROOT)/flow/post_cts.tcl
 
@@ -19,5 +25,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# Go on to detailed routing when overflow is left
+# The routed database is then judged by sign-off's routing check, which
+# counts what detailed routing could not resolve.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+
 # Detailed routing
+# The router stops after 20 iterations; what it leaves is counted by the
+# sign-off routing check.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 20

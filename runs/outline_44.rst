@@ -70,3 +70,30 @@ Fixes for the next run
 * The RTL fixes of the long paths.
 
 Not run: detailed routing, GDS and sign-off on this run.
+
+Second and third global routes
+-------------------------------
+
+Runs ``b1`` (the fixes above, with the RTL of commit 8ebed14) and ``b2`` (the same with the core grown to
+2350 x 1800 um, about 33% utilization) were placed, given clock trees and globally routed for ten
+congestion iterations with the clock trees' non-default rules taken off::
+
+   run  core         met1      met2      met3      met4      total overflow  wirelength
+   b1   2200 x 1700  84.7%     90.7%     75.3%     56.6%     107,799         7.99 m
+   b2   2350 x 1800  70.2%     71.3%     62.0%     41.0%      56,224         8.36 m
+
+Most overflow still lay over the macros, where no signal layer is free (met1 and met2 obstructions
+cover 99.5% of each SRAM, met3 96.8% and met4 97.8%), and the rest at the mouths of the gaps.
+Growing the core by a third halved the overflow but did not remove it, so the outline is kept at
+44%.
+
+Run ``c`` tried to make the passages between the macro rows pure routing space, with placement
+blockages over the gaps and row ends. It stopped in detailed placement (``DPL-0033``), because the
+tap cells and the SRAM pin drivers that the floorplan puts there lie inside such blockages, and it
+was dropped. Run ``c0`` took the RTL of commit d75ac34 into the floorplan of ``b1`` without the
+soft blockages, and built the clock trees without non-default rules::
+
+   run  core         met1      met2      met3      met4      total overflow  wirelength
+   c0   2200 x 1700  76.7%     76.3%     67.4%     46.9%      89,562         7.04 m
+
+The overflow map shows the gaps between macros full and the rest spilled over the macros.

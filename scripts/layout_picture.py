@@ -5,6 +5,7 @@ import sys
 import zlib
 
 dump, out = sys.argv[1], sys.argv[2]
+congestion = sys.argv[3] if len(sys.argv) > 3 else None
 width = 880
 rows = [line.split() for line in open(dump)]
 die_x, die_y = int(rows[0][1]), int(rows[0][2])
@@ -51,6 +52,20 @@ for row in rows[1:]:
         x0, y0, x1, y1 = (int(v) for v in row[1:5])
         if x1 - x0 < 20000 and y1 - y0 < 20000:
             fill(x0 - 4000, y0 - 4000, x1 + 4000, y1 + 4000, (20, 20, 20))
+
+# Mark global-route overflow in red, darker where it is larger
+if congestion:
+    import re
+    text = open(congestion).read()
+    boxes = re.findall(r"overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    if not boxes and "violation type" in text:
+        sys.exit(f"layout_picture: error: no overflow box understood in {congestion}")
+    total = 0
+    for overflow, x0, y0, x1, y1 in boxes:
+        total += int(overflow)
+        shade = max(0, 200 - 40 * int(overflow))
+        fill(float(x0) * 1000, float(y0) * 1000, float(x1) * 1000, float(y1) * 1000, (230, shade // 4, shade // 4))
+    print(f"layout_picture: {len(boxes)} overflow boxes, {total} tracks over, from {congestion}")
 
 # Write the PNG
 raw = b"".join(b"\x00" + bytes(c for pixel in line for c in pixel) for line in image)
