@@ -616,6 +616,12 @@ The macro placement script (``flow/macro_place.tcl``) shares the height that thr
 multiple of 6.9 um, where the macro pins fall on the routing tracks. From south to north the
 channels are therefore 111.6, 114.8, 107.9 and 113.5 um high.
 
+Across the core, the south and middle rows leave 2199.72 - 1845.98 = 353.7 um, which the script
+shares among their four gaps (two between macros and the two row ends), 88.32 um each on the
+0.46 um site grid. The north row keeps the same gap to the keep-out and between its macros, which
+leaves a west strip of 366 um for the AHB and register logic. The gaps are the only way between the
+channels, because the SRAMs' obstructions cover met1 to met4.
+
 Outline
 ~~~~~~~
 
@@ -648,6 +654,11 @@ rounded to 2200 x 1700 um (1.29:1), which gives 684,749 / (3,740,000 - 2,088,656
 43.7%. The rows and sites trim the core to 2199.72 x 1697.28 um and the keep-out's share to
 289.84 x 288.16 um, so the free area is 1,561,365 um\ :sup:`2` and the same cells fill 43.9%. The
 floorplan check (``make -f flow/flow.mk flow-check``) reports the placed figure.
+
+At RTL freeze (commit d75ac34) the placement in this outline measured 678,316 um\ :sup:`2` of
+standard cells, 43.4% of the free area (run ``c0`` in runs/outline_44.rst). The same arithmetic
+gives 678,316 / 0.44 + 2,088,656 + 84,100 = 3,714,383 um\ :sup:`2`, or 2,197 x 1,690 um at 1.3:1,
+which rounds to the same 2200 x 1700 um core, so the outline stands.
 
 Budgets
 -------

@@ -31,7 +31,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Detailed routing
-# The router stops after 20 iterations; what it leaves is counted by the
-# sign-off routing check.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router stops after eight iterations to bound its run time, and
+# antennas are repaired at global routing only, since each repair after
+# detailed routing routes the whole block again. What is left is counted by
+# the sign-off routing and antenna checks.
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
