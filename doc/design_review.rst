@@ -137,3 +137,36 @@ Second review
      - A 256-bit map of the flows updated in the current PI interval, cleared at each boundary,
        replaces the epoch.
      - ``aqm`` (one classic arrival every four PI intervals)
+
+Findings of the layout
+----------------------
+
+These faults were found by runs of the flow, not by a review. A fix that changes the architecture
+gets the same review as the plan before it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The SRAMs' obstructions cover met1 and met2 (99.5%), met3 (96.8%) and met4 (97.8%), so the
+       three macro rows leave only their gaps and row ends, about 354 um a row, for every wire
+       between channels. About 770 nets cross the middle row and 570 to 790 each other row, against
+       about 760 vertical tracks through a row's gaps, and global routing overflows (89,562 tracks
+       at 44%, 56,224 with the core grown to 33%).
+     - high
+     - None yet. Gaps shared equally, clock trees without non-default rules and lower layer
+       adjustments reduced the overflow but did not remove it. A revised macro arrangement or
+       register placement that cuts the crossings needs review before it is built.
+     - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst)
+   * - L-2
+     - The met1 rail of the row below the keep-out's south edge overlapped the keep-out by 0.08 um,
+       so the grid trimmed it and 42 tap VGND pins east of the keep-out edge were unconnected.
+     - medium
+     - Rows whose top rail would enter the keep-out are shortened at the keep-out's west edge.
+     - sign-off grid check

@@ -28,11 +28,51 @@ Runs
      - not routed
      - not run
      - 684,749 (50.2%)
+   * - A, core 2200 x 1700 um (44%), RTL 8ebed14
+     - global route, stopped in overflow
+     - -0.81 at 12.2 placed; -1.93 at 12.6 after the tree
+     - -37 at 12.2 placed; -60 at 12.6 after the tree
+     - +0.085 after the tree
+     - not converged after 183 iterations
+     - not routed
+     - 687,076 (44.0%)
+   * - b1, gaps shared, soft blockages, layer shares 0.25 to 0.05, RTL 8ebed14
+     - global route, ten iterations
+     - -2.43 at 12.2 after the tree
+     - -529 at 12.2
+     - +0.100
+     - 107,799
+     - not routed
+     - 694,210 (44.5%)
+   * - b2, as b1 with core 2350 x 1800 um
+     - global route, ten iterations
+     - -1.42 at 12.2 placed
+     - -117 at 12.2 placed
+     - +0.136 placed
+     - 56,224
+     - not routed
+     - 702,153 (34.2%)
+   * - c, placement blockages over the gaps
+     - detailed placement failed (DPL-0033)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - c0, b1 without soft blockages, trees without non-default rules, RTL d75ac34 (freeze)
+     - global route, ten iterations; then the routed run
+     - -0.21 at 12.2 placed; -1.07 at 12.2 after the tree
+     - -8.9 placed; -72 after the tree
+     - +0.075 after the tree
+     - 89,562
+     - see runs/routed.rst
+     - 678,316 (43.4%)
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
-Liberty and are estimates. Both runs are at commit cbf3888 (the settings of the second are the
-committed ones).
+Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
+runs/outline_44.rst; the settings of c0 are the committed ones from commit ff6ab12 on.
 
 First placement
 ---------------
