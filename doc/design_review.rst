@@ -161,8 +161,11 @@ gets the same review as the plan before it is built.
        at 44%, 56,224 with the core grown to 33%).
      - high
      - None yet. Gaps shared equally, clock trees without non-default rules and lower layer
-       adjustments reduced the overflow but did not remove it. A revised macro arrangement or
-       register placement that cuts the crossings needs review before it is built.
+       adjustments reduced the overflow but did not remove it, and with no adjustment at all
+       40,548 tracks stay over. A candidate for review: the south and north rows against the core
+       edges with their write ports in thin outer channels and their read ports facing inward,
+       and QS0 and QS1 as an island in the centre band, so that the logic forms one connected
+       region and only the write buses cross a row.
      - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst)
    * - L-2
      - The met1 rail of the row below the keep-out's south edge overlapped the keep-out by 0.08 um,

@@ -168,11 +168,12 @@ flow-units: $(FLOW_KEYS)/views.done
 	mkdir -p $(FLOW_WORK)/reports
 	FLOW_VERILOG="$(FLOW_VERILOG)" FLOW_SYNTH_LIB=$(word 1,$(FLOW_SYNTH_LIBS)) \
 	  FLOW_MACRO_LIBS="$(wordlist 2,3,$(FLOW_SYNTH_LIBS))" ABC_CLOCK_PERIOD_IN_PS=12200 \
+	  FLOW_UNITS_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*" \
 	  FLOW_UNITS_REPORT=$(FLOW_WORK)/reports/units_$(FLOW_VARIANT).txt \
 	  yosys -c $(FLOW_ROOT)/scripts/flow_units.tcl > $(FLOW_WORK)/logs/units_$(FLOW_VARIANT).log 2>&1
 	@awk '/design hierarchy/ {listing = 1} \
 	  listing && ($$3 == "heather_aqm" || $$3 ~ /[$$]heather_aqm[.]u_[a-z_]+$$/) && !seen[$$3]++ \
-	  {printf "flow_units: %-48s %7d cells %10.0f um2\n", $$3, $$1, $$2}' $(FLOW_WORK)/reports/units_$(FLOW_VARIANT).txt
+	  {printf "flow_units: %-48s %7d cells %10.0f um2 of its own, without submodules\n", $$3, $$1, $$2}' $(FLOW_WORK)/reports/units_$(FLOW_VARIANT).txt
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_KEYS) \

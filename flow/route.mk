@@ -27,8 +27,13 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Go on to detailed routing when overflow is left
 # The routed database is then judged by sign-off's routing check, which
-# counts what detailed routing could not resolve.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+# counts what detailed routing could not resolve. On this floorplan 30
+# congestion iterations left more overflow than ten (106,342 against
+# 89,562 tracks), and repair on the overflowed routes took most of the
+# stage, so the stage stops at ten and timing is repaired after the tree
+# only, with sign-off judging it on extracted parasitics.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
 # The router stops after eight iterations to bound its run time, and

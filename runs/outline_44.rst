@@ -96,4 +96,8 @@ soft blockages, and built the clock trees without non-default rules::
    run  core         met1      met2      met3      met4      total overflow  wirelength
    c0   2200 x 1700  76.7%     76.3%     67.4%     46.9%      89,562         7.04 m
 
-The overflow map shows the gaps between macros full and the rest spilled over the macros.
+The overflow map of ``c0`` (``outline_44_congestion.png``, made by ``scripts/layout_picture.py``
+from the placed cells and the global route's congestion report; red marks a gcell in overflow)
+shows the gaps between macros full and the rest spilled over the macros, where no track is free.
+
+.. image:: outline_44_congestion.png

@@ -16,9 +16,14 @@ read_slang --top heather_aqm --keep-hierarchy --ignore-assertions {*}$::env(FLOW
 hierarchy -check -top heather_aqm
 
 # Map each unit on its own, without flattening
+# Keep out the cells that the flow never uses (probe and low-power cells).
+set dont_use {}
+foreach pattern $::env(FLOW_UNITS_DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
 synth -top heather_aqm
-dfflibmap -liberty $liberty
-abc -liberty $liberty -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+dfflibmap -liberty $liberty {*}$dont_use
+abc -liberty $liberty -D $::env(ABC_CLOCK_PERIOD_IN_PS) {*}$dont_use
 opt_clean -purge
 
 # Report every module and the totals of the hierarchy
