@@ -19,10 +19,10 @@ export POST_CTS_TCL = $(HEATHER_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing
-# The flow's antenna repair runs without margin, so the hook's own repair
-# replaces it.
+# Antennas are not repaired while the floorplan overflows: the repair's
+# incremental routes after its 3,283 diodes had not ended after 30 minutes.
+# The sign-off antenna check counts what is left.
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Go on to detailed routing when overflow is left
@@ -37,8 +37,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
 # The router stops after eight iterations to bound its run time, and
-# antennas are repaired at global routing only, since each repair after
-# detailed routing routes the whole block again. What is left is counted by
-# the sign-off routing and antenna checks.
+# antennas are not repaired after it either, since each repair routes the
+# whole block again. What is left is counted by the sign-off routing and
+# antenna checks.
 export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
