@@ -36,9 +36,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
-# The router stops after eight iterations to bound its run time, and
+# The router stops after two iterations to bound its run time, and
 # antennas are not repaired after it either, since each repair routes the
-# whole block again. What is left is counted by the sign-off routing and
-# antenna checks.
-export DETAILED_ROUTE_END_ITERATION = 8
+# whole block again. On the overflowed floorplan the violations grew from
+# the first iteration to the second (to 389,811 halfway), so more
+# iterations would not have cleaned it. What is left is counted by the
+# sign-off routing and antenna checks.
+export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
