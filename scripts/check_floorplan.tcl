@@ -148,8 +148,20 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "" && [overlaps $box $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]} {
+    # Walk the routed paths, since the wire's own box is not readable from Tcl
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set inside 0
+    $paths begin $wire
+    while {!$inside && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        if {[overlaps [$path_shape cget -shape] $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]} {
+          set inside 1
+        }
+      }
+    }
+    if {$inside} {
       lappend intruders "[$net getName] wiring"
     }
   }

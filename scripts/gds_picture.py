@@ -17,6 +17,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
+# Hide met5 and via4, which carry the power straps over everything
+it = view.begin_layers()
+while not it.at_end():
+    props = it.current()
+    if props.source_layer in (71, 72):
+        props.visible = False
+        view.set_layer_properties(it, props)
+    it.next()
+
 # Hide the cells' insides, so that wires and macros show
 view.set_config("min-inst-label-size", "0")
 top = view.cellview(0).layout().top_cell()
