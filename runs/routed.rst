@@ -32,3 +32,65 @@ Global routing stopped after ten congestion iterations with 89,447 tracks of ove
 wire. Antennas were not repaired: the repair inserted 3,283 diodes and its incremental routes had
 not ended after 30 minutes, so the run was restarted without it. Detailed routing ran two
 iterations at 14 threads (the committed flow pins 8).
+The router left 285,023 violations (422,617 after the first iteration, 304,974 after the second).
+
+The floorplan check passes every item on the routed database but one SRAM pin driver at 10.1 um
+(keep-out free of cells and wires on every layer, pins, layers, macros, chains), and both own
+simulations pass on its netlist::
+
+   scan_shift: PASS 8 chains, 10962 flip-flops
+   reset_xsim: PASS 6 control outputs known from reset to 1024 core_clk cycles after release
+
+Sign-off
+--------
+
+``signoff run signoff/heather_aqm.toml -j 13 -D variant=c0 --record`` on the routed database and
+GDS of ``c0``, in ``func`` and ``shift`` at every corner::
+
+   SIGNOFF FAIL heather_aqm (not signed off): 21 passed; failed: grid, routing, antenna, drc,
+   lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, design, bench, coverage, mutants, size, structure, crossings, equiv, rtl, gatesim
+     - pass (coverage 99.6% and 99.3%, mutants 28 of 30 and 17 of 20)
+     -
+   * - placement, macros, parasitics, corners, constrained, exceptions, sdc
+     - pass
+     -
+   * - power, ir
+     - pass: 161.8 mW (104.6 mW of it the locked macro estimates), drop 0.43% (7.7 mV); estimates
+     - SRAM power is the specification's estimate
+   * - grid
+     - failed only on the stale pending row of the rail below the keep-out, which the shortened
+       rows fixed; the row is removed
+     -
+   * - routing
+     - 36,639 violations (spacing on met1 to met4, cut shorts)
+     - overflowed global route (L-1)
+   * - drc
+     - 73,974 violations, most m1.2 (27,609) and m2.2 (21,749)
+     - same
+   * - lvs
+     - 1,041 shorts, and wires touching the SRAMs' inner met1 at their edges
+     - same
+   * - antenna
+     - 1,016 nets (worst ratio 3,032 against 400)
+     - antenna repair left out while the route overflows
+   * - electrical
+     - 7,082 pins over the 0.75 ns slew at ss, worst 23.4 ns
+     - long detours of the unfinished route
+   * - slack
+     - setup -14.57 ns at ss (func), on the detoured AHB address net; hold -0.26 ns (func) and
+       -2.21 ns (shift); removal -3.0 ns in shift on ``core_rst_n``
+     - detours; the clock spread; hold in shift was not repaired at the shift period
+   * - clocks
+     - port-register skew 1.18 ns (core_clk) and 0.77 ns (hclk) at ss, clock-pin slew 478 ps at tt
+     - coarse balance of the 391 gated branches; detoured clock nets
+
+Every failure stands in ``signoff/pending``. The figures are in runs/signoff.csv. Not run:
+the stepping-B ECO.

@@ -66,8 +66,16 @@ Runs
      - -8.9 placed; -72 after the tree
      - +0.075 after the tree
      - 89,562
-     - see runs/routed.rst
+     - see the routed row
      - 678,316 (43.4%)
+   * - c0 routed (runs/routed.rst)
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - -14.57 at 12.6, ss, extracted
+     - -1,235 (1,956 endpoints)
+     - -0.26 (func), -2.21 (shift)
+     - 89,447
+     - 73,974 (router check 36,639)
+     - 770,044 with the tree and repair
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
