@@ -583,52 +583,106 @@ groups with a common enable: parameter sets, hot-flow table entries, map words a
 Floorplan
 ---------
 
-The core is 2200 x 1700 um, 10 um inside a die of 2220 x 1720 um. The 512x32 macro is 683.1 x
+The core is 2200 x 1688 um, 10 um inside a die of 2220 x 1708 um. The 512x32 macro is 683.1 x
 416.54 um and the 256x32 macro 479.78 x 397.5 um. Macros keep R0 or MX, because their supply pins
-run north-south on met4 and the met5 straps cross them. Three rows, with FS at the west:
+run north-south on met4 and the met5 straps cross them. Their obstructions cover met1 to met4, and
+signals use only met1 to met4, so no signal crosses a macro. The macros therefore stand in two edge
+rows and a centre island, and the logic forms one connected region around the island:
 
-* south row: FS0, DESC0LO, DESC0HI
-* middle row: FS1, QS0, QS1
-* north row: DESC1LO, DESC1HI, with the AHB and register logic west of them and the keep-out east
+.. list-table::
+   :header-rows: 1
 
-The macros of a row stand 40 um apart. The south and middle rows are 479.78 + 2 x 683.1 + 2 x 40 =
-1,926 um long and are centred, with 137 um at each end. The north row ends 40 um west of the
-keep-out, which leaves 464 um west of DESC1LO for the AHB and register logic. The 256x32 macros are
-19 um shorter than the others and share the top edge of their row.
+   * - Row
+     - Macros, west to east
+     - Orientation
+     - Port 0 (write) faces
+     - Port 1 read data faces
+   * - south
+     - DESC0LO, DESC0HI, DESC1LO
+     - R0
+     - the south outer channel
+     - the centre band
+   * - island
+     - QS0, QS1
+     - R0
+     - the south passage
+     - the north passage
+   * - north
+     - FS1, DESC1HI, FS0
+     - MX
+     - the north outer channel
+     - the centre band
 
-Port 1 read data leaves a macro on its north edge in R0 and on its south edge in MX. The south and
-middle rows are placed R0 and the north row MX, so the read pipelines sit in the channels above the
-south and middle rows, and the north row's head reads arrive beside the QS reads that address them.
+Only FS0 reads on port 0 (the sweep), so every write port faces outward and every read port faces
+the logic. The sweep read data of FS0 is captured in the north outer channel at its pins. The QS
+macros are read and written by both pipelines in every slot, so they stand in the centre with both
+ports facing the logic. QS0's port 1 address pins (east edge) face QS1's port 0 address pins (west
+edge), so the two stand 40 um apart, with tapped rows for the drivers of those 16 nets. The north
+row ends at least 30 um west of the keep-out, so that FS0's port 1 address drivers and the
+``core_clk`` root buffer have tapped rows there.
+
+The macro placement script (``flow/macro_place.tcl``) finds the macros by name and places them from
+the settings in ``flow/config.mk``. It sets each macro's top edge 0.8 um above a multiple of 6.9 um,
+where the macro pins fall on the routing tracks, rounding the south row up and the north row down.
+
 The keep-out is a placement and routing blockage on every layer, the power grid included, 300 x
 300 um at the north-east corner of the die.
 
-Pins: ``enq_`` and ``drop_`` on the west edge, ``deq_req_`` and ``deq_rsp_`` on the east edge,
-``ahb_``, ``hclk``, ``hresetn`` and ``ts_count`` on the north edge west of the keep-out with
-``core_clk`` next to the keep-out, ``scan_`` and ``core_rst_n`` on the south edge. Signals use met1
-to met4, and the power grid met4 stripes in the channels and met5 straps over everything.
+Pins: ``enq_`` and ``drop_`` on the west edge of the centre band, ``deq_req_`` and ``deq_rsp_`` on
+the east edge of the centre band, ``ahb_``, ``hclk``, ``hresetn`` and ``ts_count`` on the north
+edge west of the keep-out, ``core_clk`` on the north edge over the north row's east-end gap, and
+``scan_`` and ``core_rst_n`` on the south edge. Signals use met1 to met4, and the power grid met4
+stripes outside the macros and met5 straps over everything.
 
-Channels
-~~~~~~~~
+Rows and channels
+~~~~~~~~~~~~~~~~~
 
-The macro placement script (``flow/macro_place.tcl``) shares the height that three rows of
-416.54 um leave among four channels. On the row grid the core is 1697.28 um high, so each channel is
-(1697.28 - 3 x 416.54) / 4 = 111.9 um. The script then sets each row's top edge 0.8 um above a
-multiple of 6.9 um, where the macro pins fall on the routing tracks. From south to north the
-channels are therefore 111.6, 114.8, 107.9 and 113.5 um high.
+The widths fix which macros stand in the rows. The south row holds three 512x32 macros (2,049 um of
+2,200). West of the keep-out the north row has 1,910 um, which holds one 512x32 and two 256x32
+macros (1,643 um). Two 512x32 macros therefore stand in the centre.
 
-Across the core, the south and middle rows leave 2199.72 - 1845.98 = 353.7 um, which the script
-shares among their four gaps (two between macros and the two row ends), 88.32 um each on the
-0.46 um site grid. The north row keeps the same gap to the keep-out and between its macros, which
-leaves a west strip of 366 um for the AHB and register logic. The gaps are the only way between the
-channels, because the SRAMs' obstructions cover met1 to met4.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - um
+   * - south row gaps (west end, two between, east end)
+     - (2200 - 3 x 683.1) / 4, on the 0.46 um site grid
+     - 37.26
+   * - north row gaps, the east-end gap included
+     - (1910 - 683.1 - 2 x 479.78) / 4, on the site grid
+     - 66.70
+   * - south outer channel
+     - south row bottom (67.26) less the core edge
+     - 56.4
+   * - north outer channel
+     - core edge less the north row top (1643.0)
+     - 54.3
+   * - centre band
+     - from the south row top (483.80) to the DESC1HI bottom (1226.46)
+     - 742.7
+   * - island passages, south and north
+     - (742.7 - 416.54) / 2, with the island's top on the 6.9 um grid
+     - 163.1 each
+   * - island ends, west and east
+     - the inner gap at 0.53 of the core width (below)
+     - 462.8 and 330.7
+
+The island's inner gap stands where the unit sizes put the boundary between the enqueue and AQM
+logic (west) and the dequeue logic (east). From the unit counts above, ``enqueue_front``,
+``aqm_decide`` and ``pi_update`` (10,299 cells) lie west, ``dequeue_front`` and ``drain_rate``
+(8,372 cells) east, and ``queue_state`` and ``descriptor_store`` (11,607 cells) are shared between
+both sides, which gives (10,299 + 5,804) / 30,278 = 0.53 of the width from the west. ``csr`` and
+``ahb_slave`` serve every unit and are left out of the share.
 
 Outline
 ~~~~~~~
 
 Utilization is the placed standard-cell area (with scan and repair, without taps, fill and decap)
 over the core area less the macros and the part of the keep-out inside the core. The outline is
-derived from the placement in a 2150 x 1650 um core at ``HOT_FLOWS`` = 32, which measured
-684,749 um\ :sup:`2` of standard cells (46,452 cells).
+derived at RTL freeze (commit d75ac34), where the placement measured 678,316 um\ :sup:`2` of
+standard cells (run ``c0`` in runs/outline_44.rst).
 
 .. list-table::
    :header-rows: 1
@@ -643,22 +697,19 @@ derived from the placement in a 2150 x 1650 um core at ``HOT_FLOWS`` = 32, which
      - 290 x 290, because the core lies 10 um inside the die
      - 84,100
    * - free area at 44%
-     - 684,749 / 0.44
-     - 1,556,248
+     - 678,316 / 0.44
+     - 1,541,627
    * - core
-     - 1,556,248 + 2,088,656 + 84,100
-     - 3,729,004
+     - 1,541,627 + 2,088,656 + 84,100
+     - 3,714,383
 
-At 1.3:1 that core is 2,202 um wide (the square root of 1.3 x 3,729,004) and 1,694 um high. It is
-rounded to 2200 x 1700 um (1.29:1), which gives 684,749 / (3,740,000 - 2,088,656 - 84,100) =
-43.7%. The rows and sites trim the core to 2199.72 x 1697.28 um and the keep-out's share to
-289.84 x 288.16 um, so the free area is 1,561,365 um\ :sup:`2` and the same cells fill 43.9%. The
-floorplan check (``make -f flow/flow.mk flow-check``) reports the placed figure.
-
-At RTL freeze (commit d75ac34) the placement in this outline measured 678,316 um\ :sup:`2` of
-standard cells, 43.4% of the free area (run ``c0`` in runs/outline_44.rst). The same arithmetic
-gives 678,316 / 0.44 + 2,088,656 + 84,100 = 3,714,383 um\ :sup:`2`, or 2,197 x 1,690 um at 1.3:1,
-which rounds to the same 2200 x 1700 um core, so the outline stands.
+With the core 2200 um wide, that area gives a height of 1,688.4 um, so the core is 2200 x 1688 um
+(3,713,600 um\ :sup:`2`, 1.30:1 for the die) and the die 2220 x 1708 um (3,791,760 um\ :sup:`2`,
+under the 3,795,000 um\ :sup:`2` goal). The same cells fill 678,316 / (3,713,600 - 2,088,656 -
+84,100) = 44.02% of it. The rows and sites trim the core to 2199.72 x 1686.4 um and the keep-out's
+share to 289.84 x 288.16 um, so the free area is about 1,537,400 um\ :sup:`2` and the cells fill 44.1%.
+The floorplan check (``make -f flow/flow.mk flow-check``) reports the placed figure. The first
+outline, 2200 x 1700 um, gave 43.4% and was replaced.
 
 Budgets
 -------

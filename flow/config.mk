@@ -54,13 +54,24 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE :=
 
 # Floorplan outline
-# Derived at RTL freeze in the plan's utilization section from the measured
-# placed cell area (684,749 um2 at 44%, plus macros and keep-out).
+# Derived at RTL freeze in the plan's outline section: 678,316 um2 of placed
+# cells at exactly 44% of the free area, plus macros and keep-out, gives a
+# core of about 3.71 mm2, here 2200 x 1688 um in a die of 2220 x 1708 um.
 export CORE_WIDTH ?= 2200
-export CORE_HEIGHT ?= 1700
+export CORE_HEIGHT ?= 1688
 export CORE_MARGIN_UM ?= 10
 export KEEPOUT_SIZE ?= 300
-export MACRO_GAP ?= 40
+
+# Macro rows (flow/macro_place.tcl)
+# Outer channels of about 50 um hold the write-port drivers; the least gap
+# beside a macro is MACRO_GAP, the north row's east-end gap at least
+# MACRO_EAST_GAP; the island's two macros stand MACRO_ISLAND_GAP apart,
+# with their inner gap at MACRO_ISLAND_WEST_SHARE of the core width.
+export MACRO_OUTER_CHANNEL ?= 50
+export MACRO_GAP ?= 36
+export MACRO_EAST_GAP ?= 30
+export MACRO_ISLAND_GAP ?= 40
+export MACRO_ISLAND_WEST_SHARE ?= 0.53
 export MACRO_HALO ?= 4
 DIE_WIDTH = $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_UM)" | bc)
 DIE_HEIGHT = $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM)" | bc)

@@ -1,15 +1,33 @@
-# SRAM placement
+# SRAM placement: two edge rows and a centre island
+#
+# The SRAMs' obstructions cover met1 to met4, so no signal crosses a macro.
+# The logic therefore forms one connected region (the centre band and the
+# gaps), and each gap carries only the nets of the macros beside it and of
+# the pins beyond it:
+# - south row, R0, over a thin outer channel at the south core edge: three
+#   descriptor macros; port 0 (write data, mask, address) lies in the outer
+#   channel and the gap west of each macro, port 1 read data leaves north;
+# - north row, MX, under a thin outer channel at the north core edge: FS1,
+#   the fourth descriptor macro and FS0, with an east-end gap before the
+#   keep-out for the east macro's port 1 drivers and the clock root;
+# - QS0 and QS1 side by side in R0 as an island in the centre band, apart by
+#   MACRO_ISLAND_GAP so that QS0's port 1 address pins and QS1's port 0
+#   address pins, which face each other, have their drivers within reach.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set gap $::env(MACRO_GAP)
 set core_x1 [expr {[$core xMin] / double($dbu)}]
 set core_y1 [expr {[$core yMin] / double($dbu)}]
 set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 set keepout_x1 [expr {[$die xMax] / double($dbu) - $::env(KEEPOUT_SIZE)}]
+set outer $::env(MACRO_OUTER_CHANNEL)
+set island_gap $::env(MACRO_ISLAND_GAP)
+set island_share $::env(MACRO_ISLAND_WEST_SHARE)
+set east_gap_min $::env(MACRO_EAST_GAP)
+set gap_min $::env(MACRO_GAP)
 
 proc sram_by_name {pattern} {
   set found {}
@@ -33,10 +51,18 @@ proc macro_height {inst} {
 }
 
 # Put a top edge 0.8 um above a multiple of 6.9 um
-# The closing notes found SRAM rows at this offset routed on the sky130
-# track grid, while offsets of 2.5 and 3.6 um overflowed at the pins.
-proc snap_top {top} {
-  return [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
+# SRAM rows at this offset routed on the sky130 track grid, while offsets of
+# 2.5 and 3.6 um overflowed at the pins. Rounding down keeps a south edge
+# clear of what lies below; rounding up keeps a north edge clear of what
+# lies above.
+proc snap_top {top {direction nearest}} {
+  set steps [expr {($top - 0.8) / 6.9}]
+  switch $direction {
+    down {set steps [expr {floor($steps)}]}
+    up {set steps [expr {ceil($steps)}]}
+    default {set steps [expr {round($steps)}]}
+  }
+  return [expr {$steps * 6.9 + 0.8}]
 }
 
 proc snap_site {x} {
@@ -49,7 +75,16 @@ proc place_sram {inst x top orientation} {
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "macro_place: %-40s %-3s %9.3f %9.3f" [$inst getName] $orientation $x $y]
+  puts [format "macro_place: %-40s %-3s x %9.3f to %9.3f  y %9.3f to %9.3f" [$inst getName] \
+    $orientation $x [expr {$x + [macro_width $inst]}] $y $top]
+}
+
+proc row_width {row} {
+  set width 0.0
+  foreach inst $row {
+    set width [expr {$width + [macro_width $inst]}]
+  }
+  return $width
 }
 
 # Find the eight SRAMs
@@ -62,58 +97,58 @@ set desc0hi [sram_by_name *u_descriptor_store*u_desc0hi*u_macro]
 set desc1lo [sram_by_name *u_descriptor_store*u_desc1lo*u_macro]
 set desc1hi [sram_by_name *u_descriptor_store*u_desc1hi*u_macro]
 
-# Share the height among four channels
-set row_height [macro_height $qs0]
-set channel [expr {($core_y2 - $core_y1 - 3 * $row_height) / 4.0}]
-set south_top [snap_top [expr {$core_y1 + $channel + $row_height}]]
-set middle_top [snap_top [expr {$south_top + $channel + $row_height}]]
-set north_top [snap_top [expr {$core_y2 - $channel}]]
-puts [format "macro_place: channels of %.1f um, row tops %.2f %.2f %.2f" \
-  $channel $south_top $middle_top $north_top]
-
-# Orientation of the rows
-# Port 1 read data (dout1) leaves on the north edge in R0 and on the south
-# edge in MX, and port 0 write data, mask and dout0 on the other one. The
-# south row reads into the channel above it, where the descriptor bank 0
-# and FS0 read pipelines sit. The middle row reads into the channel above it
-# as well, where the QS read pipeline and the dequeue bypass sit. The north
-# row is mirrored, so the bank 1 head reads come out into that same channel
-# beside the QS reads that address them, and its writes face the top
-# channel next to the AHB and register logic.
-set south_orient R0
-set middle_orient R0
-set north_orient MX
-
-# Share the width among the gaps
-# One gap width separates macros from each other, from the row ends and
-# from the keep-out. The south and middle rows are the widest, and their
-# four gaps share the width that their macros leave; MACRO_GAP is the least.
-set widest 0.0
-foreach row [list [list $fs0 $desc0lo $desc0hi] [list $fs1 $qs0 $qs1]] {
-  set width 0.0
-  foreach inst $row {
-    set width [expr {$width + [macro_width $inst]}]
-  }
-  set widest [expr {max($widest, $width)}]
+# South row: R0 over the south outer channel, gaps shared on the site grid
+# The row's four gaps (west end, two between macros, east end) share what
+# the three macros leave of the core width.
+set south [list $desc0lo $desc0hi $desc1lo]
+set south_gap [expr {floor(($core_x2 - $core_x1 - [row_width $south]) / 4.0 / 0.46) * 0.46}]
+if {$south_gap < $gap_min} {
+  utl::error FLW 911 "south row gaps of $south_gap um are below MACRO_GAP ($gap_min um)"
 }
-set gap [expr {max($gap, floor(($core_x2 - $core_x1 - $widest) / 4.0 / 0.46) * 0.46)}]
-puts [format "macro_place: gaps of %.2f um" $gap]
-
-# Place the south and middle rows from the west end
-foreach {row top orient} [list [list $fs0 $desc0lo $desc0hi] $south_top $south_orient \
-                               [list $fs1 $qs0 $qs1] $middle_top $middle_orient] {
-  set x [snap_site [expr {$core_x1 + $gap}]]
-  foreach inst $row {
-    place_sram $inst $x $top $orient
-    set x [snap_site [expr {$x + [macro_width $inst] + $gap}]]
-  }
+set south_top [snap_top [expr {$core_y1 + $outer + [macro_height $desc0lo]}] up]
+set x [snap_site [expr {$core_x1 + $south_gap}]]
+foreach inst $south {
+  place_sram $inst $x $south_top R0
+  set x [snap_site [expr {$x + [macro_width $inst] + $south_gap}]]
 }
+puts [format "macro_place: south row gaps %.2f um, outer channel %.2f um" $south_gap \
+  [expr {$south_top - [macro_height $desc0lo] - $core_y1}]]
 
-# Pack the north row against the keep-out, one gap away
-set x [snap_site [expr {$keepout_x1 - $gap - [macro_width $desc1hi]}]]
-place_sram $desc1hi $x $north_top $north_orient
-set x [snap_site [expr {$x - $gap - [macro_width $desc1lo]}]]
-place_sram $desc1lo $x $north_top $north_orient
-if {$x - $core_x1 < 14.0} {
-  utl::error FLW 911 "north row leaves [expr {$x - $core_x1}] um west of DESC1LO"
+# North row: MX under the north outer channel, west of the keep-out
+# FS1 (AQM side) in the west, FS0 (dequeue side) in the east. The four gaps
+# share the width west of the keep-out; the east-end gap must keep at least
+# MACRO_EAST_GAP for the clock root and FS0's port 1 address drivers.
+set north [list $fs1 $desc1hi $fs0]
+set north_gap [expr {floor(($keepout_x1 - $core_x1 - [row_width $north]) / 4.0 / 0.46) * 0.46}]
+if {$north_gap < $east_gap_min || $north_gap < $gap_min} {
+  utl::error FLW 912 "north row gaps of $north_gap um are below MACRO_EAST_GAP or MACRO_GAP"
 }
+set north_top [snap_top [expr {$core_y2 - $outer}] down]
+set x [snap_site [expr {$core_x1 + $north_gap}]]
+set north_bottom $north_top
+foreach inst $north {
+  place_sram $inst $x $north_top MX
+  set north_bottom [expr {min($north_bottom, $north_top - [macro_height $inst])}]
+  set x [snap_site [expr {$x + [macro_width $inst] + $north_gap}]]
+}
+set east_gap [expr {$keepout_x1 - ($x - $north_gap)}]
+puts [format "macro_place: north row gaps %.2f um, east-end gap %.2f um, outer channel %.2f um" \
+  $north_gap $east_gap [expr {$core_y2 - $north_top}]]
+
+# Centre island: QS0 west, QS1 east, both R0
+# The inner gap's centre stands at MACRO_ISLAND_WEST_SHARE of the core width,
+# where the unit sizes put the boundary between the enqueue and AQM logic
+# (west) and the dequeue logic (east); the island is centred vertically in
+# the band between the rows.
+set island_gap [snap_site $island_gap]
+set centre_x [expr {$core_x1 + $island_share * ($core_x2 - $core_x1)}]
+set qs0_x [snap_site [expr {$centre_x - $island_gap / 2.0 - [macro_width $qs0]}]]
+set qs1_x [snap_site [expr {$qs0_x + [macro_width $qs0] + $island_gap}]]
+set band_mid [expr {($south_top + $north_bottom) / 2.0}]
+set island_top [snap_top [expr {$band_mid + [macro_height $qs0] / 2.0}]]
+place_sram $qs0 $qs0_x $island_top R0
+place_sram $qs1 $qs1_x $island_top R0
+puts [format "macro_place: centre band %.2f to %.2f um, island passages %.2f (south) and %.2f (north) um high,\
+  ends %.2f (west) and %.2f (east) um wide" $south_top $north_bottom \
+  [expr {$island_top - [macro_height $qs0] - $south_top}] [expr {$north_bottom - $island_top}] \
+  [expr {$qs0_x - $core_x1}] [expr {$core_x2 - $qs1_x - [macro_width $qs1]}]]

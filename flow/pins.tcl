@@ -21,18 +21,43 @@ proc ports_like {args} {
   return $names
 }
 
-# Enqueue and drop return on the west edge
-set_io_pin_constraint -region left:* -pin_names [ports_like enq_* drop_*]
+# Centre band between the edge rows
+# The band runs from the highest macro top south of the core's middle to the
+# lowest macro bottom north of it, less the island, whose ends are open.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set band_y1 [expr {[$core yMin] / double($dbu)}]
+set band_y2 [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set band_y1 [expr {max($band_y1, [$box yMax] / double($dbu))}]
+  } elseif {[$box yMin] > $middle} {
+    set band_y2 [expr {min($band_y2, [$box yMin] / double($dbu))}]
+  }
+}
+if {$band_y2 - $band_y1 < 200} {
+  utl::error FLW 921 "centre band from $band_y1 to $band_y2 um is too narrow for the pins"
+}
+set band_pins [list [expr {$band_y1 + 20}] [expr {$band_y2 - 20}]]
+puts [format "pins: centre band %.1f to %.1f um" $band_y1 $band_y2]
 
-# Channel scheduler buses on the east edge, below the keep-out
-set_io_pin_constraint -region right:0-[expr {$keepout_y - 20}] \
+# Enqueue and drop return on the west edge of the centre band
+set_io_pin_constraint -region left:[join $band_pins -] -pin_names [ports_like enq_* drop_*]
+
+# Channel scheduler buses on the east edge of the centre band
+set_io_pin_constraint -region right:[join $band_pins -] \
   -pin_names [ports_like deq_req_* deq_rsp_*]
 
 # AHB, timestamp and hclk on the north edge, west of the keep-out
 set_io_pin_constraint -region top:0-[expr {$keepout_x - 80}] \
   -pin_names [ports_like ahb_* hclk hresetn ts_count*]
 
-# core_clk comes from the PLL in the keep-out, so it enters beside it
+# core_clk comes from the PLL in the keep-out, so it enters beside it, over
+# the north row's east-end gap
 set_io_pin_constraint -region top:[expr {$keepout_x - 60}]-[expr {$keepout_x - 20}] \
   -pin_names [ports_like core_clk]
 
