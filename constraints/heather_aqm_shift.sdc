@@ -18,6 +18,14 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high: every scan flip-flop shifts
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets
+# Hold core_rst_n high: the tester keeps it released for the whole shift,
+# because with scan_mode high it clears every core flip-flop straight from
+# the port, chains included
+set_case_analysis 1 [get_ports core_rst_n]
+# Hold hresetn high: it clears the hclk chain directly, so the tester keeps it released too
+set_case_analysis 1 [get_ports hresetn]
+
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {core_clk hclk}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
@@ -48,7 +56,7 @@ set budget [expr {0.40 * $shift_period}]
 
 # Ports of the core_clk domain, with chains 0 to 6
 set core_inputs [get_ports {enq_valid enq_desc[*] drop_ready deq_req_valid deq_req_channel[*]
-  deq_req_flow[*] ts_count[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  deq_req_flow[*] ts_count[*] core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {enq_ready drop_valid drop_handle[*] deq_req_ready deq_rsp_valid deq_rsp_tag[*]
   deq_rsp_empty deq_rsp_desc[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_edge -max $budget $core_inputs
@@ -66,10 +74,14 @@ set_output_delay {*}$hclk_edge -max $budget $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0.0 $ahb_outputs
 
 # Ports that reach both domains
-# In scan mode core_rst_n resets the core directly and is data to the
-# hclk side's copy of it.
-set shared_inputs [get_ports {core_rst_n scan_en scan_mode}]
+set shared_inputs [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_edge -max $budget $shared_inputs
 set_input_delay {*}$core_edge -min 0.0 $shared_inputs
 set_input_delay {*}$hclk_edge -max $budget -add_delay $shared_inputs
 set_input_delay {*}$hclk_edge -min 0.0 -add_delay $shared_inputs
+
+# Crossings
+# Keep the functional crossing bounds in shift. No chain runs between hclk
+# and core_clk, and with scan_en high every crossing's capturing flip-flop
+# loads its chain input instead, so the crossings carry no shift data.
+source [file join [file dirname [info script]] heather_aqm_crossings.sdc]

@@ -579,6 +579,10 @@ Scan is full scan with eight chains, shifted at 25 MHz in mode ``shift``: seven 
 ``scan_mode`` enables every clock gate, takes each reset directly from its port, and holds every
 SRAM deselected. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, on register
 groups with a common enable: parameter sets, hot-flow table entries, map words and counters.
+While shifting, the tester holds ``scan_mode`` and ``scan_en`` high and both resets released
+(``core_rst_n`` and ``hresetn`` high), because in scan mode either reset clears its chains
+directly. Since no chain crosses a domain, the two shift clocks need no fixed phase. Mode
+``shift`` times neither reset and keeps the crossing bounds of the functional mode.
 
 Floorplan
 ---------

@@ -68,7 +68,7 @@ reason = "Error flag, set at the core_clk edge that raises xfer_ack and kept unt
 
 # Core reset
 # Both entries are for func alone, because scan_mode takes the reset
-# straight from its port and the shift SDC times it as an input.
+# straight from its port, and shift holds it released.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
