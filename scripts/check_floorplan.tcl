@@ -1,9 +1,6 @@
 # Floorplan and scan check
 
-# Utilization fails only with CHECK_FROZEN=1, once the outline is derived
-# from the measured area.
 set settings_file $::env(CHECK_SETTINGS)
-set frozen [expr {[info exists ::env(CHECK_FROZEN)] && $::env(CHECK_FROZEN)}]
 set failures 0
 
 proc result {verdict item text} {
@@ -31,7 +28,7 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-foreach name {MAX_ROUTING_LAYER KEEPOUT_SIZE MACRO_GAP} {
+foreach name {MAX_ROUTING_LAYER KEEPOUT_SIZE MACRO_GAP MACRO_EAST_GAP MACRO_ISLAND_GAP MACRO_OUTER_CHANNEL} {
   if {![dict exists $settings $name]} {
     puts "ERROR: $settings_file does not set $name"
     exit 2
@@ -73,17 +70,19 @@ result [expr {$ratio >= 1.25 && $ratio <= 1.35 ? "PASS" : "FAIL"}] outline $text
 # Macros
 set macros {}
 set macro_area 0.0
-set bad_macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
   }
-  lappend macros $inst
+}
+set bad_macros {}
+if {[llength $macros] != 8} {
+  lappend bad_macros "[llength $macros] macros, 8 expected"
+}
+foreach inst $macros {
   set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
-  if {[$inst getOrient] ni {R0 MX}} {
-    lappend bad_macros "[$inst getName] is [$inst getOrient]"
-  }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
     lappend bad_macros "[$inst getName] is [$inst getPlacementStatus]"
   }
@@ -96,9 +95,118 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Gaps between macros, and to the keep-out
-set minimum_gap [expr {0.9 * [dict get $settings MACRO_GAP]}]
+# Find the SRAMs by name, as the placement script does
+set sram [dict create]
+foreach {role pattern} {
+  desc0lo *u_descriptor_store*u_desc0lo*u_macro
+  desc0hi *u_descriptor_store*u_desc0hi*u_macro
+  desc1lo *u_descriptor_store*u_desc1lo*u_macro
+  fs1 *u_pi_update*u_fs1*u_macro
+  desc1hi *u_descriptor_store*u_desc1hi*u_macro
+  fs0 *u_drain_rate*u_fs0*u_macro
+  qs0 *u_queue_state*u_qs0*u_macro
+  qs1 *u_queue_state*u_qs1*u_macro
+} {
+  set found {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 1} {
+    dict set sram $role [lindex $found 0]
+  } else {
+    lappend bad_macros "$pattern matches [llength $found] macros"
+  }
+}
+
+# Check each row's orientation and outer channel
+# The placement script rounds a row's outer edge away from the core edge to
+# a 6.9 um pitch, so an outer channel may be up to one pitch wider than
+# MACRO_OUTER_CHANNEL.
+set outer [dict get $settings MACRO_OUTER_CHANNEL]
+set channel_pitch 6.9
+set channels {}
+foreach {row orientation roles} {
+  south R0 {desc0lo desc0hi desc1lo}
+  north MX {fs1 desc1hi fs0}
+  island R0 {qs0 qs1}
+} {
+  foreach role $roles {
+    if {![dict exists $sram $role]} {
+      continue
+    }
+    set inst [dict get $sram $role]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+      lappend bad_macros "[$inst getName] is [$inst getOrient], $orientation expected"
+    }
+    switch $row {
+      south {set channel [um [expr {[$box yMin] - [$core yMin]}]]}
+      north {set channel [um [expr {[$core yMax] - [$box yMax]}]]}
+      default {continue}
+    }
+    lappend channels $channel
+    if {$channel < $outer || $channel >= $outer + $channel_pitch} {
+      lappend bad_macros [format "%s %.2f um from the %s core edge, %g to %g um expected" \
+        [$inst getName] $channel $row $outer [expr {$outer + $channel_pitch}]]
+    }
+  }
+}
+set rows_found [expr {[dict size $sram] == 8}]
+
+# North row: FS1, DESC1HI, FS0 from west to east, clear of the keep-out
+set east_gap_min [dict get $settings MACRO_EAST_GAP]
+if {$rows_found} {
+  set fs1_box [[dict get $sram fs1] getBBox]
+  set desc1hi_box [[dict get $sram desc1hi] getBBox]
+  set fs0_box [[dict get $sram fs0] getBBox]
+  if {[$fs1_box xMax] > [$desc1hi_box xMin] || [$desc1hi_box xMax] > [$fs0_box xMin]} {
+    lappend bad_macros "north row not in the order FS1, DESC1HI, FS0 from west to east"
+  }
+  set north_east [expr {max([$fs1_box xMax], [$desc1hi_box xMax], [$fs0_box xMax])}]
+  set east_gap [um [expr {$keepout_x1 - $north_east}]]
+  if {$east_gap < $east_gap_min} {
+    lappend bad_macros [format "north row east-end gap %.2f um before the keep-out, MACRO_EAST_GAP is %g um" \
+      $east_gap $east_gap_min]
+  }
+}
+
+# Island: QS0 and QS1 side by side inside the centre band
+# The island gap may differ from MACRO_ISLAND_GAP by one site (0.46 um),
+# because the placement script puts both macros on the site grid.
+set island_gap_wanted [dict get $settings MACRO_ISLAND_GAP]
+if {$rows_found} {
+  set band_y1 0
+  foreach role {desc0lo desc0hi desc1lo} {
+    set band_y1 [expr {max($band_y1, [[[dict get $sram $role] getBBox] yMax])}]
+  }
+  set band_y2 [$die yMax]
+  foreach role {fs1 desc1hi fs0} {
+    set band_y2 [expr {min($band_y2, [[[dict get $sram $role] getBBox] yMin])}]
+  }
+  set qs0_box [[dict get $sram qs0] getBBox]
+  set qs1_box [[dict get $sram qs1] getBBox]
+  set island_gap [um [expr {[$qs1_box xMin] - [$qs0_box xMax]}]]
+  if {abs($island_gap - $island_gap_wanted) > 0.46} {
+    lappend bad_macros [format "island gap %.2f um from QS0 east to QS1 west, MACRO_ISLAND_GAP is %g um (within 0.46 um)" \
+      $island_gap $island_gap_wanted]
+  }
+  if {[$qs0_box yMin] != [$qs1_box yMin]} {
+    lappend bad_macros "QS0 and QS1 not at the same height"
+  }
+  foreach box [list $qs0_box $qs1_box] role {qs0 qs1} {
+    if {[$box yMin] < $band_y1 || [$box yMax] > $band_y2} {
+      lappend bad_macros [format "%s outside the centre band (%.2f to %.2f um)" \
+        [[dict get $sram $role] getName] [um $band_y1] [um $band_y2]]
+    }
+  }
+}
+
+# Gaps between macros, and to the core edges
+set minimum_gap [dict get $settings MACRO_GAP]
 set smallest 1e9
+set closest ""
 foreach first $macros {
   set a [$first getBBox]
   foreach second $macros {
@@ -109,19 +217,27 @@ foreach first $macros {
     set dx [um [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
     set dy [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
     set gap [expr {max($dx, $dy)}]
-    set smallest [expr {min($smallest, $gap)}]
+    if {$gap < $smallest} {
+      set smallest $gap
+      set closest "[$first getName] and [$second getName]"
+    }
   }
-  set dx [um [expr {$keepout_x1 - [$a xMax]}]]
-  set dy [um [expr {$keepout_y1 - [$a yMax]}]]
-  set smallest [expr {min($smallest, max($dx, $dy))}]
+  set edge [um [expr {min([$a xMin] - [$core xMin], [$core xMax] - [$a xMax],
+                          [$a yMin] - [$core yMin], [$core yMax] - [$a yMax])}]]
+  if {$edge < $smallest} {
+    set smallest $edge
+    set closest "[$first getName] and the core edge"
+  }
 }
-if {[llength $macros] != 8} {
-  lappend bad_macros "[llength $macros] macros, 8 expected"
-} elseif {$smallest < $minimum_gap} {
-  lappend bad_macros [format "smallest gap %.1f um, %.1f um needed" $smallest $minimum_gap]
+if {$smallest < $minimum_gap} {
+  lappend bad_macros [format "smallest gap %.2f um between %s, MACRO_GAP is %g um" $smallest $closest $minimum_gap]
 }
 if {[llength $bad_macros] == 0} {
-  result PASS macros [format "8 macros in R0 or MX, fixed, smallest gap %.1f um" $smallest]
+  set text [format "south row R0 and north row MX %.2f to %.2f um from the core edges, east-end gap %.2f um," \
+    [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels] $east_gap]
+  append text [format " island R0 %.2f um apart in the band %.2f to %.2f um, smallest gap %.2f um" \
+    $island_gap [um $band_y1] [um $band_y2] $smallest]
+  result PASS macros $text
 } else {
   result FAIL macros [join $bad_macros "; "]
 }
@@ -209,9 +325,10 @@ if {[llength $intruders] == 0} {
 }
 
 # Pin sides
-# West: enq_, drop_. East: deq_req_, deq_rsp_, below the keep-out. North,
-# west of the keep-out: ahb_, hclk, hresetn, ts_count, with core_clk within
-# 100 um of it. South: scan_, core_rst_n. Pins on met2 or met3.
+# West: enq_, drop_. East: deq_req_, deq_rsp_. Both within the centre band
+# between the edge rows. North, west of the keep-out: ahb_, hclk, hresetn,
+# ts_count, and core_clk over the north row's east-end gap. South: scan_,
+# core_rst_n. Pins on met2 or met3.
 proc pin_side {bterm} {
   global die
   set sides {}
@@ -235,6 +352,9 @@ proc pin_side {bterm} {
 
 set misplaced {}
 set signal_pins 0
+if {!$rows_found} {
+  lappend misplaced "macro rows not found, so the centre band and the east-end gap are unknown"
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -249,6 +369,10 @@ foreach bterm [$block getBTerms] {
     default {set wanted unknown}
   }
   set sides [pin_side $bterm]
+  if {[llength $sides] == 0} {
+    lappend misplaced "$name not placed"
+    continue
+  }
   if {$sides ne $wanted} {
     lappend misplaced "$name on [join $sides /] (wanted $wanted)"
     continue
@@ -259,14 +383,18 @@ foreach bterm [$block getBTerms] {
       if {$layer ni {met2 met3}} {
         lappend misplaced "$name on $layer"
       }
-      if {$wanted eq "east" && [$box yMax] > $keepout_y1} {
-        lappend misplaced "$name beside the keep-out"
+      if {$wanted in {west east} && $rows_found
+          && ([$box yMin] < $band_y1 || [$box yMax] > $band_y2)} {
+        lappend misplaced [format "%s at y %.2f um, outside the centre band (%.2f to %.2f um)" \
+          $name [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $band_y1] [um $band_y2]]
       }
       if {$wanted eq "north" && [$box xMax] > $keepout_x1} {
         lappend misplaced "$name above the keep-out"
       }
-      if {$name eq "core_clk" && [um [expr {$keepout_x1 - [$box xMax]}]] > 100.0} {
-        lappend misplaced [format "core_clk %.0f um from the keep-out" [um [expr {$keepout_x1 - [$box xMax]}]]]
+      if {$name eq "core_clk" && $rows_found
+          && ([$box xMin] < $north_east || [$box xMax] > $keepout_x1)} {
+        lappend misplaced [format "core_clk at x %.2f um, not over the east-end gap (%.2f to %.2f um)" \
+          [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um $north_east] [um $keepout_x1]]
       }
     }
   }
@@ -274,7 +402,8 @@ foreach bterm [$block getBTerms] {
 if {$signal_pins == 0} {
   result FAIL pins "no signal pins"
 } elseif {[llength $misplaced] == 0} {
-  result PASS pins "$signal_pins signal pins on their edges, on met2 or met3"
+  result PASS pins [format "%d signal pins on their edges, on met2 or met3, west and east pins within %.2f to %.2f um" \
+    $signal_pins [um $band_y1] [um $band_y2]]
 } else {
   result FAIL pins "[join [lrange $misplaced 0 9] {; }] ([llength $misplaced] in all)"
 }
@@ -588,7 +717,8 @@ if {[llength $chain_faults] == 0} {
 
 # Utilization
 # Placed standard cells with scan and repair, without taps, fill and
-# decap, over the core less the macros and the keep-out.
+# decap, over the core less the macros and the keep-out. The target is 44%
+# in whole percent, so a figure from 43.5% up to 44.5% meets it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -602,10 +732,9 @@ set keepout_core_x [um [expr {max(0, [$core xMax] - $keepout_x1)}]]
 set keepout_core_y [um [expr {max(0, [$core yMax] - $keepout_y1)}]]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $keepout_core_x * $keepout_core_y}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-set text [format "%.1f%% (%.0f um2 of cells over %.0f um2), target 44%%" $utilization $cell_area $free_area]
-if {!$frozen} {
-  result PASS utilization "$text, reported only until the outline is frozen"
-} elseif {abs($utilization - 44.0) <= 1.0} {
+set text [format "%.2f%% (%.0f um2 of cells over %.0f um2 free), 44%% wanted (43.5%% to 44.5%%)" \
+  $utilization $cell_area $free_area]
+if {$utilization >= 43.5 && $utilization < 44.5} {
   result PASS utilization $text
 } else {
   result FAIL utilization $text
