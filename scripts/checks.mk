@@ -65,3 +65,47 @@ checks-test: $(CHECKS_NETLIST)
 	  done < tests/cases/$${check}_cases.txt; \
 	done; \
 	echo "checks-test: $$missed missed"; [ $$missed -eq 0 ]
+
+# Routing budget of the gaps, the island passages and the outer channels
+# The database is no prerequisite, so a missing one fails the check rather
+# than starting the flow.
+ROUTE_BUDGET_DB ?= $(CHECKS_RESULTS)/3_place.odb
+ROUTE_BUDGET_SETTINGS ?= $(CHECKS_ROOT)/flow/pre_global_route.tcl
+
+.PHONY: route-budget route-budget-test
+
+route-budget:
+	ROUTE_BUDGET_DB=$(ROUTE_BUDGET_DB) ROUTE_BUDGET_SETTINGS=$(ROUTE_BUDGET_SETTINGS) \
+	  openroad -no_init -exit $(CHECKS_ROOT)/scripts/route_budget.tcl
+
+# The budget against its bad inputs
+# Each case names a layout (a DEF, or a database that must not exist), the
+# layer settings and a line that the check must print. A case that expects
+# anything but a pass must also end the check with an error.
+route-budget-test:
+	@cd $(CHECKS_ROOT) && mkdir -p $(CHECKS_WORK)/cases && missed=0 && number=0 && \
+	while read layout settings expected; do \
+	  case "$$layout" in ""|"#"*) continue ;; esac; \
+	  number=$$((number + 1)); \
+	  log=$(CHECKS_WORK)/cases/route_budget_$$number.log; \
+	  echo "route-budget-test: $$layout with $$settings, expecting '$$expected'"; \
+	  case "$$layout" in \
+	    *.odb) input=ROUTE_BUDGET_DB ;; \
+	    *) input=ROUTE_BUDGET_DEF ;; \
+	  esac; \
+	  env $$input=tests/cases/$$layout ROUTE_BUDGET_SETTINGS=$$settings \
+	    FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	    openroad -no_init -exit scripts/route_budget.tcl < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  grep "^ROUTE_BUDGET\|^ERROR\| over$$" $$log | sed 's/^/  /'; \
+	  if ! grep -qF -- "$$expected" $$log; then \
+	    echo "  MISS: line not printed"; missed=$$((missed + 1)); \
+	  elif [ "$$expected" = "ROUTE_BUDGET PASS" ] && [ $$status -ne 0 ]; then \
+	    echo "  MISS: the check failed"; missed=$$((missed + 1)); \
+	  elif [ "$$expected" != "ROUTE_BUDGET PASS" ] && [ $$status -eq 0 ]; then \
+	    echo "  MISS: the check passed"; missed=$$((missed + 1)); \
+	  else \
+	    echo "  ok"; \
+	  fi; \
+	done < tests/cases/route_budget_cases.txt; \
+	echo "route-budget-test: $$missed missed"; [ $$missed -eq 0 ]
