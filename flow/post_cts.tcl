@@ -8,6 +8,9 @@ source [file join $::env(HEATHER_ROOT) flow heather_aqm_flow.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the SRAM read clocks and buffer far clock pins
+source [file join $::env(HEATHER_ROOT) flow post_cts_clock.tcl]
+
 # Report the tree before repair
 source [file join $::env(HEATHER_ROOT) scripts clock_report.tcl]
 

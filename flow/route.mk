@@ -1,15 +1,20 @@
 # Heather-AQM clock tree and routing settings
 
 # Clock tree
-# Repair waits for POST_CTS_TCL, which reads the constraints again with the
-# tree built, so that port budgets count from the mean clock arrival.
-export PRE_CTS_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl
+# Root buffers at the clock pins and one clock gate per group of registers
+# within 300 um: the gates sat up to 1.7 mm from their registers, and the
+# part of a gated branch below its gate took 1.0 to 4.6 ns, which the tree
+# builder then padded into a 2.9 ns spread.
+export PRE_CTS_TCL = $(HEATHER_ROOT)/flow/pre_cts_clock.tcl
 
-# Build the trees without non-default rules
+# Build the trees without non-default rules, and cluster the gates and
+# SRAM pins of the macro tree by 8 within 150 um
 # Global routing dropped the double-spacing rule from 821 clock nets in
-# rounds to reduce overflow; without it from the start, the router gets
-# that capacity at once.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# rounds to reduce overflow, so the router gets that capacity at once. The
+# default clustering took groups of 4 up to 1,366 um across, so leaf nets
+# of the macro tree crossed the die.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HEATHER_ROOT)/flow/post_cts.tcl
 
