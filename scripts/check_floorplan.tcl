@@ -203,7 +203,8 @@ if {$rows_found} {
   }
 }
 
-# Gaps between macros, and to the core edges
+# Gaps between macros, and to the west and east core edges
+# The outer channels to the south and north edges have their own rule above.
 set minimum_gap [dict get $settings MACRO_GAP]
 set smallest 1e9
 set closest ""
@@ -222,8 +223,7 @@ foreach first $macros {
       set closest "[$first getName] and [$second getName]"
     }
   }
-  set edge [um [expr {min([$a xMin] - [$core xMin], [$core xMax] - [$a xMax],
-                          [$a yMin] - [$core yMin], [$core yMax] - [$a yMax])}]]
+  set edge [um [expr {min([$a xMin] - [$core xMin], [$core xMax] - [$a xMax])}]]
   if {$edge < $smallest} {
     set smallest $edge
     set closest "[$first getName] and the core edge"

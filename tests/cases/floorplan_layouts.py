@@ -28,12 +28,12 @@ WIDTH = {SRAM_512: 683.1, SRAM_256: 479.78}
 
 # Macro placement printed by flow/macro_place.tcl (lower-left corner)
 MACROS = {
-    "u_descriptor_store.u_desc0lo.u_macro": (SRAM_512, "R0", 47.38, 67.26),
-    "u_descriptor_store.u_desc0hi.u_macro": (SRAM_512, "R0", 767.74, 67.26),
-    "u_descriptor_store.u_desc1lo.u_macro": (SRAM_512, "R0", 1488.10, 67.26),
-    "u_pi_update.u_fs1.u_macro": (SRAM_256, "MX", 76.82, 1245.50),
-    "u_descriptor_store.u_desc1hi.u_macro": (SRAM_512, "MX", 623.30, 1226.46),
-    "u_drain_rate.u_fs0.u_macro": (SRAM_256, "MX", 1373.10, 1245.50),
+    "u_descriptor_store.u_desc0lo.u_macro": (SRAM_512, "R0", 47.38, 46.56),
+    "u_descriptor_store.u_desc0hi.u_macro": (SRAM_512, "R0", 767.74, 46.56),
+    "u_descriptor_store.u_desc1lo.u_macro": (SRAM_512, "R0", 1488.10, 46.56),
+    "u_pi_update.u_fs1.u_macro": (SRAM_256, "MX", 76.82, 1266.20),
+    "u_descriptor_store.u_desc1hi.u_macro": (SRAM_512, "MX", 623.30, 1247.16),
+    "u_drain_rate.u_fs0.u_macro": (SRAM_256, "MX", 1373.10, 1266.20),
     "u_queue_state.u_qs0.u_macro": (SRAM_512, "R0", 472.88, 646.86),
     "u_queue_state.u_qs1.u_macro": (SRAM_512, "R0", 1196.00, 646.86),
 }

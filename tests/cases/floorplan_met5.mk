@@ -2,7 +2,7 @@
 # Flow settings with signals allowed on met5
 export MAX_ROUTING_LAYER = met5
 export KEEPOUT_SIZE ?= 300
-export MACRO_OUTER_CHANNEL ?= 50
+export MACRO_OUTER_CHANNEL ?= 30
 export MACRO_GAP ?= 36
 export MACRO_EAST_GAP ?= 30
 export MACRO_ISLAND_GAP ?= 40
