@@ -11,6 +11,7 @@ all: flow-place
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # Function checks that CI runs on every landing
 test:
@@ -24,8 +25,9 @@ early: flow-place
 ci: test flow-place flow-check flow-check-test early
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks on the final database; every step runs, and the
-# target fails if any of them failed
+# project's own checks on the final database, the stepping-B ECO with its
+# own sign-off, and the hand-off views; every step runs, and the target
+# fails if any of them failed
 FINAL = build/flow/results/sky130hd/heather_aqm/base/6_final.odb
 signoff: flow-final
 	@failed=0; \
@@ -33,6 +35,9 @@ signoff: flow-final
 	$(MAKE) --no-print-directory scan-sim xsim CHECKS_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory checks-test CHECKS_STAGE=6_final || failed=1; \
 	$(SIGNOFF) run $(CONFIG) || failed=1; \
+	$(MAKE) --no-print-directory eco-b || failed=1; \
+	$(SIGNOFF) run signoff/heather_aqm_b.toml || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
 	[ $$failed -eq 0 ]
 
 clean:

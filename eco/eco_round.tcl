@@ -1,0 +1,292 @@
+# Stepping-B timing ECO round
+
+set round $::env(ECO_ROUND)
+set round_dir $::env(ECO_ROUND_DIR)
+set limit_pct $::env(ECO_TOUCH_LIMIT_PCT)
+puts "eco_round: round $round from $::env(ECO_INPUT_DB)"
+
+# Read both corners and the routed database
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_INPUT_DB)
+set block [ord::get_db_block]
+
+# Read the stepping-B constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(HEATHER_ROOT)/eco/heather_aqm_b_flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the extracted parasitics of each corner
+set parasitics $::env(ECO_INPUT_PARASITICS)
+read_spef -corner slow $parasitics/ss_100C_1v60.spef
+read_spef -corner fast $parasitics/ff_n40C_1v95.spef
+
+# Report the start
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Take the fill out
+remove_fillers
+
+# Record every instance and the pins of every signal net
+set placed_before {}
+set counted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set placed_before [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+  if {[string match CORE* [$master getType]] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    incr counted
+  }
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Keep the clock tree and the registers as they are
+# The timer's clock network and every net typed CLOCK are kept. Their
+# buffers and inverters are kept whole. Clock gates and registers are kept
+# from resizing by their cell families instead, because hold repair fails
+# (RSZ-3009) when the loads that it buffers are untouchable.
+proc cell_family {master} {
+  return [regsub {_[0-9]+$} $master {_*}]
+}
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] $net
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] $net
+  }
+}
+set kept_cells 0
+set families {}
+dict for {name net} $clock_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set data_inputs 0
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![dict exists $clock_nets [[$input getNet] getName]]} {
+        incr data_inputs
+      }
+    }
+    if {$data_inputs == 0} {
+      $inst setDoNotTouch 1
+      incr kept_cells
+    } else {
+      dict set families [cell_family [[$inst getMaster] getName]] 1
+    }
+  }
+}
+foreach cell [all_registers -cells] {
+  dict set families [cell_family [[[sta::sta_to_db_inst $cell] getMaster] getName]] 1
+}
+set_dont_use [dict keys $families]
+puts "eco_round: [dict size $clock_nets] clock nets and $kept_cells clock buffers kept,\
+  no resizing in [join [lsort [dict keys $families]]]"
+
+# Apply the flow's routing resources, cell list and tie padding
+source $::env(FASTROUTE_TCL)
+source $::env(HEATHER_ROOT)/flow/pre_global_route.tcl
+
+# Repair setup, then hold
+# The flow lets global routing end in overflow, and the incremental routes
+# that repair makes for its changed nets follow the same rule.
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  {*}$::env(ECO_SETUP_ARGS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $limit_pct -verbose
+
+# Report the repair
+# Changed nets are estimated from their global routes until the next
+# extraction.
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Find the instances added, removed and resized
+proc find_changes {block placed_before} {
+  set changes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $placed_before $name]} {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set changes $name [list added $master]
+      }
+    } elseif {[lindex [dict get $placed_before $name] 0] ne $master} {
+      dict set changes $name [list resized [lindex [dict get $placed_before $name] 0] $master]
+    }
+  }
+  dict for {name before} $placed_before {
+    if {[$block findInst $name] eq "NULL"} {
+      dict set changes $name [list removed [lindex $before 0]]
+    }
+  }
+  return $changes
+}
+set changes [find_changes $block $placed_before]
+
+# Legalize the new and resized cells alone
+# Every other placed cell is locked for detailed placement and released
+# after it, so that it keeps its site.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changes [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Add the moved cells
+proc find_moves {block placed_before changes} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name before} $placed_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $before master x_before y_before
+    if {$x != $x_before || $y != $y_before} {
+      set move [format "%.3f %.3f" [expr {double($x - $x_before) / $dbu}] [expr {double($y - $y_before) / $dbu}]]
+      if {[dict exists $changes $name]} {
+        dict lappend changes $name moved {*}$move
+      } else {
+        dict set changes $name [list moved {*}$move]
+      }
+    }
+  }
+  return $changes
+}
+set changes [find_moves $block $placed_before $changes]
+
+# Write the list of changes and stop above the limit
+proc write_changes {changes counted round round_dir limit_pct} {
+  set counts {added 0 removed 0 resized 0 moved 0}
+  set list [open $round_dir/changes.txt w]
+  foreach name [lsort [dict keys $changes]] {
+    set change [dict get $changes $name]
+    puts $list "$name $change"
+    foreach kind {added removed resized moved} {
+      if {$kind in $change} {
+        dict incr counts $kind
+      }
+    }
+  }
+  set touched [dict size $changes]
+  set share [expr {100.0 * $touched / $counted}]
+  set summary [format "round %s touched %d of %d instances (%.2f%%): %d added, %d removed, %d resized, %d moved" \
+    $round $touched $counted $share [dict get $counts added] [dict get $counts removed] \
+    [dict get $counts resized] [dict get $counts moved]]
+  puts $list $summary
+  close $list
+  puts "eco_round: $summary"
+  if {$share > $limit_pct} {
+    error "eco_round: round $round touched [format %.2f $share]% of the instances, over the limit of $limit_pct%"
+  }
+}
+write_changes $changes $counted $round $round_dir $limit_pct
+
+# Take the wires off every net whose pins changed or moved
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+dict for {name change} $changes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+dict for {name net} $reroute {
+  if {[dict exists $clock_nets $name]} {
+    error "eco_round: clock net $name changed"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_round: [dict size $reroute] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+set route_args [list -output_drc $round_dir/route_drc.rpt -verbose 1]
+foreach {variable option} {
+  OR_SEED -or_seed
+  DETAILED_ROUTE_END_ITERATION -droute_end_iter
+  VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+  VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+# Repair antennas on the new routes, when the flow does
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]} {
+  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+check_antennas -report_file $round_dir/antennas.rpt
+
+# Count the changes again with any diodes
+write_changes [find_moves $block $placed_before [find_changes $block $placed_before]] \
+  $counted $round $round_dir $limit_pct
+
+# Fill and connect supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the round
+write_db $round_dir/eco.odb
+write_sdc -no_timestamp $round_dir/eco.sdc
+puts "eco_round: wrote $round_dir/eco.odb"
