@@ -160,16 +160,64 @@ gets the same review as the plan before it is built.
        about 760 vertical tracks through a row's gaps, and global routing overflows (89,562 tracks
        at 44%, 56,224 with the core grown to 33%).
      - high
-     - None yet. Gaps shared equally, clock trees without non-default rules and lower layer
-       adjustments reduced the overflow but did not remove it, and with no adjustment at all
-       40,548 tracks stay over. A candidate for review: the south and north rows against the core
-       edges with their write ports in thin outer channels and their read ports facing inward,
-       and QS0 and QS1 as an island in the centre band, so that the logic forms one connected
-       region and only the write buses cross a row.
-     - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst)
+     - The floorplan was revised: edge rows with their write ports in outer channels and QS0 and
+       QS1 as an island in the centre band (doc/plan.rst). The rows' gaps and outer channels are
+       now within their routing budget, but the island is not (L-3), and global routing of the
+       revised floorplan still overflows (37,176 to 42,872 tracks). Open.
+     - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst) and of runs
+       ``d1`` to ``d6`` (runs/floorplan_revision.rst)
    * - L-2
      - The met1 rail of the row below the keep-out's south edge overlapped the keep-out by 0.08 um,
        so the grid trimmed it and 42 tap VGND pins east of the keep-out edge were unconnected.
      - medium
      - Rows whose top rail would enter the keep-out are shortened at the keep-out's west edge.
      - sign-off grid check
+   * - L-3
+     - In the revised floorplan a vertical line through the island is crossed by 1,155 to 1,367
+       nets, spread over every unit, against about 1,120 met1 and met3 tracks in the two 184 um
+       passages above and below the island at the layer shares used. The review of the revision
+       expected 130 to 180 nets a passage. Global routing routes the rest over the island and over
+       DESC0HI, where the macros leave no capacity.
+     - high
+     - None found. Thinner outer channels (taller passages), a 278 um column between QS0 and QS1,
+       placement without routability inflation and fences that keep repair buffers out of the
+       narrow gaps each left the overflow within 10% of 40,000 tracks. A fix needs more routing
+       capacity beside the island than the 44% outline on met1 to met4 gives, or a partition of
+       the logic that crosses the island less, and changes the plan.
+     - Routing budget (``make route-budget``) and global routes of runs ``d3`` to ``d6``
+
+Floorplan revision
+------------------
+
+The revised floorplan was reviewed before it was built, and three faults were fixed in the plan.
+The runs of the revised floorplan cover them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Item
+     - Covered by
+     - Result
+   * - FR-1, island macros facing each other's address pins
+     - The floorplan check's driver distances on the placed database, runs ``d1`` to ``d6``
+     - Every driver of the island's 16 facing pins within 10 um; QS0 and QS1 40.02 um apart. One
+       driver of FS1's ``addr1[7]`` on the north edge lies 10.0 um away (``floorplan_drivers``).
+       The routed run was not made.
+   * - FR-2, north row against the keep-out
+     - The floorplan check's macro and driver items, and the clock report after the tree
+     - East-end gap 67.12 um; FS0's port 1 drivers within 10 um; the ``core_clk`` root
+       ``clkbuf_16`` stands in the gap under the pin.
+   * - FR-3, utilization of the first outline
+     - The sign-off goal on ``die_area_um2`` and the floorplan check's utilization
+     - Die 2220 x 1708 um (3,791,760 um\ :sup:`2`). Placed utilization 43.6% (``d3``) and 42.6%
+       (``d5``) against the band of 43.5% to 44.5%; the figure moves with the repair buffers of
+       each placement.
+   * - Clock spread across gated branches
+     - The project's clock report before and after (runs/floorplan_revision.rst)
+     - Late spread 2.90 ns with the stock tree (``d1``), 0.99 to 1.28 ns with gates split by
+       group and a root buffer at the pin (``d3``, ``d5``).
+   * - Shift-mode removal and hold
+     - Sign-off timing of ``shift`` (``--only slack``) on the routed database of run ``c0``
+     - Removal -3.0 ns is no longer timed (the tester holds both resets released), shift hold
+       -2.21 to -0.26 ns, equal to func; the rest follows the detoured routes of ``c0``.

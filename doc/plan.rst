@@ -584,6 +584,28 @@ While shifting, the tester holds ``scan_mode`` and ``scan_en`` high and both res
 directly. Since no chain crosses a domain, the two shift clocks need no fixed phase. Mode
 ``shift`` times neither reset and keeps the crossing bounds of the functional mode.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock starts at a ``sky130_fd_sc_hd__clkbuf_16`` root buffer in the rows under its pin, so the
+port drives no trunk. ``core_clk``'s root stands in the north row's east-end gap beside the keep-out.
+Before the tree is built, the registers of each clock gate are split into groups that lie within
+300 um of each other, and each group gets its own ``sky130_fd_sc_hd__sdlclkp_4`` at the centre of
+its registers (``flow/pre_cts_clock.tcl``). The synthesized gates stood a mean 222 um and up to
+1.7 mm from their registers, and the part of a gated branch below its gate then took 1.0 to 4.6 ns
+at ss, which the tree builder padded into a spread of 2.9 ns. With gates beside their registers
+that part takes 0.8 to 1.1 ns in every branch. After the tree, each SRAM clock pin is brought to
+within about 0.1 ns of the capture flip-flops of its half-period read data, and clock pins over
+0.22 ns at ss (150 ps at tt) get a buffer of their own (``flow/post_cts_clock.tcl``).
+
+Hold repair after the tree, at a 0.1 ns margin at both corners, absorbs a clock spread of about
+0.4 ns at ff (1.1 ns of late arrivals at ss) for about 570 delay buffers, 0.2% of the cell area.
+The stock tree's 1.0 ns at ff (2.9 ns at ss) took 2,964 buffers (1.0%) and still missed hold by
+14 ps. Most of these paths are scan links (Q to SCD) between branches, so the tree is kept within
+about 0.4 ns at ff, beyond which each further short path between branches costs about one hold
+buffer. These figures come from the first placement of the revised floorplan (run ``d1``), with
+the stock tree and with this one, on placement parasitics.
+
 Floorplan
 ---------
 
@@ -658,17 +680,17 @@ macros (1,643 um). Two 512x32 macros therefore stand in the centre.
      - (1910 - 683.1 - 2 x 479.78) / 4, on the site grid
      - 66.70
    * - south outer channel
-     - south row bottom (67.26) less the core edge
-     - 56.4
+     - south row bottom (46.56) less the core edge, at least 30
+     - 35.7
    * - north outer channel
-     - core edge less the north row top (1643.0)
-     - 54.3
+     - core edge less the north row top (1663.70), at least 30
+     - 33.6
    * - centre band
-     - from the south row top (483.80) to the DESC1HI bottom (1226.46)
-     - 742.7
+     - from the south row top (463.10) to the DESC1HI bottom (1247.16)
+     - 784.1
    * - island passages, south and north
-     - (742.7 - 416.54) / 2, with the island's top on the 6.9 um grid
-     - 163.1 each
+     - (784.1 - 416.54) / 2, with the island's top on the 6.9 um grid
+     - 183.8 each
    * - island ends, west and east
      - the inner gap at 0.53 of the core width (below)
      - 462.8 and 330.7
@@ -679,6 +701,65 @@ logic (west) and the dequeue logic (east). From the unit counts above, ``enqueue
 (8,372 cells) east, and ``queue_state`` and ``descriptor_store`` (11,607 cells) are shared between
 both sides, which gives (10,299 + 5,804) / 30,278 = 0.53 of the width from the west. ``csr`` and
 ``ahb_slave`` serve every unit and are left out of the share.
+
+The outer channels hold only the write-port drivers and repair buffers, so they are 30 um high.
+At 50 um the routing budget found them at 35% and 58% of their tracks while the island's passages
+were over, and the 20 um taken from each goes to the passages.
+
+Global placement is kept out of the outer channels, the row gaps, the island gap and the column
+between FS0 and the keep-out by soft blockages, and after it an exclusive region over the narrow
+gaps (``flow/gap_fences.tcl``) keeps every later cell but the SRAM drivers and taps out of them,
+so that the repair buffers of long nets are not legalized into a gap. The pocket below the
+keep-out stays open.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+``make route-budget`` counts, from the placed database, the nets that must cross each gap, the
+island's passages and ends and each outer channel, against the tracks there at the global-route
+layer adjustments (met1 0.25, met2 0.2, met3 and met4 0.05). A passage passes at up to 90% of its
+tracks. On the placement of run ``d6`` (runs/floorplan_revision.rst) every row gap, both outer
+channels and the island's ends pass, and the island does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passage
+     - Tracks at the shares
+     - Nets at the worst cut
+     - Ratio
+   * - south row gaps, between macros
+     - 97 and 98
+     - 57 and 67
+     - 0.59 and 0.68
+   * - north row gaps, between macros
+     - 171 and 172
+     - 136 and 64
+     - 0.79 and 0.37
+   * - north row east-end gap
+     - 172
+     - 33
+     - 0.19
+   * - island gap
+     - 102
+     - 415
+     - 4.07
+   * - island passages, north and south
+     - 559 each
+     - 721 and 731
+     - 1.29 and 1.31
+   * - island ends, west and east
+     - 1,224 and 879
+     - 746 and 405
+     - 0.61 and 0.46
+   * - outer channels, south and north
+     - 145 and 138
+     - 67 each
+     - 0.46 and 0.49
+
+The island's passages carry every net that runs east and west past the island, 1,155 to 1,367
+nets at its middle in the runs so far, against about 1,120 tracks. This is review item L-3 in
+doc/design_review.rst, and the floorplan does not route until it is resolved.
 
 Outline
 ~~~~~~~

@@ -63,11 +63,13 @@ export CORE_MARGIN_UM ?= 10
 export KEEPOUT_SIZE ?= 300
 
 # Macro rows (flow/macro_place.tcl)
-# Outer channels of about 50 um hold the write-port drivers; the least gap
+# Outer channels hold only the write-port drivers and repair buffers, so
+# 30 um serves; the second run of this floorplan used 35% and 58% of their
+# tracks at 50 um, while the island's passages were over. The least gap
 # beside a macro is MACRO_GAP, the north row's east-end gap at least
 # MACRO_EAST_GAP; the island's two macros stand MACRO_ISLAND_GAP apart,
 # with their inner gap at MACRO_ISLAND_WEST_SHARE of the core width.
-export MACRO_OUTER_CHANNEL ?= 50
+export MACRO_OUTER_CHANNEL ?= 30
 export MACRO_GAP ?= 36
 export MACRO_EAST_GAP ?= 30
 export MACRO_ISLAND_GAP ?= 40
@@ -101,9 +103,15 @@ export IO_PLACER_V = met2
 # Timing-driven global placement stalled in its first repair_design for
 # 30 minutes at 42,000 nets; placement without it and repair after detailed
 # placement finished in 15 minutes with a better slack.
-export PLACE_DENSITY ?= 0.6
+export PLACE_DENSITY ?= 0.56
 export GPL_TIMING_DRIVEN ?= 0
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# Place without routability inflation
+# On this floorplan the placer's congestion estimate found 61% of its tiles
+# over and inflated the cells by 40%, which packed the rest of the centre
+# band; global placement fills 50% of the free rows, so a target density of
+# 0.56 spreads the cells evenly instead.
+export GPL_ROUTABILITY_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HEATHER_ROOT)/flow/first_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(HEATHER_ROOT)/flow/release_trees.tcl
 export PRE_DETAIL_PLACE_TCL = $(HEATHER_ROOT)/flow/tie_padding.tcl

@@ -43,7 +43,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_KEYS)/synth.key $(FLOW_ROOT)/flow/dont_use.tcl $(
                         $(FLOW_ROOT)/flow/tapcell.tcl $(FLOW_ROOT)/flow/pdn.tcl \
                         $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
 FLOW_PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_ROOT)/flow/first_place.tcl \
-                    $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/sram_drivers.tcl \
+                    $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/sram_drivers.tcl $(FLOW_ROOT)/flow/gap_fences.tcl \
                     $(FLOW_ROOT)/flow/fanout_trees.tcl $(FLOW_ROOT)/flow/pins.tcl \
                     $(FLOW_ROOT)/flow/release_trees.tcl $(FLOW_ROOT)/flow/tie_padding.tcl \
                     $(FLOW_ROOT)/flow/post_place_repair.tcl

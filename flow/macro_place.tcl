@@ -152,3 +152,57 @@ puts [format "macro_place: centre band %.2f to %.2f um, island passages %.2f (so
   ends %.2f (west) and %.2f (east) um wide" $south_top $north_bottom \
   [expr {$island_top - [macro_height $qs0] - $south_top}] [expr {$north_bottom - $island_top}] \
   [expr {$qs0_x - $core_x1}] [expr {$core_x2 - $qs1_x - [macro_width $qs1]}]]
+
+# Keep logic out of the outer channels and the row gaps
+# Global placement filled the outer channels with about 6,800 cells in the
+# first run of this floorplan, whose nets then crossed the rows and
+# overflowed the gaps. Soft blockages keep global placement out while the
+# SRAM drivers (placed and fixed after it) and repair buffers may still use
+# them. The pocket below the keep-out stays open.
+proc soft_blockage {name x1 y1 x2 y2} {
+  if {$x2 - $x1 < 1.0 || $y2 - $y1 < 1.0} {
+    return
+  }
+  create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+  puts [format "macro_place: soft blockage %-24s x %8.2f to %8.2f  y %8.2f to %8.2f" $name $x1 $x2 $y1 $y2]
+}
+
+proc box_um {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# South outer channel and south row gaps
+lassign [box_um [lindex $south 0]] x1 south_y1 - south_y2
+soft_blockage "south channel" $core_x1 $core_y1 $core_x2 $south_y1
+set west $core_x1
+foreach inst $south {
+  lassign [box_um $inst] x1 - x2 -
+  soft_blockage "south gap" $west $south_y1 $x1 $south_y2
+  set west $x2
+}
+soft_blockage "south gap" $west $south_y1 $core_x2 $south_y2
+
+# North outer channel and north row gaps, west of FS0's east edge
+lassign [box_um [lindex $north end]] - - fs0_x2 -
+soft_blockage "north channel" $core_x1 $north_top $fs0_x2 $core_y2
+set west $core_x1
+foreach inst $north {
+  lassign [box_um $inst] x1 y1 x2 y2
+  soft_blockage "north gap" $west $north_bottom $x1 $north_top
+  set west $x2
+}
+
+# Column between FS0 and the keep-out, above the pocket
+# In the second run global placement packed 883 nets of logic there; the
+# column keeps its rows for FS0's port 1 drivers and the clock root.
+lassign [box_um $fs0] - - fs0_x2 -
+soft_blockage "east-end gap" $fs0_x2 [expr {[$die yMax] / double($dbu) - $::env(KEEPOUT_SIZE)}] \
+  $keepout_x1 $core_y2
+
+# Island inner gap
+lassign [box_um $qs0] - y1 x1 y2
+lassign [box_um $qs1] x2 - - -
+soft_blockage "island gap" $x1 $y1 $x2 $y2

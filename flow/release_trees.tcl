@@ -13,3 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "release_trees: $released fanout tree nets open to repair"
+
+# Fence the narrow gaps for the detailed placer
+# Global placement diverges with a region that holds only fixed cells
+# (GPL-0304), and the soft blockages already keep it out of the gaps.
+source [file join $::env(HEATHER_ROOT) flow gap_fences.tcl]
