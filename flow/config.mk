@@ -74,7 +74,12 @@ export MACRO_GAP ?= 36
 export MACRO_EAST_GAP ?= 30
 export MACRO_ISLAND_GAP ?= 40
 export MACRO_ISLAND_WEST_SHARE ?= 0.53
-export MACRO_HALO ?= 4
+
+# Rows stop 2 um from the macros
+# With 4 um the first row above FS1's north edge lay 6.9 um from its four
+# adjacent addr1 pins there, so one of their drivers could not come within
+# 10 um (10.0 to 11.9 um in runs d1 to d6); with 2 um the farthest is 7.1 um.
+export MACRO_HALO ?= 2
 DIE_WIDTH = $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_UM)" | bc)
 DIE_HEIGHT = $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM)" | bc)
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
