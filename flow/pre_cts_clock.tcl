@@ -61,10 +61,13 @@ foreach clock [all_clocks] {
   lassign [free_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$::core_area yMax] - 4 * $dbu}]] x y
   insert_buffer -buffer_cell $root_master -net [[$bterm getNet] getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name [get_full_name $clock]_root -net_name [get_full_name $clock]_root
+    -buffer_name [get_full_name $clock]_root_buffer -net_name [get_full_name $clock]_root
   set root [[lindex [[$bterm getNet] getITerms] 0] getInst]
   $root setSourceType NETLIST
-  $root rename [get_full_name $clock]_root
+
+  # Keep the buffer's and the net's names apart, since a Verilog netlist
+  # cannot hold an instance and a net of the same name
+  $root rename [get_full_name $clock]_root_buffer
   [[$root getFirstOutput] getNet] rename [get_full_name $clock]_root
   puts "pre_cts_clock: root buffer for [get_full_name $clock] at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
 }
