@@ -94,3 +94,72 @@ GDS of ``c0``, in ``func`` and ``shift`` at every corner::
 
 Every failure stands in ``signoff/pending``. The figures are in runs/signoff.csv. Not run:
 the stepping-B ECO.
+
+Routed run of the revised floorplan
+===================================
+
+Run ``d6`` (runs/floorplan_revision.rst) has the settings committed at c86a25d, placed at 7
+threads and detail-routed at 14. It was taken to GDS although its global route overflowed by
+42,238 tracks, so that the revised floorplan is measured by the same checks as ``c0``; detailed
+routing stopped after its three iterations (235,687, 182,957 and 170,138 violations) with the
+overflow unresolved. Before sign-off, the two clock root buffers were renamed in the final
+database from ``core_clk_root`` and ``hclk_root`` to ``*_root_buffer``, because they shared their
+names with their output nets and the written netlist could not be read (fixed in the flow since).
+
+``signoff run signoff/heather_aqm.toml -j 12 -D variant=d6``, then ``--only ir,power`` with the
+strap ends of the new outline as power sources::
+
+   SIGNOFF FAIL heather_aqm (not signed off): 21 passed; failed: ir, record; open: routing,
+   antenna, drc, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``c0``, first floorplan
+     - ``d6``, revised floorplan
+   * - routing (sign-off router check)
+     - 36,639
+     - 34,756
+   * - drc
+     - 73,974
+     - 43,676, most m1.2 (17,976) and m2.2 (12,949)
+   * - lvs
+     - 1,041 shorts
+     - 1,267 shorts, and wires touching the SRAMs' inner met1 at their edges
+   * - antenna
+     - 1,016 nets
+     - 874 nets (antenna repair is left out while the route overflows)
+   * - electrical, slew at ss
+     - 7,082 pins, worst 23.4 ns
+     - 6,416 pins, worst 7.3 ns
+   * - setup at ss, func, 12.6 ns
+     - -14.57 ns
+     - -8.40 ns (2,099 endpoints); +0.07 ns at tt
+   * - hold, func and shift
+     - -0.26 ns func, -2.21 ns shift
+     - -0.94 ns at ss, -0.40 ns at ff, equal in both modes; no removal check in shift
+   * - port-register skew, core_clk at ss
+     - 1.18 ns
+     - 1.76 ns at one register (``u_descriptor_store.u_desc1lo.p1_rdata[11]``), 2 of 687 over
+       0.5 ns
+   * - clock-pin slew at tt
+     - 478 ps
+     - 160 ps on 112 of 10,962 pins
+   * - power and IR drop
+     - 161.8 mW, 0.43%
+     - 163.2 mW, 0.46% (8.4 mV); estimates
+   * - record
+     - recorded
+     - fails against the record of ``c0``, which was not renewed
+
+The floorplan check on the routed database passes every item but the one SRAM driver at 10.0 um and
+utilization (48.6% with the tree and hold buffers, 42.6% as placed), and both own simulations pass
+on its netlist (``scan_shift: PASS 8 chains, 10962 flip-flops``, ``reset_xsim: PASS 6 control
+outputs known``).
+
+Every remaining failure traces to the overflowed route: the worst setup, hold, slew and port-skew
+endpoints sit on nets that the route detours round the island, and before routing the same
+database had -0.12 ns setup at 12.2 ns, +0.10 ns hold and every port register within 0.37 ns of
+the mean (runs/floorplan_revision.rst). The stepping-B ECO was not run on it, since an ECO cannot
+repair an unfinished route.

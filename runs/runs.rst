@@ -76,11 +76,44 @@ Runs
      - 89,447
      - 73,974 (router check 36,639)
      - 770,044 with the tree and repair
+   * - d1, revised floorplan as planned (edge rows, QS island), core 2200 x 1688 um
+     - global route, ten iterations
+     - -0.89 at 12.2 placed
+     - -141 at 12.2 placed
+     - -0.014 after the tree (2,964 hold buffers)
+     - 114,100
+     - not routed
+     - 699,849 (45.5%)
+   * - d3, soft blockages, 30 um outer channels, new clock tree
+     - global route, ten iterations
+     - -0.10 at 12.2 placed; -0.73 after the tree
+     - -0.1 at 12.2 placed
+     - +0.08 after the tree
+     - 39,100
+     - not routed
+     - 670,644 (43.6%)
+   * - d4, as d3 with QS0 and QS1 278 um apart
+     - global route, ten iterations
+     - -1.03 at 12.2 placed
+     - -2,534 at 12.2 placed
+     - +0.09 after the tree
+     - 37,176
+     - not routed
+     - 666,383 (43.4%)
+   * - d6, as d3 without routability inflation, fences over the narrow gaps (commit c86a25d)
+     - GDS, three detailed-routing iterations in overflow
+     - +0.001 at 12.2 placed; -0.12 after the tree; -8.40 at 12.6 routed
+     - 0.0 at 12.2 placed
+     - +0.10 after the tree; -0.94 routed
+     - 42,238
+     - 43,676 (router check 34,756)
+     - 655,460 (42.6%)
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst; the settings of c0 are the committed ones from commit ff6ab12 on.
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, and the
+routed runs c0 and d6 in runs/routed.rst.
 
 First placement
 ---------------
