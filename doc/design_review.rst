@@ -160,12 +160,12 @@ gets the same review as the plan before it is built.
        about 760 vertical tracks through a row's gaps, and global routing overflows (89,562 tracks
        at 44%, 56,224 with the core grown to 33%).
      - high
-     - The floorplan was revised: edge rows with their write ports in outer channels and QS0 and
-       QS1 as an island in the centre band (doc/plan.rst). The rows' gaps and outer channels are
-       now within their routing budget, but the island is not (L-3), and global routing of the
-       revised floorplan still overflows (37,176 to 42,872 tracks). Open.
-     - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst) and of runs
-       ``d1`` to ``d6`` (runs/floorplan_revision.rst)
+     - The floorplan was revised: edge rows with their write ports in outer channels, and QS0 and
+       QS1 first as an island in the centre band, then at the band's two ends (L-3,
+       doc/plan.rst). The rows' gaps and outer channels are within their routing budget.
+     - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst), of runs
+       ``d1`` to ``d6`` (runs/floorplan_revision.rst) and of runs ``e1`` to ``e5``
+       (runs/floorplan_ends.rst)
    * - L-2
      - The met1 rail of the row below the keep-out's south edge overlapped the keep-out by 0.08 um,
        so the grid trimmed it and 42 tap VGND pins east of the keep-out edge were unconnected.
@@ -179,12 +179,14 @@ gets the same review as the plan before it is built.
        expected 130 to 180 nets a passage. Global routing routes the rest over the island and over
        DESC0HI, where the macros leave no capacity.
      - high
-     - None found. Thinner outer channels (taller passages), a 278 um column between QS0 and QS1,
-       placement without routability inflation and fences that keep repair buffers out of the
-       narrow gaps each left the overflow within 10% of 40,000 tracks. A fix needs more routing
-       capacity beside the island than the 44% outline on met1 to met4 gives, or a partition of
-       the logic that crosses the island less, and changes the plan.
-     - Routing budget (``make route-budget``) and global routes of runs ``d3`` to ``d6``
+     - QS0 and QS1 stand at the west and east ends of the centre band, beside 30 um side
+       channels, so that the logic between them is one block as high as the band (about 2,390
+       tracks at its middle). Before that, thinner outer channels, a 278 um column between QS0
+       and QS1, placement without routability inflation and fences over the narrow gaps had each
+       left the overflow within 10% of 40,000 tracks. The first global routes of the placed
+       database overflow by 3,947 to 6,196 tracks, at the mouths of the north strips.
+     - Routing budget (``make route-budget``), global routes of runs ``d3`` to ``d6`` and ``e1``
+       to ``e5``, and the routed run of the committed flow (runs/routed.rst)
 
 Floorplan revision
 ------------------
@@ -200,10 +202,12 @@ The runs of the revised floorplan cover them as follows.
      - Covered by
      - Result
    * - FR-1, island macros facing each other's address pins
-     - The floorplan check's driver distances on the placed database, runs ``d1`` to ``d6``
-     - Every driver of the island's 16 facing pins within 10 um; QS0 and QS1 40.02 um apart. One
-       driver of FS1's ``addr1[7]`` on the north edge lies 10.0 um away (``floorplan_drivers``).
-       The routed run was not made.
+     - The floorplan check's driver distances on the placed database, runs ``d1`` to ``d6`` and
+       ``e1`` to ``e5``
+     - With the island (``d1`` to ``d6``) every driver of the 16 facing pins lay within 10 um,
+       QS0 and QS1 40.02 um apart. At the band's ends (``e4``) those pins face the centre block
+       and the side channels, and the farthest of the 172 SRAM address and mask drivers lies
+       7.1 um from its pin.
    * - FR-2, north row against the keep-out
      - The floorplan check's macro and driver items, and the clock report after the tree
      - East-end gap 67.12 um; FS0's port 1 drivers within 10 um; the ``core_clk`` root

@@ -27,13 +27,17 @@ Signal pins lie on met3 on the west and east edges and on met2 on the north and 
      - Pins
      - Span
    * - west
-     - ``enq_valid``, ``enq_ready``, ``enq_desc``, ``drop_valid``, ``drop_ready``,
-       ``drop_handle``
-     - the centre band, between the macro rows (about y = 483 to 1227 um)
+     - ``enq_valid``, ``enq_ready``, ``enq_desc``
+     - the south strip below QS0 (y = 473 to 637 um)
+   * - west
+     - ``drop_valid``, ``drop_ready``, ``drop_handle``
+     - the north strip above QS0 (y = 1073 to 1237 um)
    * - east
-     - ``deq_req_valid``, ``deq_req_ready``, ``deq_req_channel``, ``deq_req_flow``,
-       ``deq_rsp_valid``, ``deq_rsp_tag``, ``deq_rsp_empty``, ``deq_rsp_desc``
-     - the centre band
+     - ``deq_rsp_valid``, ``deq_rsp_tag``, ``deq_rsp_empty``, ``deq_rsp_desc``
+     - the south strip below QS1 (y = 473 to 637 um)
+   * - east
+     - ``deq_req_valid``, ``deq_req_ready``, ``deq_req_channel``, ``deq_req_flow``
+     - the north strip above QS1 (y = 1073 to 1237 um)
    * - north
      - ``ahb_*``, ``hclk``, ``hresetn``, ``ts_count``
      - west of the keep-out, up to x = 1840 um

@@ -612,8 +612,10 @@ Floorplan
 The core is 2200 x 1688 um, 10 um inside a die of 2220 x 1708 um. The 512x32 macro is 683.1 x
 416.54 um and the 256x32 macro 479.78 x 397.5 um. Macros keep R0 or MX, because their supply pins
 run north-south on met4 and the met5 straps cross them. Their obstructions cover met1 to met4, and
-signals use only met1 to met4, so no signal crosses a macro. The macros therefore stand in two edge
-rows and a centre island, and the logic forms one connected region around the island:
+signals use only met1 to met4, so no signal crosses a macro. Six macros therefore stand in two edge
+rows, and QS0 and QS1 stand at the two ends of the centre band between the rows. The logic forms one
+connected region: a centre block as high as the band between QS0 and QS1, four strips above and
+below them, and the gaps of the rows.
 
 .. list-table::
    :header-rows: 1
@@ -628,44 +630,58 @@ rows and a centre island, and the logic forms one connected region around the is
      - R0
      - the south outer channel
      - the centre band
-   * - island
-     - QS0, QS1
+   * - band ends
+     - QS0 (west end), QS1 (east end)
      - R0
-     - the south passage
-     - the north passage
+     - the south strips
+     - the north strips
    * - north
      - FS1, DESC1HI, FS0
      - MX
      - the north outer channel
      - the centre band
 
-Only FS0 reads on port 0 (the sweep), so every write port faces outward and every read port faces
-the logic. The sweep read data of FS0 is captured in the north outer channel at its pins. The QS
-macros are read and written by both pipelines in every slot, so they stand in the centre with both
-ports facing the logic. QS0's port 1 address pins (east edge) face QS1's port 0 address pins (west
-edge), so the two stand 40 um apart, with tapped rows for the drivers of those 16 nets. The north
-row ends at least 30 um west of the keep-out, so that FS0's port 1 address drivers and the
-``core_clk`` root buffer have tapped rows there.
+Only FS0 reads on port 0 (the sweep), so every edge-row write port faces outward and every read port
+faces the logic. The sweep read data of FS0 is captured in the north outer channel at its pins. The
+QS macros are read and written by both pipelines in every slot, so both their ports face the logic.
+QS0's port 1 address pins (east edge) and QS1's port 0 control pins (west edge) face the centre
+block. QS0's port 0 control pins and QS1's port 1 address pins face side channels of 30 um at the
+west and east core edges, whose tapped rows hold the drivers of those 16 pins. The north row ends at
+least 30 um west of the keep-out, so that FS0's port 1 address drivers and the ``core_clk`` root
+buffer have tapped rows there.
+
+QS0 and QS1 first stood side by side as an island in the middle of the band. Any vertical line
+through the island was then crossed by 1,150 to 1,370 nets, which could only pass in the two 184 um
+passages above and below it (about 1,120 met1 and met3 tracks), and every global route overflowed
+by 37,000 to 43,000 tracks (runs ``d1`` to ``d6``, runs/floorplan_revision.rst). At the band's ends
+the same nets cross the centre block over the whole band height (about 2,390 tracks), and only the
+nets of the logic beside each macro pass its strips. The first global route of this arrangement
+overflowed by 4,709 tracks (run ``e1``, runs/floorplan_ends.rst).
 
 The macro placement script (``flow/macro_place.tcl``) finds the macros by name and places them from
 the settings in ``flow/config.mk``. It sets each macro's top edge 0.8 um above a multiple of 6.9 um,
-where the macro pins fall on the routing tracks, rounding the south row up and the north row down.
+where the macro pins fall on the routing tracks, rounding the south row and the band's ends up and
+the north row down.
 
 The keep-out is a placement and routing blockage on every layer, the power grid included, 300 x
 300 um at the north-east corner of the die.
 
-Pins: ``enq_`` and ``drop_`` on the west edge of the centre band, ``deq_req_`` and ``deq_rsp_`` on
-the east edge of the centre band, ``ahb_``, ``hclk``, ``hresetn`` and ``ts_count`` on the north
-edge west of the keep-out, ``core_clk`` on the north edge over the north row's east-end gap, and
-``scan_`` and ``core_rst_n`` on the south edge. Signals use met1 to met4, and the power grid met4
-stripes outside the macros and met5 straps over everything.
+Pins: ``enq_`` and ``drop_`` on the west edge and ``deq_req_`` and ``deq_rsp_`` on the east edge
+of the centre band, ``ahb_``, ``hclk``, ``hresetn`` and ``ts_count`` on the north edge west of the
+keep-out, ``core_clk`` on the north edge over the north row's east-end gap, and ``scan_`` and
+``core_rst_n`` on the south edge. On the west and east edges the two descriptor buses (``enq_`` and
+``deq_rsp_``) enter the south strips, nearer the three descriptor macros of the south row, and the
+narrow buses (``drop_`` and ``deq_req_``) the north strips, where FS1 and FS0 read into the AQM and
+drain-rate logic. With the descriptor buses in the north strips the first global route overflowed
+by 4,709 tracks, and with them in the south strips by 3,947 (runs ``e1`` and ``e4``). Signals use
+met1 to met4, and the power grid met4 stripes outside the macros and met5 straps over everything.
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
 
 The widths fix which macros stand in the rows. The south row holds three 512x32 macros (2,049 um of
 2,200). West of the keep-out the north row has 1,910 um, which holds one 512x32 and two 256x32
-macros (1,643 um). Two 512x32 macros therefore stand in the centre.
+macros (1,643 um). Two 512x32 macros therefore stand in the centre band.
 
 .. list-table::
    :header-rows: 1
@@ -688,38 +704,40 @@ macros (1,643 um). Two 512x32 macros therefore stand in the centre.
    * - centre band
      - from the south row top (463.10) to the DESC1HI bottom (1247.16)
      - 784.1
-   * - island passages, south and north
-     - (784.1 - 416.54) / 2, with the island's top on the 6.9 um grid
+   * - side channels, west and east
+     - 30 from the core edge, on the site grid
+     - 29.9 each
+   * - centre block
+     - QS1's west edge (1496.84) less QS0's east edge (723.12)
+     - 773.7
+   * - strips below and above QS0 and QS1
+     - at least 180 below, top on the 6.9 um grid, and the rest above
      - 183.8 each
-   * - island ends, west and east
-     - the inner gap at 0.53 of the core width (below)
-     - 462.8 and 330.7
 
-The island's inner gap stands where the unit sizes put the boundary between the enqueue and AQM
-logic (west) and the dequeue logic (east). From the unit counts above, ``enqueue_front``,
-``aqm_decide`` and ``pi_update`` (10,299 cells) lie west, ``dequeue_front`` and ``drain_rate``
-(8,372 cells) east, and ``queue_state`` and ``descriptor_store`` (11,607 cells) are shared between
-both sides, which gives (10,299 + 5,804) / 30,278 = 0.53 of the width from the west. ``csr`` and
-``ahb_slave`` serve every unit and are left out of the share.
+The strips are as high as the band allows on both sides. With a south strip of 140 um and a north
+strip of 225 um the overflow did not fall at the north strips' mouths and rose at the south strips'
+(6,196 tracks, run ``e2``). The north row stays in the order FS1, DESC1HI, FS0: with DESC1HI in the
+west, its gap to FS1 opened at the mouth of QS0's north strip and the overflow rose to 13,394 tracks
+(run ``e5``).
 
 The outer channels hold only the write-port drivers and repair buffers, so they are 30 um high.
-At 50 um the routing budget found them at 35% and 58% of their tracks while the island's passages
-were over, and the 20 um taken from each goes to the passages.
+At 50 um the routing budget found them at 35% and 58% of their tracks, and the 20 um taken from
+each goes to the band.
 
-Global placement is kept out of the outer channels, the row gaps, the island gap and the column
-between FS0 and the keep-out by soft blockages, and after it an exclusive region over the narrow
-gaps (``flow/gap_fences.tcl``) keeps every later cell but the SRAM drivers and taps out of them,
-so that the repair buffers of long nets are not legalized into a gap. The pocket below the
-keep-out stays open.
+Global placement is kept out of the outer channels, the row gaps, the side channels and the column
+between FS0 and the keep-out by soft blockages, and after it an exclusive region over the row gaps
+and the side channels (``flow/gap_fences.tcl``) keeps every later cell but the SRAM drivers and
+taps out of them, so that the repair buffers of long nets are not legalized into a gap. The pocket
+below the keep-out stays open.
 
 Routing budget
 ~~~~~~~~~~~~~~
 
-``make route-budget`` counts, from the placed database, the nets that must cross each gap, the
-island's passages and ends and each outer channel, against the tracks there at the global-route
-layer adjustments (met1 0.25, met2 0.2, met3 and met4 0.05). A passage passes at up to 90% of its
-tracks. On the placement of run ``d6`` (runs/floorplan_revision.rst) every row gap, both outer
-channels and the island's ends pass, and the island does not:
+``make route-budget`` counts, from the placed database, the nets that must cross each gap, side
+channel, strip and outer channel and the middle of the centre block, against the tracks there at
+the global-route layer adjustments (met1 0.25, met2 0.2, met3 and met4 0.05). A passage passes at up
+to 90% of its tracks. On the placement of run ``e4`` (runs/floorplan_ends.rst) every gap, channel
+and the centre block pass, and the two north strips are just over:
 
 .. list-table::
    :header-rows: 1
@@ -730,36 +748,39 @@ channels and the island's ends pass, and the island does not:
      - Ratio
    * - south row gaps, between macros
      - 97 and 98
-     - 57 and 67
-     - 0.59 and 0.68
+     - 74 and 62
+     - 0.76 and 0.63
    * - north row gaps, between macros
      - 171 and 172
-     - 136 and 64
-     - 0.79 and 0.37
+     - 85 and 151
+     - 0.50 and 0.88
    * - north row east-end gap
      - 172
-     - 33
-     - 0.19
-   * - island gap
-     - 102
-     - 415
-     - 4.07
-   * - island passages, north and south
-     - 559 each
-     - 721 and 731
-     - 1.29 and 1.31
-   * - island ends, west and east
-     - 1,224 and 879
-     - 746 and 405
-     - 0.61 and 0.46
+     - 31
+     - 0.18
+   * - side channels, west and east
+     - 102 and 105
+     - 14 and 16
+     - 0.14 and 0.15
+   * - QS0 strips, north and south
+     - 562 and 559
+     - 550 and 390
+     - 0.98 and 0.70
+   * - QS1 strips, north and south
+     - 620 and 559
+     - 568 and 491
+     - 0.92 and 0.88
+   * - centre block, at its middle
+     - 2,392
+     - 1,162
+     - 0.49
    * - outer channels, south and north
      - 145 and 138
-     - 67 each
-     - 0.46 and 0.49
+     - 93 and 97
+     - 0.64 and 0.70
 
-The island's passages carry every net that runs east and west past the island, 1,155 to 1,367
-nets at its middle in the runs so far, against about 1,120 tracks. This is review item L-3 in
-doc/design_review.rst, and the floorplan does not route until it is resolved.
+The north strips are fullest where they meet the centre block (QS0) and under the east end of FS0
+(QS1), where the global route of ``e4`` also overflowed.
 
 Outline
 ~~~~~~~

@@ -65,15 +65,15 @@ export KEEPOUT_SIZE ?= 300
 # Macro rows (flow/macro_place.tcl)
 # Outer channels hold only the write-port drivers and repair buffers, so
 # 30 um serves; the second run of this floorplan used 35% and 58% of their
-# tracks at 50 um, while the island's passages were over. The least gap
-# beside a macro is MACRO_GAP, the north row's east-end gap at least
-# MACRO_EAST_GAP; the island's two macros stand MACRO_ISLAND_GAP apart,
-# with their inner gap at MACRO_ISLAND_WEST_SHARE of the core width.
+# tracks at 50 um. The least gap beside a macro is MACRO_GAP, the north
+# row's east-end gap at least MACRO_EAST_GAP. QS0 and QS1 stand at the
+# centre band's ends, MACRO_SIDE_CHANNEL from the west and east core edges,
+# with a south strip of MACRO_END_SOUTH_STRIP below them.
 export MACRO_OUTER_CHANNEL ?= 30
 export MACRO_GAP ?= 36
 export MACRO_EAST_GAP ?= 30
-export MACRO_ISLAND_GAP ?= 40
-export MACRO_ISLAND_WEST_SHARE ?= 0.53
+export MACRO_SIDE_CHANNEL ?= 30
+export MACRO_END_SOUTH_STRIP ?= 180
 
 # Rows stop 2 um from the macros
 # With 4 um the first row above FS1's north edge lay 6.9 um from its four

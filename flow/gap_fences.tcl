@@ -1,6 +1,6 @@
 # Fences over the narrow gaps
 
-# Keep every cell but the SRAM drivers out of the row gaps and the island gap
+# Keep every cell but the SRAM drivers out of the row gaps and side channels
 # Repair buffers of long nets were legalized into these gaps wherever the
 # straight line between their pins crossed a macro, and their nets then
 # had to detour round it: the island gap of run d3 carried 568 nets against
@@ -12,9 +12,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set keepout_x1 [expr {[[$block getDieArea] xMax] - round($::env(KEEPOUT_SIZE) * $dbu)}]
 
-# Sort the macros into the south row, the island and the north row
+# Sort the macros into the south row, the band's ends and the north row
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set rows [dict create south {} island {} north {}]
+set rows [dict create south {} ends {} north {}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -25,24 +25,25 @@ foreach inst [$block getInsts] {
   } elseif {[$box yMin] > $middle} {
     dict lappend rows north $box
   } else {
-    dict lappend rows island $box
+    dict lappend rows ends $box
   }
 }
 
 # Collect the gaps between neighbours, and the row ends at the core edges
+# Between the two end macros lies the centre block, which stays open.
 set gaps {}
-foreach row {south island north} {
+foreach row {south ends north} {
   set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [dict get $rows $row]]
   set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set west [expr {$row eq "island" ? "" : [$core xMin]}]
+  set west [$core xMin]
   foreach box $boxes {
-    if {$west ne ""} {
+    if {$row ne "ends" || $west == [$core xMin]} {
       lappend gaps [list $west $y1 [$box xMin] $y2]
     }
     set west [$box xMax]
   }
-  if {$row eq "south"} {
+  if {$row in {south ends}} {
     lappend gaps [list $west $y1 [$core xMax] $y2]
   }
 }

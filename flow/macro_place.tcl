@@ -1,4 +1,4 @@
-# SRAM placement: two edge rows and a centre island
+# SRAM placement: two edge rows and the centre band's ends
 #
 # The SRAMs' obstructions cover met1 to met4, so no signal crosses a macro.
 # The logic therefore forms one connected region (the centre band and the
@@ -10,9 +10,11 @@
 # - north row, MX, under a thin outer channel at the north core edge: FS1,
 #   the fourth descriptor macro and FS0, with an east-end gap before the
 #   keep-out for the east macro's port 1 drivers and the clock root;
-# - QS0 and QS1 side by side in R0 as an island in the centre band, apart by
-#   MACRO_ISLAND_GAP so that QS0's port 1 address pins and QS1's port 0
-#   address pins, which face each other, have their drivers within reach.
+# - QS0 and QS1 in R0 at the west and east ends of the centre band, each
+#   beside a side channel at the core edge, so that the logic between them
+#   is one block as high as the band. As an island in the band's middle they
+#   split the logic into two strips, and every net that ran east and west
+#   had to pass one of them.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,8 +26,8 @@ set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 set keepout_x1 [expr {[$die xMax] / double($dbu) - $::env(KEEPOUT_SIZE)}]
 set outer $::env(MACRO_OUTER_CHANNEL)
-set island_gap $::env(MACRO_ISLAND_GAP)
-set island_share $::env(MACRO_ISLAND_WEST_SHARE)
+set side $::env(MACRO_SIDE_CHANNEL)
+set end_south $::env(MACRO_END_SOUTH_STRIP)
 set east_gap_min $::env(MACRO_EAST_GAP)
 set gap_min $::env(MACRO_GAP)
 
@@ -135,23 +137,20 @@ set east_gap [expr {$keepout_x1 - ($x - $north_gap)}]
 puts [format "macro_place: north row gaps %.2f um, east-end gap %.2f um, outer channel %.2f um" \
   $north_gap $east_gap [expr {$core_y2 - $north_top}]]
 
-# Centre island: QS0 west, QS1 east, both R0
-# The inner gap's centre stands at MACRO_ISLAND_WEST_SHARE of the core width,
-# where the unit sizes put the boundary between the enqueue and AQM logic
-# (west) and the dequeue logic (east); the island is centred vertically in
-# the band between the rows.
-set island_gap [snap_site $island_gap]
-set centre_x [expr {$core_x1 + $island_share * ($core_x2 - $core_x1)}]
-set qs0_x [snap_site [expr {$centre_x - $island_gap / 2.0 - [macro_width $qs0]}]]
-set qs1_x [snap_site [expr {$qs0_x + [macro_width $qs0] + $island_gap}]]
-set band_mid [expr {($south_top + $north_bottom) / 2.0}]
-set island_top [snap_top [expr {$band_mid + [macro_height $qs0] / 2.0}]]
-place_sram $qs0 $qs0_x $island_top R0
-place_sram $qs1 $qs1_x $island_top R0
-puts [format "macro_place: centre band %.2f to %.2f um, island passages %.2f (south) and %.2f (north) um high,\
-  ends %.2f (west) and %.2f (east) um wide" $south_top $north_bottom \
-  [expr {$island_top - [macro_height $qs0] - $south_top}] [expr {$north_bottom - $island_top}] \
-  [expr {$qs0_x - $core_x1}] [expr {$core_x2 - $qs1_x - [macro_width $qs1]}]]
+# Centre band ends: QS0 west, QS1 east, both R0
+# Port 1 read data leaves north and port 0 write data enters from the
+# south, so each macro has logic above and below it, and the strip between
+# its south edge and the south row is MACRO_END_SOUTH_STRIP high. The north
+# strips take the rest, because FS1 and FS0 read into them and the enqueue
+# and response pins enter there.
+set qs_top [snap_top [expr {$south_top + $end_south + [macro_height $qs0]}] up]
+set qs0_x [snap_site [expr {$core_x1 + $side}]]
+set qs1_x [snap_site [expr {$core_x2 - $side - [macro_width $qs1]}]]
+place_sram $qs0 $qs0_x $qs_top R0
+place_sram $qs1 $qs1_x $qs_top R0
+puts [format "macro_place: centre band %.2f to %.2f um, end strips %.2f (south) and %.2f (north) um high,\
+  centre block %.2f um wide" $south_top $north_bottom [expr {$qs_top - [macro_height $qs0] - $south_top}] \
+  [expr {$north_bottom - $qs_top}] [expr {$qs1_x - $qs0_x - [macro_width $qs0]}]]
 
 # Keep logic out of the outer channels and the row gaps
 # Global placement filled the outer channels with about 6,800 cells in the
@@ -202,7 +201,9 @@ lassign [box_um $fs0] - - fs0_x2 -
 soft_blockage "east-end gap" $fs0_x2 [expr {[$die yMax] / double($dbu) - $::env(KEEPOUT_SIZE)}] \
   $keepout_x1 $core_y2
 
-# Island inner gap
-lassign [box_um $qs0] - y1 x1 y2
-lassign [box_um $qs1] x2 - - -
-soft_blockage "island gap" $x1 $y1 $x2 $y2
+# Side channels beside QS0 and QS1
+# They hold only the drivers of the pins that face the core edge.
+lassign [box_um $qs0] x1 y1 - y2
+soft_blockage "west side channel" $core_x1 $y1 $x1 $y2
+lassign [box_um $qs1] - y1 x2 y2
+soft_blockage "east side channel" $x2 $y1 $core_x2 $y2

@@ -21,36 +21,51 @@ proc ports_like {args} {
   return $names
 }
 
-# Centre band between the edge rows
+# Centre band between the edge rows, and the end macros inside it
 # The band runs from the highest macro top south of the core's middle to the
-# lowest macro bottom north of it, less the island, whose ends are open.
+# lowest macro bottom north of it. QS0 and QS1 stand at its ends, so the
+# west and east pins enter the strips above and below them.
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set band_y1 [expr {[$core yMin] / double($dbu)}]
 set band_y2 [expr {[$core yMax] / double($dbu)}]
+set end_y1 $band_y2
+set end_y2 $band_y1
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   set box [$inst getBBox]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
   if {[$box yMax] < $middle} {
-    set band_y1 [expr {max($band_y1, [$box yMax] / double($dbu))}]
+    set band_y1 [expr {max($band_y1, $y2)}]
   } elseif {[$box yMin] > $middle} {
-    set band_y2 [expr {min($band_y2, [$box yMin] / double($dbu))}]
+    set band_y2 [expr {min($band_y2, $y1)}]
+  } else {
+    set end_y1 [expr {min($end_y1, $y1)}]
+    set end_y2 [expr {max($end_y2, $y2)}]
   }
 }
-if {$band_y2 - $band_y1 < 200} {
-  utl::error FLW 921 "centre band from $band_y1 to $band_y2 um is too narrow for the pins"
+set north_strip [list [expr {$end_y2 + 10}] [expr {$band_y2 - 10}]]
+set south_strip [list [expr {$band_y1 + 10}] [expr {$end_y1 - 10}]]
+foreach strip [list $north_strip $south_strip] {
+  if {[lindex $strip 1] - [lindex $strip 0] < 60} {
+    utl::error FLW 921 "strip from [lindex $strip 0] to [lindex $strip 1] um is too narrow for the pins"
+  }
 }
-set band_pins [list [expr {$band_y1 + 20}] [expr {$band_y2 - 20}]]
-puts [format "pins: centre band %.1f to %.1f um" $band_y1 $band_y2]
+puts [format "pins: centre band %.1f to %.1f um, end macros %.1f to %.1f um" $band_y1 $band_y2 $end_y1 $end_y2]
 
 # Enqueue and drop return on the west edge of the centre band
-set_io_pin_constraint -region left:[join $band_pins -] -pin_names [ports_like enq_* drop_*]
+# The descriptor buses enter and leave through the south strips, nearer the
+# descriptor macros of the south row, and the narrow buses use the north
+# strips, where FS1 and FS0 read into the AQM and drain-rate logic.
+set_io_pin_constraint -region left:[join $south_strip -] -pin_names [ports_like enq_*]
+set_io_pin_constraint -region left:[join $north_strip -] -pin_names [ports_like drop_*]
 
 # Channel scheduler buses on the east edge of the centre band
-set_io_pin_constraint -region right:[join $band_pins -] \
-  -pin_names [ports_like deq_req_* deq_rsp_*]
+set_io_pin_constraint -region right:[join $north_strip -] -pin_names [ports_like deq_req_*]
+set_io_pin_constraint -region right:[join $south_strip -] -pin_names [ports_like deq_rsp_*]
 
 # AHB, timestamp and hclk on the north edge, west of the keep-out
 set_io_pin_constraint -region top:0-[expr {$keepout_x - 80}] \

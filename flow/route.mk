@@ -24,28 +24,21 @@ export POST_CTS_TCL = $(HEATHER_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing
-# Antennas are not repaired while the floorplan overflows: the repair's
-# incremental routes after its 3,283 diodes had not ended after 30 minutes.
-# The sign-off antenna check counts what is left.
+# Antennas are repaired after global routing with a 30% margin on the
+# ratio, because the SRAMs' inputs get their gate area only from the
+# run-time LEF and one diode a pin was not always enough. The flow's own
+# call has no margin, so the hook makes it.
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# Go on to detailed routing when overflow is left
-# The routed database is then judged by sign-off's routing check, which
-# counts what detailed routing could not resolve. On this floorplan 30
-# congestion iterations left more overflow than ten (106,342 against
-# 89,562 tracks), and repair on the overflowed routes took most of the
-# stage, so the stage stops at ten and timing is repaired after the tree
-# only, with sign-off judging it on extracted parasitics.
+# Stop congestion iterations at ten, and go on with what is left
+# On the first floorplans 30 and 50 iterations left more overflow than ten
+# (106,342 against 89,562 tracks, and 11,938 against 4,709 on the first
+# placement with QS0 and QS1 at the band's ends). Detailed routing then
+# resolves or reports what is left, and sign-off's routing check judges it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing
-# The router stops after two iterations to bound its run time, and
-# antennas are not repaired after it either, since each repair routes the
-# whole block again. On the overflowed floorplan the violations grew from
-# the first iteration to the second (to 389,811 halfway), so more
-# iterations would not have cleaned it. What is left is counted by the
-# sign-off routing and antenna checks.
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas that the router leaves are repaired with diodes and routed again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0

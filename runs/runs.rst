@@ -108,12 +108,52 @@ Runs
      - 42,238
      - 43,676 (router check 34,756)
      - 655,460 (42.6%)
+   * - e1, QS0 and QS1 at the band's ends, strips of 183.8 um
+     - 4_cts; global route
+     - -0.341 at 12.2 placed; -0.50 after the tree
+     - -1.4 at 12.2 placed
+     - 4 endpoints left by hold repair at its 0.1 ns margin, worst 0.037 ns short
+     - 4,709 placed; 10,449 after the tree
+     - not routed
+     - not measured
+   * - e2, as e1 with strips of 142.4 (south) and 225.2 um (north)
+     - 3_place; global route
+     - -0.337 at 12.2 placed
+     - -81.1 at 12.2 placed
+     - not run
+     - 6,196 placed
+     - not routed
+     - 651,116 (42.4%)
+   * - e3, as e2 with the descriptor buses in the south strips
+     - 3_place; global route
+     - -0.061 at 12.2 placed
+     - -7.4 at 12.2 placed
+     - not run
+     - 6,041 placed
+     - not routed
+     - not measured
+   * - e4, as e1 with the descriptor buses in the south strips (the committed floorplan)
+     - 3_place; global route
+     - -0.127 at 12.2 placed
+     - -0.3 at 12.2 placed
+     - not run
+     - 3,947 placed
+     - not routed
+     - 649,544 (42.3%)
+   * - e5, as e4 with the north row in the order DESC1HI, FS1, FS0
+     - 3_place; global route
+     - -0.079 at 12.2 placed
+     - -0.1 at 12.2 placed
+     - not run
+     - 13,394 placed
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, and the
-routed runs c0 and d6 in runs/routed.rst.
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e5 in
+runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
 ---------------

@@ -28,7 +28,8 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-foreach name {MAX_ROUTING_LAYER KEEPOUT_SIZE MACRO_GAP MACRO_EAST_GAP MACRO_ISLAND_GAP MACRO_OUTER_CHANNEL} {
+foreach name {MAX_ROUTING_LAYER KEEPOUT_SIZE MACRO_GAP MACRO_EAST_GAP MACRO_SIDE_CHANNEL MACRO_END_SOUTH_STRIP
+              MACRO_OUTER_CHANNEL} {
   if {![dict exists $settings $name]} {
     puts "ERROR: $settings_file does not set $name"
     exit 2
@@ -130,7 +131,7 @@ set channels {}
 foreach {row orientation roles} {
   south R0 {desc0lo desc0hi desc1lo}
   north MX {fs1 desc1hi fs0}
-  island R0 {qs0 qs1}
+  ends R0 {qs0 qs1}
 } {
   foreach role $roles {
     if {![dict exists $sram $role]} {
@@ -172,10 +173,13 @@ if {$rows_found} {
   }
 }
 
-# Island: QS0 and QS1 side by side inside the centre band
-# The island gap may differ from MACRO_ISLAND_GAP by one site (0.46 um),
-# because the placement script puts both macros on the site grid.
-set island_gap_wanted [dict get $settings MACRO_ISLAND_GAP]
+# Centre band ends: QS0 at the west side channel, QS1 at the east one
+# The placement script rounds both macros to the nearest site, so a side
+# channel may differ from MACRO_SIDE_CHANNEL by up to one site (0.46 um).
+# It rounds the macros' top edge up to the 6.9 um pitch, so the south strip
+# may be up to one pitch higher than MACRO_END_SOUTH_STRIP.
+set side_wanted [dict get $settings MACRO_SIDE_CHANNEL]
+set strip_wanted [dict get $settings MACRO_END_SOUTH_STRIP]
 if {$rows_found} {
   set band_y1 0
   foreach role {desc0lo desc0hi desc1lo} {
@@ -187,10 +191,13 @@ if {$rows_found} {
   }
   set qs0_box [[dict get $sram qs0] getBBox]
   set qs1_box [[dict get $sram qs1] getBBox]
-  set island_gap [um [expr {[$qs1_box xMin] - [$qs0_box xMax]}]]
-  if {abs($island_gap - $island_gap_wanted) > 0.46} {
-    lappend bad_macros [format "island gap %.2f um from QS0 east to QS1 west, MACRO_ISLAND_GAP is %g um (within 0.46 um)" \
-      $island_gap $island_gap_wanted]
+  set west_side [um [expr {[$qs0_box xMin] - [$core xMin]}]]
+  set east_side [um [expr {[$core xMax] - [$qs1_box xMax]}]]
+  foreach role {qs0 qs1} side [list $west_side $east_side] edge {west east} {
+    if {abs($side - $side_wanted) > 0.46} {
+      lappend bad_macros [format "%s %.2f um from the %s core edge, MACRO_SIDE_CHANNEL is %g um (within 0.46 um)" \
+        [[dict get $sram $role] getName] $side $edge $side_wanted]
+    }
   }
   if {[$qs0_box yMin] != [$qs1_box yMin]} {
     lappend bad_macros "QS0 and QS1 not at the same height"
@@ -201,11 +208,26 @@ if {$rows_found} {
         [[dict get $sram $role] getName] [um $band_y1] [um $band_y2]]
     }
   }
+  set ends_y1 [expr {min([$qs0_box yMin], [$qs1_box yMin])}]
+  set ends_y2 [expr {max([$qs0_box yMax], [$qs1_box yMax])}]
+  set south_strip [um [expr {$ends_y1 - $band_y1}]]
+  set north_strip [um [expr {$band_y2 - $ends_y2}]]
+  if {$south_strip < $strip_wanted || $south_strip > $strip_wanted + $channel_pitch} {
+    lappend bad_macros [format "south strip %.2f um from the south row to QS0 and QS1, %g to %g um expected" \
+      $south_strip $strip_wanted [expr {$strip_wanted + $channel_pitch}]]
+  }
 }
 
 # Gaps between macros, and to the west and east core edges
-# The outer channels to the south and north edges have their own rule above.
+# The outer channels to the south and north edges, and the side channels
+# west of QS0 and east of QS1, have their own rules above.
 set minimum_gap [dict get $settings MACRO_GAP]
+set side_channel_macros [dict create]
+foreach {role edge} {qs0 west qs1 east} {
+  if {[dict exists $sram $role]} {
+    dict set side_channel_macros [dict get $sram $role] $edge
+  }
+}
 set smallest 1e9
 set closest ""
 foreach first $macros {
@@ -223,10 +245,12 @@ foreach first $macros {
       set closest "[$first getName] and [$second getName]"
     }
   }
-  set edge [um [expr {min([$a xMin] - [$core xMin], [$core xMax] - [$a xMax])}]]
-  if {$edge < $smallest} {
-    set smallest $edge
-    set closest "[$first getName] and the core edge"
+  set side_channel [expr {[dict exists $side_channel_macros $first] ? [dict get $side_channel_macros $first] : ""}]
+  foreach edge {west east} distance [list [um [expr {[$a xMin] - [$core xMin]}]] [um [expr {[$core xMax] - [$a xMax]}]]] {
+    if {$edge ne $side_channel && $distance < $smallest} {
+      set smallest $distance
+      set closest "[$first getName] and the $edge core edge"
+    }
   }
 }
 if {$smallest < $minimum_gap} {
@@ -235,8 +259,9 @@ if {$smallest < $minimum_gap} {
 if {[llength $bad_macros] == 0} {
   set text [format "south row R0 and north row MX %.2f to %.2f um from the core edges, east-end gap %.2f um," \
     [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels] $east_gap]
-  append text [format " island R0 %.2f um apart in the band %.2f to %.2f um, smallest gap %.2f um" \
-    $island_gap [um $band_y1] [um $band_y2] $smallest]
+  append text [format " QS0 and QS1 R0 with side channels %.2f (west) and %.2f (east) um," $west_side $east_side]
+  append text [format " strips %.2f (south) and %.2f (north) um in the band %.2f to %.2f um, smallest gap %.2f um" \
+    $south_strip $north_strip [um $band_y1] [um $band_y2] $smallest]
   result PASS macros $text
 } else {
   result FAIL macros [join $bad_macros "; "]
@@ -325,10 +350,12 @@ if {[llength $intruders] == 0} {
 }
 
 # Pin sides
-# West: enq_, drop_. East: deq_req_, deq_rsp_. Both within the centre band
-# between the edge rows. North, west of the keep-out: ahb_, hclk, hresetn,
-# ts_count, and core_clk over the north row's east-end gap. South: scan_,
-# core_rst_n. Pins on met2 or met3.
+# West: enq_, drop_. East: deq_req_, deq_rsp_. The 64-bit descriptor buses
+# enq_ and deq_rsp_ lie in the south strip (south row to QS0 and QS1
+# bottom), drop_ and deq_req_ in the north strip (QS0 and QS1 top to the
+# north row). North, west of the keep-out: ahb_, hclk, hresetn, ts_count,
+# and core_clk over the north row's east-end gap. South: scan_, core_rst_n.
+# Pins on met2 or met3.
 proc pin_side {bterm} {
   global die
   set sides {}
@@ -353,7 +380,7 @@ proc pin_side {bterm} {
 set misplaced {}
 set signal_pins 0
 if {!$rows_found} {
-  lappend misplaced "macro rows not found, so the centre band and the east-end gap are unknown"
+  lappend misplaced "macro rows not found, so the strips and the east-end gap are unknown"
 }
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -361,9 +388,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   incr signal_pins
+  set strip ""
   switch -glob -- $name {
-    enq_* - drop_* {set wanted west}
-    deq_req_* - deq_rsp_* {set wanted east}
+    enq_* {set wanted west; set strip south}
+    drop_* {set wanted west; set strip north}
+    deq_rsp_* {set wanted east; set strip south}
+    deq_req_* {set wanted east; set strip north}
     ahb_* - hclk - hresetn - ts_count* - core_clk {set wanted north}
     scan_* - core_rst_n {set wanted south}
     default {set wanted unknown}
@@ -383,10 +413,18 @@ foreach bterm [$block getBTerms] {
       if {$layer ni {met2 met3}} {
         lappend misplaced "$name on $layer"
       }
-      if {$wanted in {west east} && $rows_found
-          && ([$box yMin] < $band_y1 || [$box yMax] > $band_y2)} {
-        lappend misplaced [format "%s at y %.2f um, outside the centre band (%.2f to %.2f um)" \
-          $name [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um $band_y1] [um $band_y2]]
+      if {$strip ne "" && $rows_found} {
+        if {$strip eq "north"} {
+          set strip_y1 $ends_y2
+          set strip_y2 $band_y2
+        } else {
+          set strip_y1 $band_y1
+          set strip_y2 $ends_y1
+        }
+        if {[$box yMin] < $strip_y1 || [$box yMax] > $strip_y2} {
+          lappend misplaced [format "%s at y %.2f um, outside the %s strip (%.2f to %.2f um)" \
+            $name [um [expr {([$box yMin] + [$box yMax]) / 2}]] $strip [um $strip_y1] [um $strip_y2]]
+        }
       }
       if {$wanted eq "north" && [$box xMax] > $keepout_x1} {
         lappend misplaced "$name above the keep-out"
@@ -402,8 +440,9 @@ foreach bterm [$block getBTerms] {
 if {$signal_pins == 0} {
   result FAIL pins "no signal pins"
 } elseif {[llength $misplaced] == 0} {
-  result PASS pins [format "%d signal pins on their edges, on met2 or met3, west and east pins within %.2f to %.2f um" \
-    $signal_pins [um $band_y1] [um $band_y2]]
+  result PASS pins [format "%d signal pins on their edges, on met2 or met3, enq_ and deq_rsp_ in the south strip\
+    (%.2f to %.2f um), drop_ and deq_req_ in the north strip (%.2f to %.2f um)" \
+    $signal_pins [um $band_y1] [um $ends_y1] [um $ends_y2] [um $band_y2]]
 } else {
   result FAIL pins "[join [lrange $misplaced 0 9] {; }] ([llength $misplaced] in all)"
 }

@@ -66,7 +66,8 @@ checks-test: $(CHECKS_NETLIST)
 	done; \
 	echo "checks-test: $$missed missed"; [ $$missed -eq 0 ]
 
-# Routing budget of the gaps, the island passages and the outer channels
+# Routing budget of the gaps, the side channels, the strips beside QS0 and
+# QS1, the centre block and the outer channels
 # The database is no prerequisite, so a missing one fails the check rather
 # than starting the flow.
 ROUTE_BUDGET_DB ?= $(CHECKS_RESULTS)/3_place.odb

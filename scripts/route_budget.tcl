@@ -111,13 +111,13 @@ if {[llength $macros] != 8} {
   stop "[llength $macros] macros in the layout, 8 expected"
 }
 
-# Split them into the south row, the north row and the island
+# Split them into the south row, the north row and the band's ends
 # A row is every macro that overlaps the lowest (or highest) macro in y.
 set lowest [lindex [lsort -integer -index 2 $macros] 0]
 set highest [lindex [lsort -integer -index 4 $macros] end]
 set south_macros {}
 set north_macros {}
-set island_macros {}
+set end_macros {}
 foreach macro $macros {
   lassign $macro name x1 y1 x2 y2
   if {$y1 < [lindex $lowest 4]} {
@@ -125,13 +125,13 @@ foreach macro $macros {
   } elseif {$y2 > [lindex $highest 2]} {
     lappend north_macros $macro
   } else {
-    lappend island_macros $macro
+    lappend end_macros $macro
   }
 }
 set south_macros [lsort -integer -index 1 $south_macros]
 set north_macros [lsort -integer -index 1 $north_macros]
-set island_macros [lsort -integer -index 1 $island_macros]
-foreach {group members count} [list "south row" $south_macros 3 "north row" $north_macros 3 island $island_macros 2] {
+set end_macros [lsort -integer -index 1 $end_macros]
+foreach {group members count} [list "south row" $south_macros 3 "north row" $north_macros 3 "band ends" $end_macros 2] {
   if {[llength $members] != $count} {
     stop "[llength $members] macros in the $group, $count expected"
   }
@@ -159,16 +159,18 @@ puts [format "route_budget: keep-out from %.2f %.2f um to the north-east corner"
 # Define the passages
 # Each passage has a box, the direction of the tracks that cross it and the
 # axis along which a net occupies it. End gaps and outer channels reach the
-# die edge, because wires may use the margin outside the rows.
+# die edge, because wires may use the margin outside the rows. A passage
+# is one stretch, except for the strips below.
 set passages {}
 proc passage {name direction x1 y1 x2 y2} {
-  global passages region direction_of
+  global passages region direction_of stretches
   if {$x2 <= $x1 || $y2 <= $y1} {
     return 0
   }
   lappend passages $name
   set region($name) [list $x1 $y1 $x2 $y2]
   set direction_of($name) $direction
+  set stretches($name) [list $region($name)]
   return 1
 }
 
@@ -219,44 +221,100 @@ proc make_row {side members} {
 set south [make_row south $south_macros]
 set north [make_row north $north_macros]
 
-# Add the island passages
-set island_x1 [tcl::mathfunc::min {*}[lmap macro $island_macros {lindex $macro 1}]]
-set island_y1 [tcl::mathfunc::min {*}[lmap macro $island_macros {lindex $macro 2}]]
-set island_x2 [tcl::mathfunc::max {*}[lmap macro $island_macros {lindex $macro 3}]]
-set island_y2 [tcl::mathfunc::max {*}[lmap macro $island_macros {lindex $macro 4}]]
-if {$island_y1 <= [dict get $south y2] || $island_y2 >= [dict get $north y1]} {
-  stop "the island macros do not stand between the rows"
+# Add the passages at the band's ends
+# QS0 stands at the west end and QS1 at the east end, each with a side
+# channel between it and the die edge and a strip above and below it.
+lassign [lindex $end_macros 0] west_name west_x1 west_y1 west_x2 west_y2
+lassign [lindex $end_macros 1] east_name east_x1 east_y1 east_x2 east_y2
+if {$west_x2 >= $east_x1} {
+  stop "$west_name and $east_name leave no centre block between them"
+}
+foreach macro $end_macros {
+  if {[lindex $macro 2] <= [dict get $south y2] || [lindex $macro 4] >= [dict get $north y1]} {
+    stop "[lindex $macro 0] does not stand between the rows"
+  }
 }
 
-# Take the narrowest height between the island and each row
-proc row_edge {members island_x1 island_x2 index pick} {
+# Take the narrowest height between a span and each row
+proc row_edge {members x1 x2 index pick fallback} {
   set edges {}
   foreach macro $members {
-    if {[lindex $macro 3] > $island_x1 && [lindex $macro 1] < $island_x2} {
+    if {[lindex $macro 3] > $x1 && [lindex $macro 1] < $x2} {
       lappend edges [lindex $macro $index]
     }
   }
+  if {[llength $edges] == 0} {
+    return $fallback
+  }
   return [tcl::mathfunc::$pick {*}$edges]
 }
-set north_edge [row_edge $north_macros $island_x1 $island_x2 2 min]
-set south_edge [row_edge $south_macros $island_x1 $island_x2 4 max]
 
-set inner_gaps {}
-set previous {}
-foreach macro $island_macros {
-  if {$previous ne ""} {
-    lassign [overlap [lindex $previous 2] [lindex $previous 4] [lindex $macro 2] [lindex $macro 4]] gap_y1 gap_y2
-    set name "island gap [lindex $previous 0]-[lindex $macro 0]"
-    if {[passage $name vertical [lindex $previous 3] $gap_y1 [lindex $macro 1] $gap_y2]} {
-      lappend inner_gaps $name
+proc north_edge {x1 x2} {
+  return [row_edge $::north_macros $x1 $x2 2 min [dict get $::north y1]]
+}
+
+proc south_edge {x1 x2} {
+  return [row_edge $::south_macros $x1 $x2 4 max [dict get $::south y2]]
+}
+
+# Split a strip at the ends of the row macros beside it
+# A stretch without a row macro reaches the keep-out where it lies under
+# it, so the open pocket east of FS0 is not judged by FS0's height.
+proc strip_stretches {side x1 x2 y} {
+  global north_macros south_macros keepout_x1 keepout_y1
+  set ends [list $x1 $x2]
+  foreach macro [set ${side}_macros] {
+    foreach x [list [lindex $macro 1] [lindex $macro 3]] {
+      if {$x > $x1 && $x < $x2} {
+        lappend ends $x
+      }
     }
   }
-  set previous $macro
+  set ends [lsort -integer -unique $ends]
+  set boxes {}
+  foreach a [lrange $ends 0 end-1] b [lrange $ends 1 end] {
+    if {$side eq "north"} {
+      set open [expr {$keepout_x1 < $b ? $keepout_y1 : [dict get $::north y1]}]
+      lappend boxes [list $a $y $b [row_edge $north_macros $a $b 2 min $open]]
+    } else {
+      lappend boxes [list $a [south_edge $a $b] $b $y]
+    }
+  }
+  return $boxes
 }
-passage "island north" horizontal $island_x1 $island_y2 $island_x2 $north_edge
-passage "island south" horizontal $island_x1 $south_edge $island_x2 $island_y1
-passage "island west end" vertical $die_x1 $island_y1 $island_x1 $island_y2
-passage "island east end" vertical $island_x2 $island_y1 $die_x2 $island_y2
+
+proc end_strips {macro} {
+  global stretches
+  lassign $macro name x1 y1 x2 y2
+  set strip "$name north strip"
+  passage $strip horizontal $x1 $y2 $x2 [north_edge $x1 $x2]
+  set stretches($strip) [strip_stretches north $x1 $x2 $y2]
+  set strip "$name south strip"
+  passage $strip horizontal $x1 [south_edge $x1 $x2] $x2 $y1
+  set stretches($strip) [strip_stretches south $x1 $x2 $y1]
+}
+
+if {![passage "west side channel" vertical $die_x1 $west_y1 $west_x1 $west_y2]} {
+  stop "$west_name leaves no side channel at the west die edge"
+}
+end_strips [lindex $end_macros 0]
+
+# Cut the centre block at its middle
+# The cut is 20 um wide rather than a line, so that the short pieces of
+# the power grid there are told from the rails as in other passages.
+set cut_x [expr {($west_x2 + $east_x1) / 2}]
+set cut_half [expr {min(10 * $dbu, ($east_x1 - $west_x2) / 2)}]
+set cut_x1 [expr {$cut_x - $cut_half}]
+set cut_x2 [expr {$cut_x + $cut_half}]
+passage "centre block cut" horizontal $cut_x1 [south_edge $cut_x1 $cut_x2] $cut_x2 [north_edge $cut_x1 $cut_x2]
+
+end_strips [lindex $end_macros 1]
+if {![passage "east side channel" vertical $east_x2 $east_y1 $die_x2 $east_y2]} {
+  stop "$east_name leaves no side channel at the east die edge"
+}
+puts [format "route_budget: %s x %.1f to %.1f um, %s x %.1f to %.1f um, centre block %.1f um wide, cut at x %.1f um" \
+  $west_name [um $west_x1] [um $west_x2] $east_name [um $east_x1] [um $east_x2] \
+  [um [expr {$east_x1 - $west_x2}]] [um $cut_x]]
 
 # Add the outer channels
 set north_channel_x2 [expr {$keepout_y1 < $die_y2 ? min($die_x2, $keepout_x1) : $die_x2}]
@@ -267,8 +325,9 @@ puts "route_budget: [llength $passages] passages"
 # Count the supply
 # A passage offers the tracks that run along it on the layers of its
 # direction, clear of its edges and of the power rails and stripes, each
-# layer at its share. A power wire takes the tracks that it overlaps
-# anywhere along the passage. Wires shorter than 10 um along the tracks are
+# layer at its share, and a strip stretch by stretch. A power wire takes
+# the tracks that it overlaps anywhere along the stretch. Wires that run
+# less than 10 um along the tracks there, and not the whole stretch, are
 # the grid's via landing patches, which a route passes with a jog, so they
 # are left out.
 foreach layer_name [concat [dict get $layers vertical] [dict get $layers horizontal]] {
@@ -309,18 +368,18 @@ proc track_positions {layer vertical low high} {
   return $positions
 }
 
-proc tracks {name} {
-  global region direction_of layers shares power
-  lassign $region($name) x1 y1 x2 y2
-  set vertical [expr {$direction_of($name) eq "vertical"}]
+proc tracks {box direction} {
+  global layers shares power
+  lassign $box x1 y1 x2 y2
+  set vertical [expr {$direction eq "vertical"}]
   if {$vertical} {
     lassign [list $x1 $x2 $y1 $y2] low high along_low along_high
   } else {
     lassign [list $y1 $y2 $x1 $x2] low high along_low along_high
   }
-  set shortest [expr {10 * $::dbu}]
+  set shortest [expr {min(10 * $::dbu, $along_high - $along_low)}]
   set counts {}
-  foreach layer_name [dict get $layers $direction_of($name)] {
+  foreach layer_name [dict get $layers $direction] {
     set layer [$::tech findLayer $layer_name]
     set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set blocked {}
@@ -356,10 +415,14 @@ proc tracks {name} {
 }
 
 foreach name $passages {
-  set track_count($name) [tracks $name]
-  set supply($name) 0.0
-  foreach {layer_name count} $track_count($name) {
-    set supply($name) [expr {$supply($name) + $count * [dict get $shares $layer_name]}]
+  set supplies($name) {}
+  foreach box $stretches($name) {
+    set counts [tracks $box $direction_of($name)]
+    set supply 0.0
+    foreach {layer_name count} $counts {
+      set supply [expr {$supply + $count * [dict get $shares $layer_name]}]
+    }
+    lappend supplies($name) [list $box $counts $supply]
   }
   set extents($name) {}
 }
@@ -367,25 +430,32 @@ puts "route_budget: supply counted"
 
 # Demand model
 # No signal crosses a macro, so a net reaches the far side of a macro row
-# only through a gap of the row, and the far side of the island only around
-# it. Each net is reduced to its pin points, with a macro pin moved just
-# outside the edge that it sits on, and routed by these rules:
+# only through a gap of the row, and the centre block from either end of
+# the band only past QS0 or QS1. Each net is reduced to its pin points,
+# with a macro pin moved just outside the edge that it sits on, and routed
+# by these rules:
 # - A net with pins on both sides of a row and none in its gaps crosses the
 #   row through the gap with the least detour, which is the gap nearest to
 #   the x spans of its pins on either side, and among equals the gap
 #   nearest to the straight line between the centroids of the two sides.
 # - A net with pins in a gap uses that gap, and a net that uses a gap
 #   enters the outer channel or the centre band at the gap's mouth.
-# - In the centre band, a net with pins north and south of the island and
-#   none beside it takes the west end, the inner gap or the east end by the
-#   same rule. A net with pins west and east of the island and none above or
-#   below it takes the north or the south passage. A pin in the inner gap
-#   leaves it at the nearer end.
-# - A net with pins in a passage uses that passage.
+# - In the centre band, a point west of QS0's east edge (or east of QS1's
+#   west edge) lies in that macro's north strip, south strip or side
+#   channel, the strips reaching on to the die edge. A net with such points
+#   and points in the centre block or beyond passes every strip that holds
+#   one of its points, and its side channel points join the nearer strip.
+# - A net that lies wholly at one end, with points in both strips, goes
+#   round the macro through the side channel when it has a point there,
+#   and otherwise through the side channel or the centre block, whichever
+#   is the smaller detour. Side channel points of a net with points in one
+#   strip only join that strip.
+# - A net with centre points on both sides of the centre block cut crosses
+#   it.
 # A net occupies a passage from its pins there to the sides where the rest
 # of the net lies. Demand is the largest number of nets that cross one cut
-# across the passage (east-west in a gap or an island end, north-south in an
-# outer channel or an island passage).
+# across the passage (east-west in a gap or a side channel, north-south in
+# a strip, an outer channel or the centre block cut).
 proc span {points index} {
   set values [lmap point $points {lindex $point $index}]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
@@ -528,122 +598,103 @@ proc cross_row {row points} {
   return [list $places $inner_mouths $outer_mouths]
 }
 
-# Route a net's centre points around the island
-proc round_island {points} {
-  global island_x1 island_y1 island_x2 island_y2 north_edge south_edge inner_gaps region die_x1 die_x2
+# Route a net's centre points past one end macro
+# The end is given in a frame in which its side channel lies west, so the
+# x coordinates of QS1's end are negated (sign -1).
+proc pass_end {points end} {
+  lassign $end sign x1 y1 x2 y2 edge far north_strip south_strip side_channel
 
-  # Cross the island north-south
-  set north {}
-  set south {}
-  set beside 0
+  # Sort the points into the zones of the end
+  set zones {north {} south {} side {} beyond {}}
   foreach point $points {
-    set y [lindex $point 1]
-    if {$y > $island_y2} {
-      lappend north $point
-    } elseif {$y < $island_y1} {
-      lappend south $point
+    lassign $point x y
+    set x [expr {$sign * $x}]
+    if {$x >= $x2} {
+      set zone beyond
+    } elseif {$y >= $y2} {
+      set zone north
+    } elseif {$y <= $y1} {
+      set zone south
     } else {
-      incr beside
+      set zone side
     }
+    dict lappend zones $zone [list $x $y]
   }
-  if {[llength $north] > 0 && [llength $south] > 0 && $beside == 0} {
-    set candidates [list [list "island west end" $die_x1 [expr {$island_x1 - 1}]]]
-    foreach gap $inner_gaps {
-      lassign $region($gap) x1 y1 x2 y2
-      lappend candidates [list $gap $x1 $x2]
-    }
-    lappend candidates [list "island east end" [expr {$island_x2 + 1}] $die_x2]
-    set middle [expr {($island_y1 + $island_y2) / 2.0}]
-    lassign [choose $candidates $south $north 1 $middle] corridor x
-    lappend points [list $x $island_y1] [list $x $island_y2]
+  foreach zone {north south side beyond} {
+    set has($zone) [expr {[llength [dict get $zones $zone]] > 0}]
   }
+  set reach(north) [lmap point [dict get $zones north] {clamp [lindex $point 0] $x1 $x2}]
+  set reach(south) [lmap point [dict get $zones south] {clamp [lindex $point 0] $x1 $x2}]
+  set reach(side) [lmap point [dict get $zones side] {lindex $point 1}]
+  set middle [expr {($y1 + $y2) / 2.0}]
 
-  # Leave the inner gap at the nearer end
-  set exits {}
-  set outside 0
-  foreach point $points {
-    lassign $point x y
-    if {$x >= $island_x1 && $x <= $island_x2 && $y > $island_y1 && $y < $island_y2} {
-      lappend exits [list $x [expr {2 * $y >= $island_y1 + $island_y2 ? $island_y2 : $island_y1}]]
-    } else {
-      incr outside
+  if {$has(beyond)} {
+    # Leave through the strips, joining side channel points to the nearer
+    if {$has(side)} {
+      set mean [expr {[tcl::mathop::+ {*}$reach(side)] / double([llength $reach(side)])}]
+      set strip [expr {$mean >= $middle ? "north" : "south"}]
+      lappend reach(side) [expr {$strip eq "north" ? $y2 : $y1}]
+      lappend reach($strip) $x1
     }
-  }
-  if {$outside > 0} {
-    set points [concat $points $exits]
-  }
-
-  # Cross the island east-west
-  set west {}
-  set east {}
-  set passing 0
-  foreach point $points {
-    lassign $point x y
-    if {$x < $island_x1} {
-      lappend west $point
-    } elseif {$x > $island_x2} {
-      lappend east $point
-    } elseif {$y >= $island_y2 || $y <= $island_y1} {
-      incr passing
-    }
-  }
-  if {[llength $west] > 0 && [llength $east] > 0 && $passing == 0} {
-    set candidates [list [list "island south" $south_edge $island_y1] [list "island north" $island_y2 $north_edge]]
-    set middle [expr {($island_x1 + $island_x2) / 2.0}]
-    set passage [lindex [choose $candidates $west $east 0 $middle] 0]
-    lassign $region($passage) x1 y1 x2 y2
-    set y [expr {($y1 + $y2) / 2.0}]
-    lappend points [list $island_x1 $y] [list $island_x2 $y]
-  }
-
-  # Occupy each passage that holds a point, up to the sides beyond it
-  set members [dict create]
-  set reach [dict create]
-  foreach point $points {
-    lassign $point x y
-    set within [expr {$x >= $island_x1 && $x <= $island_x2}]
-    set level [expr {$y >= $island_y1 && $y <= $island_y2}]
-    if {$within && $y >= $island_y2} {
-      dict set members "island north" 1
-    }
-    if {$within && $y <= $island_y1} {
-      dict set members "island south" 1
-    }
-    if {$x < $island_x1 && $level} {
-      dict set members "island west end" 1
-    }
-    if {$x > $island_x2 && $level} {
-      dict set members "island east end" 1
-    }
-    foreach gap $inner_gaps {
-      lassign $region($gap) x1 y1 x2 y2
-      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-        dict set members $gap 1
+    foreach strip {north south} {
+      if {[llength $reach($strip)] > 0} {
+        lappend reach($strip) $x2
       }
     }
-    set clamped_x [clamp $x $island_x1 $island_x2]
-    set clamped_y [clamp $y $island_y1 $island_y2]
-    if {$y >= $island_y1} {
-      dict lappend reach "island north" $clamped_x
+  } elseif {$has(north) && $has(south)} {
+    # Go round the macro within the end
+    set way side
+    if {!$has(side)} {
+      set candidates [list [list side $edge [expr {$x1 - 1}]] [list centre [expr {$x2 + 1}] $far]]
+      set way [lindex [choose $candidates [dict get $zones south] [dict get $zones north] 1 $middle] 0]
     }
-    if {$y <= $island_y2} {
-      dict lappend reach "island south" $clamped_x
+    if {$way eq "side"} {
+      lappend reach(side) $y1 $y2
+      lappend reach(north) $x1
+      lappend reach(south) $x1
+    } else {
+      lappend reach(north) $x2
+      lappend reach(south) $x2
     }
-    if {$x <= $island_x2} {
-      dict lappend reach "island west end" $clamped_y
+  } elseif {$has(side) && ($has(north) || $has(south))} {
+    # Join the side channel to the only strip in use
+    set strip [expr {$has(north) ? "north" : "south"}]
+    lappend reach(side) [expr {$strip eq "north" ? $y2 : $y1}]
+    lappend reach($strip) $x1
+  }
+
+  # Occupy each passage that holds a point or that the net runs along
+  foreach zone {north south side} name [list $north_strip $south_strip $side_channel] {
+    if {[llength $reach($zone)] == 0} {
+      continue
     }
-    if {$x >= $island_x1} {
-      dict lappend reach "island east end" $clamped_y
+    set low [tcl::mathfunc::min {*}$reach($zone)]
+    set high [tcl::mathfunc::max {*}$reach($zone)]
+    if {$zone eq "side"} {
+      use $name $low $high
+      continue
     }
-    if {$within} {
-      foreach gap $inner_gaps {
-        dict lappend reach $gap $clamped_y
+    set inside 0
+    foreach point [dict get $zones $zone] {
+      if {[lindex $point 0] >= $x1} {
+        set inside 1
       }
     }
+    if {$high > $low || $inside} {
+      use $name [expr {$sign * $low}] [expr {$sign * $high}]
+    }
   }
-  foreach name [dict keys $members] {
-    set values [dict get $reach $name]
-    use $name [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+# Cross the centre block cut with the span of a net's centre points
+proc cross_cut {points} {
+  global region
+  lassign $region(centre block cut) x1 y1 x2 y2
+  lassign [span $points 0] low high
+  set low [clamp $low $x1 $x2]
+  set high [clamp $high $x1 $x2]
+  if {$high > $low} {
+    use "centre block cut" $low $high
   }
 }
 
@@ -699,6 +750,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Describe each end in its own frame
+set ends [list \
+  [list 1 $west_x1 $west_y1 $west_x2 $west_y2 $die_x1 $die_x2 \
+    "$west_name north strip" "$west_name south strip" "west side channel"] \
+  [list -1 [expr {-$east_x2}] $east_y1 [expr {-$east_x1}] $east_y2 [expr {-$die_x2}] [expr {-$die_x1}] \
+    "$east_name north strip" "$east_name south strip" "east side channel"]]
+
 # Count the demand
 set unplaced 0
 set routed 0
@@ -733,7 +791,10 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $centre] > 1} {
-    round_island $centre
+    foreach end $ends {
+      pass_end $centre $end
+    }
+    cross_cut $centre
   }
 }
 if {$unplaced > 0} {
@@ -778,34 +839,63 @@ proc worst_cut {values} {
 # router needs free tracks to converge and to move nets to a neighbouring
 # gap, so the last tenth stays in reserve.
 set margin 0.9
-set over 0
+set over {}
+puts "route_budget: gaps and side channels count the nets running north-south across their worst east-west cut"
+puts "route_budget: strips, outer channels and the centre block cut count the nets running east-west across their worst north-south cut"
+puts "route_budget: a strip is given at its stretch (under one row macro, a gap or the keep-out) with the highest ratio"
 puts [format "route_budget: %-28s %-10s %8s  %-18s %7s %6s %6s %9s %6s  %s" \
   passage direction "width um" "tracks per layer" supply nets demand "cut at um" ratio result]
 foreach name $passages {
-  lassign $region($name) x1 y1 x2 y2
-  set width [um [expr {$direction_of($name) eq "vertical" ? $x2 - $x1 : $y2 - $y1}]]
-  lassign [worst_cut $extents($name)] demand where
+  set vertical [expr {$direction_of($name) eq "vertical"}]
   set nets [expr {[llength $extents($name)] / 2}]
-  if {$supply($name) > 0} {
-    set ratio [format %.2f [expr {$demand / $supply($name)}]]
+
+  # Take the stretch with the highest share of its tracks in use
+  set worst {}
+  foreach stretch $supplies($name) {
+    lassign $stretch box counts supply
+    lassign $box x1 y1 x2 y2
+    if {$vertical} {
+      lassign [list $y1 $y2] along_low along_high
+    } else {
+      lassign [list $x1 $x2] along_low along_high
+    }
+    set clipped {}
+    foreach {low high} $extents($name) {
+      set low [expr {max($low, $along_low)}]
+      set high [expr {min($high, $along_high)}]
+      if {$high > $low} {
+        lappend clipped $low $high
+      }
+    }
+    lassign [worst_cut $clipped] demand where
+    set share [expr {$supply > 0 ? $demand / $supply : ($demand > 0 ? 1e9 : 0.0)}]
+    if {$worst eq "" || $share > [lindex $worst end]} {
+      set width [um [expr {$vertical ? $x2 - $x1 : $y2 - $y1}]]
+      set worst [list $width $counts $supply $demand $where $share]
+    }
+  }
+  lassign $worst width counts supply demand where share
+  if {$supply > 0} {
+    set ratio [format %.2f $share]
   } else {
     set ratio [expr {$demand > 0 ? "none" : "0.00"}]
   }
-  if {$demand <= $margin * $supply($name)} {
+  if {$demand <= $margin * $supply} {
     set result ok
   } else {
     set result over
-    incr over
+    lappend over $name
   }
   set cut [expr {$demand > 0 ? [format %.1f [um $where]] : "-"}]
   puts [format "route_budget: %-28s %-10s %8.1f  %-18s %7.1f %6d %6d %9s %6s  %s" \
-    $name $direction_of($name) $width $track_count($name) $supply($name) $nets $demand $cut \
+    $name $direction_of($name) $width $counts $supply $nets $demand $cut \
     $ratio $result]
 }
 puts [format "route_budget: a passage passes with demand up to %.0f%% of its supply" [expr {100 * $margin}]]
 
-if {$over > 0} {
-  puts "ROUTE_BUDGET FAIL ($over [expr {$over == 1 ? {passage} : {passages}}])"
+set count [llength $over]
+if {$count > 0} {
+  puts "ROUTE_BUDGET FAIL ($count [expr {$count == 1 ? {passage} : {passages}}]: [join $over {, }])"
   exit 1
 }
 puts "ROUTE_BUDGET PASS"

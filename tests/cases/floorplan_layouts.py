@@ -34,19 +34,22 @@ MACROS = {
     "u_pi_update.u_fs1.u_macro": (SRAM_256, "MX", 76.82, 1266.20),
     "u_descriptor_store.u_desc1hi.u_macro": (SRAM_512, "MX", 623.30, 1247.16),
     "u_drain_rate.u_fs0.u_macro": (SRAM_256, "MX", 1373.10, 1266.20),
-    "u_queue_state.u_qs0.u_macro": (SRAM_512, "R0", 472.88, 646.86),
-    "u_queue_state.u_qs1.u_macro": (SRAM_512, "R0", 1196.00, 646.86),
+    "u_queue_state.u_qs0.u_macro": (SRAM_512, "R0", 40.02, 646.86),
+    "u_queue_state.u_qs1.u_macro": (SRAM_512, "R0", 1496.84, 646.86),
 }
+END_MACROS = ["u_queue_state.u_qs0.u_macro", "u_queue_state.u_qs1.u_macro"]
 NORTH_ROW = ["u_pi_update.u_fs1.u_macro", "u_descriptor_store.u_desc1hi.u_macro",
              "u_drain_rate.u_fs0.u_macro"]
 
 # One pin of each group: name, direction, layer, x, y
-# West and east pins stand in the centre band (483.80 to 1226.46 um), and
-# core_clk over the north row's east-end gap (1852.88 to 1920 um).
+# The descriptor buses (enq_, deq_rsp_) stand in the south strip (463.10 to
+# 646.86 um), drop_ and deq_req_ in the north strip (1063.40 to 1247.16 um),
+# and core_clk over the north row's east-end gap (1852.88 to 1920 um).
 PINS = {
-    "enq_valid": ("INPUT", "met3", 0.5, 800.0),
-    "drop_valid": ("OUTPUT", "met3", 0.5, 700.0),
-    "deq_rsp_valid": ("OUTPUT", "met3", DIE_WIDTH - 0.5, 600.0),
+    "enq_valid": ("INPUT", "met3", 0.5, 530.0),
+    "drop_valid": ("OUTPUT", "met3", 0.5, 1130.0),
+    "deq_req_valid": ("INPUT", "met3", DIE_WIDTH - 0.5, 1140.0),
+    "deq_rsp_valid": ("OUTPUT", "met3", DIE_WIDTH - 0.5, 540.0),
     "ahb_sel": ("INPUT", "met2", 200.0, DIE_HEIGHT - 0.5),
     "ts_count[0]": ("INPUT", "met2", 900.0, DIE_HEIGHT - 0.5),
     "core_clk": ("INPUT", "met2", 1880.0, DIE_HEIGHT - 0.5),
@@ -128,7 +131,8 @@ def pin_moved(name, x=None, y=None):
 
 def settings_with_met5():
     # Copy the floorplan settings that the check reads, with signals on met5
-    names = {"KEEPOUT_SIZE", "MACRO_OUTER_CHANNEL", "MACRO_GAP", "MACRO_EAST_GAP", "MACRO_ISLAND_GAP"}
+    names = {"KEEPOUT_SIZE", "MACRO_OUTER_CHANNEL", "MACRO_GAP", "MACRO_EAST_GAP", "MACRO_SIDE_CHANNEL",
+             "MACRO_END_SOUTH_STRIP"}
     lines = [HEADER.rstrip("\n"), "# Flow settings with signals allowed on met5", "export MAX_ROUTING_LAYER = met5"]
     with open(ROOT / "flow" / "config.mk") as handle:
         for line in handle:
@@ -147,9 +151,12 @@ def main():
     shift = round((keepout_x1 - 10.0 - (fs0_x + WIDTH[fs0_master])) / SITE) * SITE
     packed = moved({name: {"x": MACROS[name][2] + shift} for name in NORTH_ROW})
 
-    # Put QS1 against QS0
-    qs0_master, _, qs0_x, _ = MACROS["u_queue_state.u_qs0.u_macro"]
-    touching = moved({"u_queue_state.u_qs1.u_macro": {"x": qs0_x + WIDTH[qs0_master]}})
+    # Move QS0 100 um east of its side channel
+    qs0_x = MACROS["u_queue_state.u_qs0.u_macro"][2]
+    qs0_east = moved({"u_queue_state.u_qs0.u_macro": {"x": qs0_x + 100.0}})
+
+    # Lower QS0 and QS1 by 20 um, below the south strip's least height
+    lowered = moved({name: {"y": MACROS[name][3] - 20.0} for name in END_MACROS})
 
     # Narrow the gap between DESC0LO and DESC0HI by three sites
     narrow = moved({"u_descriptor_store.u_desc0hi.u_macro": {"x": MACROS["u_descriptor_store.u_desc0hi.u_macro"][2] - 3 * SITE}})
@@ -163,11 +170,14 @@ def main():
         "floorplan_macro_r90.def": layout(macros=moved({"u_queue_state.u_qs0.u_macro": {"orient": "R90"}})),
         "floorplan_north_r0.def": layout(macros=moved({"u_drain_rate.u_fs0.u_macro": {"orient": "R0"}})),
         "floorplan_north_packed.def": layout(macros=packed),
-        "floorplan_island_touching.def": layout(macros=touching),
+        "floorplan_qs0_east.def": layout(macros=qs0_east),
+        "floorplan_strip_low.def": layout(macros=lowered),
         "floorplan_gap_narrow.def": layout(macros=narrow),
         "floorplan_south_raised.def": layout(macros=raised),
         "floorplan_pin_edge.def": layout(pins=pin_moved("enq_valid", x=DIE_WIDTH - 0.5)),
         "floorplan_pin_band.def": layout(pins=pin_moved("enq_valid", y=300.0)),
+        "floorplan_pin_strip.def": layout(pins=pin_moved("drop_valid", y=530.0)),
+        "floorplan_pin_strip_east.def": layout(pins=pin_moved("deq_rsp_valid", y=1140.0)),
         "floorplan_clock_pin.def": layout(pins=pin_moved("core_clk", x=1700.0)),
         "floorplan_keepout_cell.def": layout(cells=[("keepout_buffer", "sky130_fd_sc_hd__buf_2",
                                                      keepout_x1 + 100.0, keepout_y1 + 100.0)]),

@@ -1,0 +1,95 @@
+QS macros at the band's ends
+============================
+
+Runs ``e1`` to ``e5`` placed the frozen RTL (commit d75ac34) with QS0 and QS1 moved from the
+centre island of runs ``d1`` to ``d6`` to the west and east ends of the centre band, each 30 um
+from its core edge. The edge rows, the outline and the clock and repair scripts are those of
+``d6``. Each run was placed at its own thread count (8 for ``e1``, 4 for ``e2``, 6 for ``e3`` and
+``e4``, 4 for ``e5``) and judged by a global route of the placed database with the flow's layer
+adjustments and ten congestion iterations. Only ``e1`` went on through the clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS at 12.2 ns
+     - Nets leaving the strips (QS0 north, south; QS1 north, south)
+     - Overflow, placed
+   * - d6
+     - the island, for reference
+     - +0.001 (0)
+     - not counted
+     - 42,238 (after the tree)
+   * - e1
+     - QS0 and QS1 at the band's ends, strips of 183.8 um, descriptor buses in the north strips
+     - -0.341 (22)
+     - 625, 337, 501, 460
+     - 4,709
+   * - e2
+     - as e1 with a south strip of 142.4 um and a north strip of 225.2 um
+     - -0.337 (991)
+     - 685, 363, 511, 355
+     - 6,196
+   * - e3
+     - as e2 with the descriptor buses in the south strips
+     - -0.061 (354)
+     - 664, 381, 448, 438
+     - 6,041
+   * - e4
+     - as e1 with the descriptor buses in the south strips (committed)
+     - -0.127 (8)
+     - 508, 397, 435, 508
+     - 3,947
+   * - e5
+     - as e4 with the north row in the order DESC1HI, FS1, FS0
+     - -0.079 (3)
+     - 660, 465, 451, 638
+     - 13,394
+
+Cause and fix
+-------------
+
+With the island, every net between the west and east halves of the logic had to pass one of the
+two 184 um passages above and below it (runs/floorplan_revision.rst). At the band's ends the same
+nets cross the centre block over its whole height, and the routing budget of ``e4`` finds its
+middle at 1,162 nets against 2,392 tracks (0.49). The overflow of the first global route fell
+from about 40,000 to 4,709 tracks (``e1``). Global routing finished in about one minute, against
+eight for ``d6``.
+
+What is left lies at the mouths of the north strips, where QS0's north strip meets the centre
+block and under the east end of FS0. The strips are dead ends, filled at the same density as the
+rest, so every net of their logic that leaves them passes the mouth. In ``e1`` the congestion
+report named mostly repair-buffer nets and the group parameter buses from ``csr`` to
+``pi_update`` and ``aqm_decide`` at QS0's mouth, and ``drain_rate`` and ``deq_rsp_desc`` at FS0.
+
+- A lower south strip (``e2``) did not relieve the north mouths, because the taller north strips
+  took more logic, and it moved overflow to the south strips' mouths.
+- Moving the 64-bit descriptor buses (``enq_desc`` and ``deq_rsp_desc``) into the south strips,
+  nearer the descriptor macros, took 117 nets off QS0's north strip (``e4`` against ``e1``) and the
+  overflow to 3,947 tracks.
+- Putting DESC1HI first in the north row (``e5``) brought ``pi_update`` out of QS0's north strip,
+  but the gap between DESC1HI and FS1 then opened at the strip's mouth, and the overflow rose to
+  13,394 tracks.
+
+Fifty congestion iterations on ``e1`` left more overflow than ten (11,938 against 4,709), so the
+flow keeps ten. After the clock trees and hold repair ``e1`` overflowed by 10,449 tracks (setup
+-0.499 ns at 12.2 ns, 673 hold buffers).
+
+The routing budget (``make route-budget``) on ``e4``::
+
+   route_budget: qs0 north strip   horizontal 183.8  met1 408 met3 269   561.5  6204  550   698.6  0.98  over
+   route_budget: qs0 south strip   horizontal 183.8  met1 405 met3 269   559.3  2515  390   639.3  0.70  ok
+   route_budget: centre block cut  horizontal 784.1  met1 1731 met3 1151 2391.7 1955 1162  1100.1  0.49  ok
+   route_budget: qs1 north strip   horizontal 202.8  met1 450 met3 297   619.6  7755  568  1847.0  0.92  over
+   route_budget: qs1 south strip   horizontal 183.8  met1 405 met3 269   559.3  3918  491  1637.0  0.88  ok
+
+runs/floorplan_ends_congestion.png shows the overflow of ``e4`` (red) over its placed cells (blue),
+drawn by ``scripts/layout_picture.py``.
+
+What was not run
+----------------
+
+Only ``e1`` went through the clock trees, and a detailed route of ``e1`` was stopped in its first
+iteration. The committed settings (``e4``) are taken to GDS by the flow's own run, recorded in
+runs/routed.rst. The strip figures count nets from the placed database and take one track a net.

@@ -7,42 +7,38 @@ low-latency ramp), and answers the channel schedulers' dequeue requests with one
 dequeue every two cycles. It is one flat block, `heather_aqm`, in sky130hd with eight SRAM macros,
 for 79.36 MHz in the base revision and 81.92 MHz in stepping B.
 
-![Placed layout of run d6: edge rows, QS island, keep-out at the north-east corner](runs/place.png)
+![Placed layout of run d6: edge rows, QS island (since moved to the band's ends), keep-out at the north-east corner](runs/place.png)
 
-The design is not signed off. The floorplan was revised to two edge rows with their write ports
-in outer channels and QS0 and QS1 as an island in the centre band (doc/plan.rst), in a core of
-2200 x 1688 um derived at 44% from the area placed at RTL freeze (commit d75ac34). The rows, gaps
-and outer channels now stay within their routing budget, placement meets the flow period of
-12.2 ns, and the new clock trees keep every port register within 0.5 ns of its clock's mean. But
-global routing still overflows by about 40,000 tracks beside the island, where about 1,150 to
-1,370 nets run east and west against about 1,120 tracks in its two passages (review item L-3 in
-doc/design_review.rst, runs/floorplan_revision.rst). Five changes to the floorplan and placement
-left that overflow within 10%, so no database routes clean, and every sign-off class that follows
-from routing stays open in `signoff/pending`.
+The design is not signed off. The floorplan has two edge rows with their write ports in outer
+channels, and QS0 and QS1 at the two ends of the centre band between them (doc/plan.rst), in a core
+of 2200 x 1688 um derived at 44% from the area placed at RTL freeze (commit d75ac34). With QS0 and
+QS1 as an island in the middle of the band (runs `d1` to `d6`), global routing overflowed by about
+40,000 tracks beside it (review item L-3 in doc/design_review.rst). At the band's ends the first
+global route of the placed database overflows by 3,947 tracks, at the mouths of the north strips
+beside QS0 and QS1 (run `e4`, runs/floorplan_ends.rst).
 
-Figures come from run `d6` (settings of commit c86a25d, RTL d75ac34), placed at 7 threads and
-detail-routed at 14 while the committed flow pins 8; the sign-off rows are from
-`signoff run -D variant=d6` on its unfinished route (runs/routed.rst). Later commits changed the
-macro halo (drivers), the clock root buffer names and the power sources; the committed flow was
-placed again at commit f713158 (run `base`, 8 threads), as the rows say.
+The routed and sign-off figures below are still those of run `d6` (island floorplan, settings of
+commit c86a25d, RTL d75ac34), placed at 7 threads and detail-routed at 14 while the committed flow
+pins 8; the sign-off rows are from `signoff run -D variant=d6` on its unfinished route
+(runs/routed.rst). The placed figures of the committed floorplan come from run `e4`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `d6` |
 | Dequeue latency | at most 7 cycles | 6 | `test=workload` |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 | floorplan check, sign-off goal |
-| Utilization | 44% | 42.6% placed (654,759 um2); outline derived at 44% from 678,316 um2 | floorplan check, `base` |
+| Utilization | 44% | 42.3% placed (649,544 um2); outline derived at 44% from 678,316 um2 | floorplan check, `e4` |
 | Setup, 12.2 ns, ss, placed | no violation | +0.001 ns | `d6` |
 | Setup, 12.2 ns, ss, after the clock tree | no violation (stepping B) | -0.12 ns (placement parasitics) | `d6` |
 | Clock spread, core_clk, ss | balanced gated and free branches | 0.93 ns (2.90 ns with the stock tree, `d1`) | clock report, `d6` |
 | Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.37 ns and 0.20 ns from the mean before routing; 1.76 ns at one register after the unfinished route | clock report and sign-off, `d6` |
-| Global-route overflow | none | 42,238 tracks (best 37,176, `d4`) | `d6` |
+| Global-route overflow | none | 3,947 tracks on the placed database (`e4`); 42,238 after the tree with the island (`d6`) | `e4`, `d6` |
 | Setup, 12.6 ns, ss, routed and extracted | no violation | -8.40 ns on detoured nets (+0.07 ns at tt) | sign-off, `d6` |
 | Hold, routed | no violation | -0.94 ns at ss, -0.40 ns at ff, both modes; no shift removal check | sign-off, `d6` |
 | Routing, DRC, LVS, antennas | clean | 34,756 router-check violations, 43,676 DRC, 1,267 shorts, 874 antenna nets | sign-off, `d6` |
 | Clock-pin slew | 150 ps at tt | 160 ps on 112 pins (144 ps with the new tree on `d1`, placed) | sign-off, `d6` |
 | Static IR drop | 3% per rail | 0.46% (8.4 mV) at 163.2 mW (estimate, typical-only SRAM power) | sign-off `--only ir,power`, `d6` |
-| SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest with the 2 um macro halo (10.0 um in `d6`) | floorplan check, `base` placed at f713158 |
+| SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest with the 2 um macro halo (10.0 um in `d6`) | floorplan check, `e4` |
 | Keep-out, pin sides, macro rows, layers | as the plan | pass on the routed database | floorplan check, `d6` |
 | Scan | eight chains | 8 chains, 10,962 flip-flops shift | `make scan-sim`, `d6` routed |
 | Reset | no unknown control output | 6 of 6 known | `make xsim`, `d6` routed |
@@ -66,7 +62,7 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | `make test` | `signoff run signoff/heather_aqm.toml --only lock,design,bench,coverage,mutants`, the test command that CI runs |
 | `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check and the routing budget, and `signoff --early` |
 | `make flow-place` | synthesis, floorplan and placement under build/flow |
-| `make route-budget` | the routing budget of every gap, passage and outer channel on the placed database |
+| `make route-budget` | the routing budget of every gap, side channel, strip, outer channel and the centre block on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-final` | the flow through clock trees, routing and GDS |
 | `make scan-sim`, `make xsim`, `make checks-test` | the scan shift and four-state reset simulations, and their bad-input cases |
@@ -76,11 +72,11 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 
 ## Open
 
-Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, slack and clocks, all
-following from the global-route overflow beside the QS island (L-3); placed utilization (42.6%
-against 44%); the sign-off record, still that of run `c0`; and stepping B, whose ECO stage and
-sign-off configuration have run only on a copy of the overflowed run `c0`. No three attempts
-have closed L-3: its fix needs more routing capacity beside the island than the 44% outline on
-met1 to met4 gives, or a partition of the logic that crosses the island less, and changes the
-plan. The SRAM driver fix (2 um macro halo) has been measured through placement only. The hand-off views were built for `c0` at the slow corner only. The documents are in doc/
-(plan.rst, interface.rst, integration.rst, design_review.rst, model_checking.rst).
+Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, slack and clocks, measured
+on the unfinished route of the island floorplan (`d6`); placed utilization (42.3% against 44%); the
+sign-off record, still that of run `c0`; and stepping B, whose ECO stage and sign-off
+configuration have run only on a copy of the overflowed run `c0`. The floorplan with QS0 and QS1
+at the band's ends has been placed and globally routed (`e1` to `e5`), not yet detail-routed or
+signed off, and its global route still overflows at the north strips' mouths. The hand-off views
+were built for `c0` at the slow corner only. The documents are in doc/ (plan.rst, interface.rst,
+integration.rst, design_review.rst, model_checking.rst).
