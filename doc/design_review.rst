@@ -225,3 +225,52 @@ The runs of the revised floorplan cover them as follows.
      - Sign-off timing of ``shift`` (``--only slack``) on the routed database of run ``c0``
      - Removal -3.0 ns is no longer timed (the tester holds both resets released), shift hold
        -2.21 to -0.26 ns, equal to func; the rest follows the detoured routes of ``c0``.
+
+Band ends
+---------
+
+Moving QS0 and QS1 to the band's ends changed the architecture, so the changed plan was reviewed
+again by a reader who had only the requirements and the plan. Four faults were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 8 42
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, and what covers it
+   * - BE-1
+     - The plan's own routing budget fails: QS0's north strip at 550 nets against 562 tracks
+       (0.98) and QS1's at 568 against 620 (0.92), over the pass at 0.90, and the first global
+       route of ``e4`` overflows by 3,947 tracks. For QS1 no position on the 6.9 um grid passes
+       both of its strips, since together they carry 1,059 nets on 1,179 tracks.
+     - high
+     - Proposed: QS0 three grid steps (20.7 um) south, which puts both its strips under 0.90 at
+       the nets of ``e4``, and no logic in the pocket below the keep-out, whose nets all cross
+       QS1's north strip under FS0's east end. Run ``e6`` placed that proposal, and the overflow
+       rose to 7,259 tracks: the taller north strip took more logic, so 674 nets left it against
+       508 in ``e4`` (ratio 1.08), and the logic kept out of the pocket went to QS1's south strip
+       (0.95). Not adopted, and open. The committed flow keeps the floorplan of ``e4``, and its
+       routed run (runs/routed.rst) covers the item.
+   * - BE-2
+     - The plan said the outer channels hold only write-port drivers, but each 512x32 macro has
+       two and each 256x32 macro four read-address pins on its outer face, 16 in all, and QS1's
+       port 1 address pins lie at its east end, about 600 um from the centre block.
+     - low
+     - The plan lists those drivers with the outer channels. The floorplan check's driver item
+       covers every one (172 pins, farthest 7.1 um in ``e4``); the longest address path
+       (about 3 mm) is timed by sign-off.
+   * - BE-3
+     - The routing-budget table left out the south row's two end gaps and the north row's
+       west-end gap, though it said every gap passes.
+     - low
+     - Added to the table (0.10, 0.05 and 0.16 in ``e4``).
+   * - BE-4
+     - The clock-tree figures in the plan come from run ``d1`` (island). QS0's ``clk0`` pin faces
+       the west side channel, whose fence admits only SRAM drivers and taps, so its clock buffer
+       is legalized outside the channel.
+     - low
+     - The clock report of the committed flow's routed run measures the SRAM clock pins again
+       (runs/routed.rst).
+

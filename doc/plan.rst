@@ -720,7 +720,9 @@ strip of 225 um the overflow did not fall at the north strips' mouths and rose a
 west, its gap to FS1 opened at the mouth of QS0's north strip and the overflow rose to 13,394 tracks
 (run ``e5``).
 
-The outer channels hold only the write-port drivers and repair buffers, so they are 30 um high.
+The outer channels hold the write-port drivers, the drivers of the read-address pins that the
+macros have on their outer faces (two on each 512x32 and four on each 256x32 macro, 16 in all) and
+repair buffers, so they are 30 um high.
 At 50 um the routing budget found them at 35% and 58% of their tracks, and the 20 um taken from
 each goes to the band.
 
@@ -754,6 +756,14 @@ and the centre block pass, and the two north strips are just over:
      - 171 and 172
      - 85 and 151
      - 0.50 and 0.88
+   * - south row end gaps, west and east
+     - 125 and 128
+     - 12 and 7
+     - 0.10 and 0.05
+   * - north row west-end gap
+     - 202
+     - 33
+     - 0.16
    * - north row east-end gap
      - 172
      - 31

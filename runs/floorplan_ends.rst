@@ -5,7 +5,7 @@ Runs ``e1`` to ``e5`` placed the frozen RTL (commit d75ac34) with QS0 and QS1 mo
 centre island of runs ``d1`` to ``d6`` to the west and east ends of the centre band, each 30 um
 from its core edge. The edge rows, the outline and the clock and repair scripts are those of
 ``d6``. Each run was placed at its own thread count (8 for ``e1``, 4 for ``e2``, 6 for ``e3`` and
-``e4``, 4 for ``e5``) and judged by a global route of the placed database with the flow's layer
+``e4`` and ``e6``, 4 for ``e5``) and judged by a global route of the placed database with the flow's layer
 adjustments and ten congestion iterations. Only ``e1`` went on through the clock trees.
 
 .. list-table::
@@ -46,6 +46,11 @@ adjustments and ten congestion iterations. Only ``e1`` went on through the clock
      - -0.079 (3)
      - 660, 465, 451, 638
      - 13,394
+   * - e6
+     - as e4 with QS0 20.7 um lower and soft blockage over the pocket below the keep-out
+     - -0.079 (65)
+     - 674, 425, 444, 518
+     - 7,259
 
 Cause and fix
 -------------
@@ -71,6 +76,12 @@ report named mostly repair-buffer nets and the group parameter buses from ``csr`
 - Putting DESC1HI first in the north row (``e5``) brought ``pi_update`` out of QS0's north strip,
   but the gap between DESC1HI and FS1 then opened at the strip's mouth, and the overflow rose to
   13,394 tracks.
+
+- Lowering QS0 by three grid steps and keeping logic out of the pocket below the keep-out
+  (``e6``, proposed by the review of this arrangement, item BE-1 in doc/design_review.rst) did
+  not relieve the north strips either: QS0's taller north strip took more logic (674 nets leaving
+  it, ratio 1.08 in the routing budget), the pocket's logic went to QS1's south strip (0.95), and
+  the overflow rose to 7,259 tracks.
 
 Fifty congestion iterations on ``e1`` left more overflow than ten (11,938 against 4,709), so the
 flow keeps ten. After the clock trees and hold repair ``e1`` overflowed by 10,449 tracks (setup

@@ -148,11 +148,19 @@ Runs
      - 13,394 placed
      - not routed
      - not measured
+   * - e6, as e4 with QS0 20.7 um lower and no logic in the pocket below the keep-out
+     - 3_place; global route
+     - -0.079 at 12.2 placed
+     - -1.2 at 12.2 placed
+     - not run
+     - 7,259 placed
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e5 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e6 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
