@@ -68,12 +68,14 @@ export KEEPOUT_SIZE ?= 300
 # tracks at 50 um. The least gap beside a macro is MACRO_GAP, the north
 # row's east-end gap at least MACRO_EAST_GAP. QS0 and QS1 stand at the
 # centre band's ends, MACRO_SIDE_CHANNEL from the west and east core edges,
-# with a south strip of MACRO_END_SOUTH_STRIP below them.
+# with a south strip of MACRO_END_SOUTH_STRIP below them. The last
+# MACRO_MOUTH_WIDTH of the north strips is kept free of logic.
 export MACRO_OUTER_CHANNEL ?= 30
 export MACRO_GAP ?= 36
 export MACRO_EAST_GAP ?= 30
 export MACRO_SIDE_CHANNEL ?= 30
 export MACRO_END_SOUTH_STRIP ?= 180
+export MACRO_MOUTH_WIDTH ?= 60
 
 # Rows stop 2 um from the macros
 # With 4 um the first row above FS1's north edge lay 6.9 um from its four
