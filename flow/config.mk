@@ -75,7 +75,7 @@ export MACRO_GAP ?= 36
 export MACRO_EAST_GAP ?= 30
 export MACRO_SIDE_CHANNEL ?= 30
 export MACRO_END_SOUTH_STRIP ?= 180
-export MACRO_MOUTH_WIDTH ?= 60
+export MACRO_MOUTH_WIDTH ?= 100
 
 # Rows stop 2 um from the macros
 # With 4 um the first row above FS1's north edge lay 6.9 um from its four

@@ -201,14 +201,17 @@ lassign [box_um $fs0] - - fs0_x2 -
 soft_blockage "east-end gap" $fs0_x2 [expr {[$die yMax] / double($dbu) - $::env(KEEPOUT_SIZE)}] \
   $keepout_x1 $core_y2
 
-# Mouths of the north strips
+# Mouths of the north strips, and QS0's north-east corner
 # The logic of a strip leaves it through its mouth, and cells placed there
 # take the tracks with their own nets and pins. Global routing overflowed
 # at QS0's north strip where it meets the centre block and at QS1's under
-# the east end of FS0 (3,947 tracks in run e4, 2,060 with these kept free).
+# the east end of FS0 (3,947 tracks in run e4). With 60 um kept free it
+# overflowed by 2,060, then at QS0's corner, and with 100 um and the corner
+# free by 1,208 (runs e7, e10).
 set mouth $::env(MACRO_MOUTH_WIDTH)
 lassign [box_um $qs0] - - x2 y2
 soft_blockage "qs0 north strip mouth" [expr {$x2 - $mouth}] $y2 $x2 $north_bottom
+soft_blockage "qs0 north-east corner" $x2 [expr {$y2 - 100}] [expr {$x2 + 60}] $y2
 lassign [box_um $qs1] - - - y2
 lassign [box_um $fs0] - y1 fs0_x2 -
 soft_blockage "qs1 north strip under fs0" [expr {$fs0_x2 - $mouth}] $y2 $fs0_x2 $y1
