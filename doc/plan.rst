@@ -726,6 +726,11 @@ repair buffers, so they are 30 um high.
 At 50 um the routing budget found them at 35% and 58% of their tracks, and the 20 um taken from
 each goes to the band.
 
+The logic of each strip leaves it through its mouth, so global placement keeps the last 100 um of
+the north strips free (at QS0's mouth and under FS0's east end) and a 60 x 100 um area of the centre
+block beside QS0's north-east corner, leaving their tracks to the nets that pass. That took the
+overflow of the first global route from 3,947 to 1,208 tracks (runs ``e4`` and ``e10``).
+
 Global placement is kept out of the outer channels, the row gaps, the side channels and the column
 between FS0 and the keep-out by soft blockages, and after it an exclusive region over the row gaps
 and the side channels (``flow/gap_fences.tcl``) keeps every later cell but the SRAM drivers and

@@ -24,12 +24,11 @@ export POST_CTS_TCL = $(HEATHER_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing
-# Antennas are repaired after global routing with a 30% margin on the
-# ratio, because the SRAMs' inputs get their gate area only from the
-# run-time LEF and one diode a pin was not always enough. The flow's own
-# call has no margin, so the hook makes it.
+# Antennas are repaired after detailed routing only. Repaired after global
+# routing (5 iterations, 30% margin), 2,265 diodes went in for 992 nets and
+# the incremental global route that followed had not ended after 30 minutes
+# on the congested mouths of run f2.
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(HEATHER_ROOT)/flow/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Stop congestion iterations at ten, and go on with what is left

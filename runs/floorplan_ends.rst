@@ -5,7 +5,7 @@ Runs ``e1`` to ``e5`` placed the frozen RTL (commit d75ac34) with QS0 and QS1 mo
 centre island of runs ``d1`` to ``d6`` to the west and east ends of the centre band, each 30 um
 from its core edge. The edge rows, the outline and the clock and repair scripts are those of
 ``d6``. Each run was placed at its own thread count (8 for ``e1``, 4 for ``e2``, 6 for ``e3`` and
-``e4`` and ``e6``, 4 for ``e5``) and judged by a global route of the placed database with the flow's layer
+``e4``, ``e6``, ``e9`` and ``e10``, 4 for ``e5``, 3 for ``e7`` and ``e8``) and judged by a global route of the placed database with the flow's layer
 adjustments and ten congestion iterations. Only ``e1`` went on through the clock trees.
 
 .. list-table::
@@ -37,7 +37,7 @@ adjustments and ten congestion iterations. Only ``e1`` went on through the clock
      - 664, 381, 448, 438
      - 6,041
    * - e4
-     - as e1 with the descriptor buses in the south strips (committed)
+     - as e1 with the descriptor buses in the south strips
      - -0.127 (8)
      - 508, 397, 435, 508
      - 3,947
@@ -51,6 +51,37 @@ adjustments and ten congestion iterations. Only ``e1`` went on through the clock
      - -0.079 (65)
      - 674, 425, 444, 518
      - 7,259
+   * - e7
+     - as e4 with the last 60 um of the north strips kept free of logic
+     - -0.357 (681)
+     - not counted
+     - 2,060
+   * - e8
+     - as e4 with partial blockages (40%) over the north strips
+     - detailed placement failed
+     - not counted
+     - not routed
+   * - e9
+     - as e7 with the mouths of the south strips kept free as well
+     - -0.258 (691)
+     - not counted
+     - 2,039
+   * - e10
+     - as e7 with 100 um of the north strips and 60 x 100 um beside QS0's north-east corner kept
+       free (committed)
+     - -0.224 (876)
+     - not counted
+     - 1,208
+   * - e11
+     - as e7 with QS0 in MX, its read data facing the south strip
+     - -0.350 (2)
+     - not counted
+     - 2,312
+   * - e12
+     - as e10 with QS1's south strip mouth (100 um) and the corner beside it kept free
+     - -0.124 (118)
+     - not counted
+     - 15,433
 
 Cause and fix
 -------------
@@ -82,6 +113,21 @@ report named mostly repair-buffer nets and the group parameter buses from ``csr`
   not relieve the north strips either: QS0's taller north strip took more logic (674 nets leaving
   it, ratio 1.08 in the routing budget), the pocket's logic went to QS1's south strip (0.95), and
   the overflow rose to 7,259 tracks.
+
+- Keeping the last 60 um of each north strip free of logic (soft blockages at QS0's mouth and
+  under FS0's east end, ``e7``) halved the overflow to 2,060 tracks. Cells at the mouth had taken
+  its tracks with their own nets and pins. Placement timing lost 0.23 ns (-0.357 ns over 681
+  endpoints against -0.127 ns over 8), with 0.4 ns left to the sign-off period. What is left lies
+  at QS0's north-east corner, beside the blocked mouth, and in the south strips near their
+  mouths. The same blockages at the south strips' mouths (``e9``) changed little (2,039).
+- With 100 um of the north strips free and a 60 x 100 um area of the centre block beside QS0's
+  north-east corner (``e10``), the overflow fell to 1,208 tracks, most of it in QS1's south strip
+  near its mouth. Freeing that mouth and the corner beside it as well (``e12``) pushed the logic
+  into QS0's south strip, which then overflowed (15,433 tracks), so placement answers such small
+  changes strongly, and ``e10`` is kept. QS0 in MX, with its read data into the south strip
+  (``e11``, on the settings of ``e7``), gave 2,312.
+- Partial blockages (``-max_density 40``) over the north strips (``e8``) are not honoured by
+  global placement, and detailed placement then failed on 1,135 cells.
 
 Fifty congestion iterations on ``e1`` left more overflow than ten (11,938 against 4,709), so the
 flow keeps ten. After the clock trees and hold repair ``e1`` overflowed by 10,449 tracks (setup

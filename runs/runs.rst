@@ -132,7 +132,7 @@ Runs
      - 6,041 placed
      - not routed
      - not measured
-   * - e4, as e1 with the descriptor buses in the south strips (the committed floorplan)
+   * - e4, as e1 with the descriptor buses in the south strips
      - 3_place; global route
      - -0.127 at 12.2 placed
      - -0.3 at 12.2 placed
@@ -156,11 +156,59 @@ Runs
      - 7,259 placed
      - not routed
      - not measured
+   * - e7, as e4 with the north strips' mouths (60 um) kept free of logic
+     - 3_place; global route
+     - -0.357 at 12.2 placed
+     - -15.3 at 12.2 placed
+     - not run
+     - 2,060 placed
+     - not routed
+     - not measured
+   * - e8, as e4 with partial blockages over the north strips
+     - 3_5_place_dp failed
+     - not reached
+     - not reached
+     - not run
+     - not routed
+     - not routed
+     - not measured
+   * - e9, as e7 with the south strips' mouths kept free as well
+     - 3_place; global route
+     - -0.258 at 12.2 placed
+     - -47.1 at 12.2 placed
+     - not run
+     - 2,039 placed
+     - not routed
+     - not measured
+   * - e10, as e7 with 100 um of the north strips and QS0's corner kept free (the committed floorplan)
+     - 3_place; global route
+     - -0.224 at 12.2 placed
+     - -105.2 at 12.2 placed
+     - not run
+     - 1,208 placed
+     - not routed
+     - not measured
+   * - e11, as e7 with QS0 in MX
+     - 3_place; global route
+     - -0.350 at 12.2 placed
+     - -0.4 at 12.2 placed
+     - not run
+     - 2,312 placed
+     - not routed
+     - not measured
+   * - e12, as e10 with QS1's south mouth and corner kept free
+     - 3_place; global route
+     - -0.124 at 12.2 placed
+     - -1.2 at 12.2 placed
+     - not run
+     - 15,433 placed
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e6 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e10 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
