@@ -141,12 +141,13 @@ The routing budget (``make route-budget``) on ``e4``::
    route_budget: qs1 north strip   horizontal 202.8  met1 450 met3 297   619.6  7755  568  1847.0  0.92  over
    route_budget: qs1 south strip   horizontal 183.8  met1 405 met3 269   559.3  3918  491  1637.0  0.88  ok
 
-runs/floorplan_ends_congestion.png shows the overflow of ``e4`` (red) over its placed cells (blue),
-drawn by ``scripts/layout_picture.py``.
+runs/floorplan_ends_congestion.png shows the overflow of run ``r1`` after the clock trees (red,
+5,598 tracks) over its placed cells (blue), and runs/place.png its placement, both drawn by
+``scripts/layout_picture.py`` (runs/routed.rst).
 
 What was not run
 ----------------
 
 Only ``e1`` went through the clock trees, and a detailed route of ``e1`` was stopped in its first
-iteration. The committed settings (``e4``) are taken to GDS by the flow's own run, recorded in
+iteration. The committed settings (``e10``) were taken on by the flow's own run ``r1``, recorded in
 runs/routed.rst. The strip figures count nets from the placed database and take one track a net.

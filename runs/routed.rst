@@ -163,3 +163,42 @@ endpoints sit on nets that the route detours round the island, and before routin
 database had -0.12 ns setup at 12.2 ns, +0.10 ns hold and every port register within 0.37 ns of
 the mean (runs/floorplan_revision.rst). The stepping-B ECO was not run on it, since an ECO cannot
 repair an unfinished route.
+
+Band-end floorplan
+------------------
+
+Run ``f2`` is the committed flow at commit b67fbff (QS0 and QS1 at the band's ends, 60 um of the
+north strips kept free), variant ``base`` at 8 threads. After the tree its global route overflowed
+by 7,243 tracks. Antenna repair after global routing (5 iterations, 30% margin) then found 1,244
+violations, put in 329 jumpers and 2,265 diodes, and the incremental global route that followed
+had not ended after 30 minutes, so the run was stopped and the route stage now leaves antennas to
+the repair after detailed routing (commit 851139d).
+
+Run ``r1`` is the committed flow at commit 62aed1c (100 um of the north strips and QS0's corner
+kept free), variant ``r1`` at 8 threads. Its route stage ran as committed at 851139d: the antenna
+hook of its global route had been emptied before the stage sourced it. Figures at ss on the
+flow's own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - WNS -0.224 ns at 12.2 ns (876 endpoints), as in run ``e10``
+   * - clock trees
+     - WNS -0.269 ns (293 endpoints), 827 hold buffers, late spread 1.06 ns over all
+       registers; port registers within -0.43 to +0.42 ns of the mean (core_clk) and -0.09 to
+       +0.12 ns (hclk); SRAM clock pins -0.07 to +0.04 ns from their read capture flops
+   * - global route
+     - 5,598 tracks over after the tree (7,243 in ``f2``, and 9,686 in ``f1``, the committed flow at
+       02fd495 with the settings of ``e4``, stopped during its global route)
+   * - repair at global route
+     - WNS -0.444 ns at 12.2 ns (158 endpoints), hold met at its 0.1 ns margin
+   * - detailed route
+     - 106,020, 64,921, 61,078, 32,763 and 22,263 violations after the first five iterations
+
+Detailed routing of ``r1`` was still running when this record was written, so no routed database,
+GDS or sign-off of the band-end floorplan exists yet. Its violations fell by a third to a half in
+each iteration from the fourth on. What it leaves is judged by the sign-off router check once it
+ends; the overflow at the strips' mouths (review item BE-1) is where it is expected.

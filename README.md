@@ -7,39 +7,41 @@ low-latency ramp), and answers the channel schedulers' dequeue requests with one
 dequeue every two cycles. It is one flat block, `heather_aqm`, in sky130hd with eight SRAM macros,
 for 79.36 MHz in the base revision and 81.92 MHz in stepping B.
 
-![Placed layout of run d6: edge rows, QS island (since moved to the band's ends), keep-out at the north-east corner](runs/place.png)
+![Placed layout of run r1: edge rows, QS0 and QS1 at the centre band's ends, keep-out at the north-east corner](runs/place.png)
 
 The design is not signed off. The floorplan has two edge rows with their write ports in outer
 channels, and QS0 and QS1 at the two ends of the centre band between them (doc/plan.rst), in a core
 of 2200 x 1688 um derived at 44% from the area placed at RTL freeze (commit d75ac34). With QS0 and
 QS1 as an island in the middle of the band (runs `d1` to `d6`), global routing overflowed by about
-40,000 tracks beside it (review item L-3 in doc/design_review.rst). At the band's ends the first
-global route of the placed database overflows by 3,947 tracks, at the mouths of the north strips
-beside QS0 and QS1 (run `e4`, runs/floorplan_ends.rst).
+40,000 tracks beside it (review item L-3 in doc/design_review.rst). At the band's ends, with the
+mouths of the north strips kept free of logic, the global route of the placed database overflows by
+1,208 tracks (run `e10`) and after the clock trees by 5,598 (run `r1`), and detailed routing of
+`r1` had not converged when these figures were taken (runs/routed.rst).
 
-The routed and sign-off figures below are still those of run `d6` (island floorplan, settings of
-commit c86a25d, RTL d75ac34), placed at 7 threads and detail-routed at 14 while the committed flow
-pins 8; the sign-off rows are from `signoff run -D variant=d6` on its unfinished route
-(runs/routed.rst). The placed figures of the committed floorplan come from run `e4`.
+Figures for the committed floorplan come from run `r1` (the committed flow at commit 62aed1c, whose
+route stage equals that of 851139d, variant `r1`, 8 threads) and the placed runs `e1` to `e12`
+(runs/floorplan_ends.rst). The routed and sign-off figures are still those of run `d6` (island
+floorplan, settings of commit c86a25d), placed at 7 threads and detail-routed at 14; its sign-off
+rows are from `signoff run -D variant=d6` on its unfinished route.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `d6` |
 | Dequeue latency | at most 7 cycles | 6 | `test=workload` |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 | floorplan check, sign-off goal |
-| Utilization | 44% | 42.3% placed (649,544 um2); outline derived at 44% from 678,316 um2 | floorplan check, `e4` |
-| Setup, 12.2 ns, ss, placed | no violation | +0.001 ns | `d6` |
-| Setup, 12.2 ns, ss, after the clock tree | no violation (stepping B) | -0.12 ns (placement parasitics) | `d6` |
-| Clock spread, core_clk, ss | balanced gated and free branches | 0.93 ns (2.90 ns with the stock tree, `d1`) | clock report, `d6` |
-| Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.37 ns and 0.20 ns from the mean before routing; 1.76 ns at one register after the unfinished route | clock report and sign-off, `d6` |
-| Global-route overflow | none | 3,947 tracks on the placed database (`e4`); 42,238 after the tree with the island (`d6`) | `e4`, `d6` |
-| Setup, 12.6 ns, ss, routed and extracted | no violation | -8.40 ns on detoured nets (+0.07 ns at tt) | sign-off, `d6` |
-| Hold, routed | no violation | -0.94 ns at ss, -0.40 ns at ff, both modes; no shift removal check | sign-off, `d6` |
-| Routing, DRC, LVS, antennas | clean | 34,756 router-check violations, 43,676 DRC, 1,267 shorts, 874 antenna nets | sign-off, `d6` |
-| Clock-pin slew | 150 ps at tt | 160 ps on 112 pins (144 ps with the new tree on `d1`, placed) | sign-off, `d6` |
+| Utilization | 44% | 42.3% placed (649,544 um2, `e4`); outline derived at 44% from 678,316 um2 | floorplan check |
+| Setup, 12.2 ns, ss, placed | no violation | -0.224 ns (876 endpoints) | `r1` |
+| Setup, 12.2 ns, ss, after the clock tree | no violation (stepping B) | -0.269 ns; -0.444 ns after repair on global-route parasitics | `r1` |
+| Clock spread, core_clk, ss | balanced gated and free branches | 1.06 ns (2.90 ns with the stock tree, `d1`) | clock report, `r1` |
+| Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.43 ns and 0.12 ns from the mean before routing | clock report, `r1` |
+| Global-route overflow | none | 1,208 tracks placed (`e10`), 5,598 after the tree (`r1`); 42,238 with the island (`d6`) | `e10`, `r1`, `d6` |
+| Setup, 12.6 ns, ss, routed and extracted | no violation | -8.40 ns on detoured nets (+0.07 ns at tt), island floorplan | sign-off, `d6` |
+| Hold, routed | no violation | -0.94 ns at ss, -0.40 ns at ff, both modes, island floorplan | sign-off, `d6` |
+| Routing, DRC, LVS, antennas | clean | 34,756 router-check violations, 43,676 DRC, 1,267 shorts, 874 antenna nets, island floorplan | sign-off, `d6` |
+| Clock-pin slew | 150 ps at tt | 160 ps on 112 pins, island floorplan | sign-off, `d6` |
 | Static IR drop | 3% per rail | 0.46% (8.4 mV) at 163.2 mW (estimate, typical-only SRAM power) | sign-off `--only ir,power`, `d6` |
-| SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest with the 2 um macro halo (10.0 um in `d6`) | floorplan check, `e4` |
-| Keep-out, pin sides, macro rows, layers | as the plan | pass on the routed database | floorplan check, `d6` |
+| SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest | floorplan check, `e4` |
+| Keep-out, pin sides, macro rows, layers | as the plan | pass on the placed database | floorplan check, `e4` |
 | Scan | eight chains | 8 chains, 10,962 flip-flops shift | `make scan-sim`, `d6` routed |
 | Reset | no unknown control output | 6 of 6 known | `make xsim`, `d6` routed |
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `d6` |
@@ -73,10 +75,11 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 ## Open
 
 Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, slack and clocks, measured
-on the unfinished route of the island floorplan (`d6`); placed utilization (42.3% against 44%); the
-sign-off record, still that of run `c0`; and stepping B, whose ECO stage and sign-off
-configuration have run only on a copy of the overflowed run `c0`. The floorplan with QS0 and QS1
-at the band's ends has been placed and globally routed (`e1` to `e5`), not yet detail-routed or
-signed off, and its global route still overflows at the north strips' mouths. The hand-off views
-were built for `c0` at the slow corner only. The documents are in doc/ (plan.rst, interface.rst,
-integration.rst, design_review.rst, model_checking.rst).
+on the unfinished route of the island floorplan (`d6`), since no database of the band-end
+floorplan has been detail-routed to the end; placed utilization (42.3% against 44%); the sign-off
+record, still that of run `c0`; and stepping B, whose ECO stage and sign-off configuration have
+run only on a copy of the overflowed run `c0`. The global route of the band-end floorplan still
+overflows after the clock trees (5,598 tracks in `r1`), at the mouths of the strips beside QS0 and
+QS1 (review item BE-1). The hand-off views were built for `c0` at the slow corner only. The
+documents are in doc/ (plan.rst, interface.rst, integration.rst, design_review.rst,
+model_checking.rst).
