@@ -604,7 +604,9 @@ The stock tree's 1.0 ns at ff (2.9 ns at ss) took 2,964 buffers (1.0%) and still
 14 ps. Most of these paths are scan links (Q to SCD) between branches, so the tree is kept within
 about 0.4 ns at ff, beyond which each further short path between branches costs about one hold
 buffer. These figures come from the first placement of the revised floorplan (run ``d1``), with
-the stock tree and with this one, on placement parasitics.
+the stock tree and with this one, on placement parasitics. With QS0 and QS1 at the band's ends
+(run ``r1``) the tree spreads 1.06 ns late over all registers, every port register lies within
+0.43 ns of its clock's mean, and hold repair took 827 buffers.
 
 Floorplan
 ---------
