@@ -184,7 +184,9 @@ gets the same review as the plan before it is built.
        tracks at its middle). Before that, thinner outer channels, a 278 um column between QS0
        and QS1, placement without routability inflation and fences over the narrow gaps had each
        left the overflow within 10% of 40,000 tracks. The first global routes of the placed
-       database overflow by 3,947 to 6,196 tracks, at the mouths of the north strips.
+       database overflow by 3,947 to 6,196 tracks at the mouths of the north strips, and by 1,208
+       with those mouths kept free of logic (run ``e10``); after the clock trees the committed
+       flow overflows by 5,598 (run ``r1``). Open (BE-1).
      - Routing budget (``make route-budget``), global routes of runs ``d3`` to ``d6`` and ``e1``
        to ``e5``, and the routed run of the committed flow (runs/routed.rst)
 
@@ -251,8 +253,10 @@ again by a reader who had only the requirements and the plan. Four faults were r
        QS1's north strip under FS0's east end. Run ``e6`` placed that proposal, and the overflow
        rose to 7,259 tracks: the taller north strip took more logic, so 674 nets left it against
        508 in ``e4`` (ratio 1.08), and the logic kept out of the pocket went to QS1's south strip
-       (0.95). Not adopted, and open. The committed flow keeps the floorplan of ``e4``, and its
-       routed run (runs/routed.rst) covers the item.
+       (0.95), so it was not adopted. The committed flow keeps the macros of ``e4`` and keeps the
+       mouths of the north strips free of logic instead (``e10``, 1,208 tracks placed; 5,598
+       after the tree in run ``r1``). Open: covered by the routed run of the committed flow
+       (runs/routed.rst), which had not finished.
    * - BE-2
      - The plan said the outer channels hold only write-port drivers, but each 512x32 macro has
        two and each 256x32 macro four read-address pins on its outer face, 16 in all, and QS1's
