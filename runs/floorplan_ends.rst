@@ -5,7 +5,7 @@ Runs ``e1`` to ``e5`` placed the frozen RTL (commit d75ac34) with QS0 and QS1 mo
 centre island of runs ``d1`` to ``d6`` to the west and east ends of the centre band, each 30 um
 from its core edge. The edge rows, the outline and the clock and repair scripts are those of
 ``d6``. Each run was placed at its own thread count (8 for ``e1``, 4 for ``e2``, 6 for ``e3`` and
-``e4``, ``e6``, ``e9`` and ``e10``, 4 for ``e5``, 3 for ``e7`` and ``e8``) and judged by a global route of the placed database with the flow's layer
+``e4``, ``e6``, ``e9``, ``e10`` and ``e13``, 4 for ``e5``, 3 for ``e7`` and ``e8``) and judged by a global route of the placed database with the flow's layer
 adjustments and ten congestion iterations. Only ``e1`` went on through the clock trees.
 
 .. list-table::
@@ -82,6 +82,11 @@ adjustments and ten congestion iterations. Only ``e1`` went on through the clock
      - -0.124 (118)
      - not counted
      - 15,433
+   * - e13
+     - as e10 with the dequeue buses as in e1 (``deq_rsp_`` north, ``deq_req_`` south)
+     - -0.035 (28)
+     - not counted
+     - 1,222; 5,376 after the tree
 
 Cause and fix
 -------------
@@ -126,6 +131,9 @@ report named mostly repair-buffer nets and the group parameter buses from ``csr`
   into QS0's south strip, which then overflowed (15,433 tracks), so placement answers such small
   changes strongly, and ``e10`` is kept. QS0 in MX, with its read data into the south strip
   (``e11``, on the settings of ``e7``), gave 2,312.
+- With the dequeue buses back as in ``e1`` (``e13``) the overflow was the same (1,222 placed,
+  5,376 after the tree against 5,598 in ``r1``), with better placement timing (-0.035 ns over 28
+  endpoints). The clock trees and hold repair add about 4,000 tracks in both, at the same mouths.
 - Partial blockages (``-max_density 40``) over the north strips (``e8``) are not honoured by
   global placement, and detailed placement then failed on 1,135 cells.
 

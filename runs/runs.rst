@@ -204,11 +204,27 @@ Runs
      - 15,433 placed
      - not routed
      - not measured
+   * - e13, as e10 with deq_rsp_ in the north strip and deq_req_ in the south strip
+     - 4_cts; global route
+     - -0.035 at 12.2 placed; -0.350 after the tree
+     - -0.3 at 12.2 placed
+     - 812 hold buffers
+     - 1,222 placed; 5,376 after the tree
+     - not routed
+     - not measured
+   * - r1, the committed flow at 62aed1c (floorplan of e10), 8 threads
+     - detailed route, stopped by the end of the session
+     - -0.224 at 12.2 placed; -0.269 after the tree; -0.444 after repair at global route
+     - -105.2 at 12.2 placed
+     - met at the 0.1 ns margin after repair at global route, 827 hold buffers
+     - 1,208 placed (e10); 5,598 after the tree
+     - router: 106,020 after the first iteration, 12,085 after the ninth
+     - 649,933 (42.3%) placed
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e10 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
