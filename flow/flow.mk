@@ -6,6 +6,9 @@ PDK_ROOT ?= /opt/pdk
 FLOW_PYTHON ?= python3
 FLOW_VARIANT ?= base
 NUM_CORES ?= 8
+# Detailed routing runs at its own pinned thread count: its result depends
+# on it, the stages before do not
+ROUTE_CORES ?= 10
 CORE_CLK_PERIOD ?= 12.2
 
 FLOW_WORK = $(FLOW_ROOT)/build/flow
@@ -122,12 +125,12 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key | $(FLOW_RESULTS)/4_cts.odb
 
 # Detailed routing and fill cells
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, reports and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_ORFS) do-finish
-	$(FLOW_ORFS) do-gds
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
 
 # Floorplan and scan check on the placed database
 FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb

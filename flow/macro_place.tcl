@@ -216,6 +216,19 @@ lassign [box_um $qs1] - - - y2
 lassign [box_um $fs0] - y1 fs0_x2 -
 soft_blockage "qs1 north strip under fs0" [expr {$fs0_x2 - $mouth}] $y2 $fs0_x2 $y1
 
+# Mouths of the south strips, and the corners beside them
+# After the clock trees and hold repair the overflow sat mostly in the
+# south strips beside QS0's east end and QS1's west end, on met1 and met2
+# (5,598 tracks in run r1). Keeping these mouths free as well gave 4,882
+# tracks, and -0.222 ns against -0.444 ns after repair at global route
+# (run x1).
+lassign [box_um $qs0] - y1 x2 -
+soft_blockage "qs0 south strip mouth" [expr {$x2 - $mouth}] $south_top $x2 $y1
+soft_blockage "qs0 south-east corner" $x2 $y1 [expr {$x2 + 60}] [expr {$y1 + 100}]
+lassign [box_um $qs1] x1 y1 - -
+soft_blockage "qs1 south strip mouth" $x1 $south_top [expr {$x1 + $mouth}] $y1
+soft_blockage "qs1 south-west corner" [expr {$x1 - 60}] $y1 $x1 [expr {$y1 + 100}]
+
 # Side channels beside QS0 and QS1
 # They hold only the drivers of the pins that face the core edge.
 lassign [box_um $qs0] x1 y1 - y2
