@@ -731,7 +731,13 @@ each goes to the band.
 The logic of each strip leaves it through its mouth, so global placement keeps the last 100 um of
 the north strips free (at QS0's mouth and under FS0's east end) and a 60 x 100 um area of the centre
 block beside QS0's north-east corner, leaving their tracks to the nets that pass. That took the
-overflow of the first global route from 3,947 to 1,208 tracks (runs ``e4`` and ``e10``).
+overflow of the first global route from 3,947 to 1,208 tracks (runs ``e4`` and ``e10``). After the
+clock trees and hold repair the overflow then sat mostly in the south strips beside QS0's east end
+and QS1's west end, on met1 and met2, so the last 100 um of the south strips there and a 60 x 100 um
+area beside each of those two macro corners are kept free as well. That took the global route
+after the tree from 5,598 to 4,882 tracks, and setup after repair at global route from -0.444 to
+-0.222 ns at 12.2 ns (runs ``r1`` and ``x1``); the hottest tiles moved about 100 um further into
+QS1's south strip rather than going away.
 
 Global placement is kept out of the outer channels, the row gaps, the side channels and the column
 between FS0 and the keep-out by soft blockages, and after it an exclusive region over the row gaps

@@ -8,7 +8,7 @@ FLOW_VARIANT ?= base
 NUM_CORES ?= 8
 # Detailed routing runs at its own pinned thread count: its result depends
 # on it, the stages before do not
-ROUTE_CORES ?= 10
+ROUTE_CORES ?= 14
 CORE_CLK_PERIOD ?= 12.2
 
 FLOW_WORK = $(FLOW_ROOT)/build/flow

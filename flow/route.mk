@@ -39,5 +39,16 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Detailed routing
-# Antennas that the router leaves are repaired with diodes and routed again.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# Thirty iterations at most. On the band-end floorplan the router's
+# violations fell from 101,841 to 30,096 over the first four iterations at
+# about 12 minutes each (run x1), and run r1 was still at 12,085 after nine,
+# so the stock 64 iterations, each followed by up to five rounds of antenna
+# repair that reroute the whole block again, do not end within a working
+# session. What the router leaves is reported by sign-off's routing and DRC
+# checks.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Antennas are not repaired after detailed routing: each repair round runs
+# the router's iterations again over every violation that is left. They
+# are reported by sign-off's antenna check.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
