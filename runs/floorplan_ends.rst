@@ -153,6 +153,69 @@ runs/floorplan_ends_congestion.png shows the overflow of run ``r1`` after the cl
 5,598 tracks) over its placed cells (blue), and runs/place.png its placement, both drawn by
 ``scripts/layout_picture.py`` (runs/routed.rst).
 
+After the clock trees
+---------------------
+
+The committed flow at commit 16e119f was rebuilt from a clean build folder (variant ``base``, 8
+threads) and gave run ``r1``'s figures again: -0.224 ns placed (876 endpoints), 827 hold buffers
+and -0.269 ns after the tree, 5,598 tracks of global-route overflow (met1 1,557, met2 2,217,
+met3 1,565, met4 259) and -0.444 ns after repair at global route. Its congestion report, summed
+in 100 um tiles, put the most overflow in QS1's south strip 100 to 200 um east of QS1's west edge
+(x 1600 to 1700 um, y 400 to 700 um, 677 tracks), beside QS0's north-east corner (x 600 to 900 um,
+y 1000 to 1100 um, 549) and beside QS0's south-east corner (x 600 to 700 um, y 500 to 700 um,
+334). Each run below starts from that flow and was judged after the tree and repair at global
+route, with ten congestion iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup after the tree, after repair at global route (ns at 12.2)
+     - Hold buffers after the tree
+     - Overflow after the tree
+   * - base
+     - none (the flow of ``r1``)
+     - -0.269; -0.444 (158 endpoints)
+     - 827
+     - 5,598
+   * - x1
+     - the last 100 um of QS0's and QS1's south strips at the centre block, and 60 x 100 um
+       beside the south-east corner of QS0 and the south-west corner of QS1, kept free of logic
+     - -0.212; -0.222 (846 endpoints)
+     - 216
+     - 4,882
+   * - x3
+     - base with one site of padding each side in detailed placement
+     - detailed placement failed (DPL-0033: the padding check failed on 29 fixed SRAM drivers
+       beside tap cells)
+     - not reached
+     - not reached
+   * - x4
+     - x1 with one site of padding each side, the fixed drivers and taps without
+     - -0.460; -0.395 (173 endpoints)
+     - 229
+     - 7,105 (met1 1,857, met2 2,784, met3 1,939, met4 525)
+   * - x5
+     - x1 with the tree built of clkbuf_4 and clkbuf_8 (clkbuf_16 at the root only)
+     - -0.453 before repair; stopped during its global route
+     - not counted
+     - not counted
+
+``x1`` is taken into the flow (commit eeff8a0). Its hottest tiles moved about 100 um further
+east into QS1's south strip (x 1700 to 1800 um, 769 tracks) rather than going away. Padding
+(``x4``) spread the cells over more of the strips and raised the overflow on every layer. In the
+tree of ``x1`` the builder used clkbuf_16 for every buffer (2,253 of them, beside 622 clock gates),
+since the stock buffer list does not reach it through CTS_ARGS; with clkbuf_4 and clkbuf_8
+(``x5``) the late arrivals at the registers spread over 1.93 ns against 0.99 ns, the clock gates'
+clock pins over 3.3 to 5.4 ns, and the input port registers lay -0.89 to +0.77 ns off the mean,
+against the 0.5 ns budget, so ``x5`` was stopped.
+
+The detailed route of ``x1`` ran with the stock settings at 10 threads: 101,841, 61,544, 57,181
+and 30,096 violations after its first four iterations, at about 12 minutes each. It was stopped
+there, since the stock 64 iterations and up to five antenna rounds after them would not end within
+the session, and the route stage was bounded (commit 94ef78d, runs/routed.rst).
+
 What was not run
 ----------------
 

@@ -220,11 +220,51 @@ Runs
      - 1,208 placed (e10); 5,598 after the tree
      - router: 106,020 after the first iteration, 12,085 after the ninth
      - 649,933 (42.3%) placed
+   * - base, the committed flow at 16e119f rebuilt (as r1), 8 threads
+     - global route
+     - -0.224 at 12.2 placed; -0.269 after the tree; -0.444 after repair at global route
+     - -105.2 at 12.2 placed
+     - met at the 0.1 ns margin, 827 hold buffers
+     - 5,598 after the tree
+     - not routed
+     - as r1
+   * - x1, south strips' mouths and two corners kept free (flow at eeff8a0), 6 threads to global route
+     - detailed route, stopped after four iterations; then routed again under the bounded route stage
+     - -0.182 at 12.2 placed; -0.212 after the tree; -0.222 after repair at global route
+     - -0.3 at 12.2 placed
+     - met at the 0.1 ns margin, 216 hold buffers
+     - 4,882 after the tree
+     - router: 101,841 after the first iteration, 30,096 after the fourth (10 threads)
+     - 2,864,434 with the macros at global route (base 2,859,879)
+   * - x3, base with one site of detailed-placement padding
+     - detailed placement failed (DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not measured
+   * - x4, x1 with one site of padding, fixed cells without
+     - global route
+     - -0.134 at 12.2 placed; -0.460 after the tree; -0.395 after repair at global route
+     - -0.2 at 12.2 placed
+     - met at the 0.1 ns margin, 229 hold buffers
+     - 7,105 after the tree
+     - not routed
+     - not measured
+   * - x5, x1 with a tree of clkbuf_4 and clkbuf_8
+     - clock trees; stopped in global route
+     - -0.453 after the tree before repair
+     - not counted
+     - not counted
+     - not counted
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1 and x3 to x5 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
