@@ -185,8 +185,9 @@ gets the same review as the plan before it is built.
        and QS1, placement without routability inflation and fences over the narrow gaps had each
        left the overflow within 10% of 40,000 tracks. The first global routes of the placed
        database overflow by 3,947 to 6,196 tracks at the mouths of the north strips, and by 1,208
-       with those mouths kept free of logic (run ``e10``); after the clock trees the committed
-       flow overflows by 5,598 (run ``r1``). Open (BE-1).
+       with those mouths kept free of logic (run ``e10``); after the clock trees the flow
+       overflowed by 5,598 (run ``r1``), and by 4,882 with the south strips' mouths kept free as
+       well (run ``x1``, committed). Open (BE-1).
      - Routing budget (``make route-budget``), global routes of runs ``d3`` to ``d6`` and ``e1``
        to ``e5``, and the routed run of the committed flow (runs/routed.rst)
 
@@ -222,7 +223,12 @@ The runs of the revised floorplan cover them as follows.
    * - Clock spread across gated branches
      - The project's clock report before and after (runs/floorplan_revision.rst)
      - Late spread 2.90 ns with the stock tree (``d1``), 0.99 to 1.28 ns with gates split by
-       group and a root buffer at the pin (``d3``, ``d5``).
+       group and a root buffer at the pin (``d3``, ``d5``), 0.99 ns on the band-end floorplan
+       (``x1``). Open weakness found in ``x1``: the tree builder took clkbuf_16 for every buffer
+       (2,253 beside 622 clock gates, since CTS_ARGS replaces the stock buffer list), the late
+       insertion delay is 4.0 to 5.0 ns at ss, and 1,338 clock pins are over 150 ps at ss (worst
+       402 ps at FS1's clk0; 6 pins over at ff; tt not measured). A tree of clkbuf_4 and
+       clkbuf_8 (``x5``) spread 1.93 ns and was not taken.
    * - Shift-mode removal and hold
      - Sign-off timing of ``shift`` (``--only slack``) on the routed database of run ``c0``
      - Removal -3.0 ns is no longer timed (the tester holds both resets released), shift hold
@@ -255,8 +261,10 @@ again by a reader who had only the requirements and the plan. Four faults were r
        508 in ``e4`` (ratio 1.08), and the logic kept out of the pocket went to QS1's south strip
        (0.95), so it was not adopted. The committed flow keeps the macros of ``e4`` and keeps the
        mouths of the north strips free of logic instead (``e10``, 1,208 tracks placed; 5,598
-       after the tree in run ``r1``). Open: covered by the routed run of the committed flow
-       (runs/routed.rst), which had not finished.
+       after the tree in run ``r1``), and since run ``x1`` the mouths of the south strips as
+       well (4,882 tracks after the tree). Open: the detailed route of ``x1`` had 8,626
+       violations after eleven iterations and did not end within the session
+       (runs/routed.rst).
    * - BE-2
      - The plan said the outer channels hold only write-port drivers, but each 512x32 macro has
        two and each 256x32 macro four read-address pins on its outer face, 16 in all, and QS1's

@@ -40,15 +40,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 
 # Detailed routing
 # Thirty iterations at most. On the band-end floorplan the router's
-# violations fell from 101,841 to 30,096 over the first four iterations at
-# about 12 minutes each (run x1), and run r1 was still at 12,085 after nine,
-# so the stock 64 iterations, each followed by up to five rounds of antenna
-# repair that reroute the whole block again, do not end within a working
-# session. What the router leaves is reported by sign-off's routing and DRC
-# checks.
+# violations fall slowly: in run x1 (14 threads) they went from 101,841
+# after the first iteration to 8,626 after the eleventh, and the iterations
+# grew from 5 to 9 minutes up to 28 and 40 minutes from the tenth on, so
+# the stock 64 iterations do not end within a working session. A route that
+# converges stops before the bound. What the router leaves is reported by
+# sign-off's routing and DRC checks.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# Antennas are not repaired after detailed routing: each repair round runs
-# the router's iterations again over every violation that is left. They
-# are reported by sign-off's antenna check.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas that the router leaves are repaired with diodes and routed again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0

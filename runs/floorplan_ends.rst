@@ -149,9 +149,10 @@ The routing budget (``make route-budget``) on ``e4``::
    route_budget: qs1 north strip   horizontal 202.8  met1 450 met3 297   619.6  7755  568  1847.0  0.92  over
    route_budget: qs1 south strip   horizontal 183.8  met1 405 met3 269   559.3  3918  491  1637.0  0.88  ok
 
-runs/floorplan_ends_congestion.png shows the overflow of run ``r1`` after the clock trees (red,
-5,598 tracks) over its placed cells (blue), and runs/place.png its placement, both drawn by
-``scripts/layout_picture.py`` (runs/routed.rst).
+runs/floorplan_ends_congestion.png shows the overflow of run ``x1`` after the clock trees (red, the
+boxes of its first global route's congestion report, 4,882 tracks by the router's total) over its
+cells (blue), and runs/place.png its placement, both drawn by ``scripts/layout_picture.py``
+(runs/routed.rst).
 
 After the clock trees
 ---------------------
@@ -219,6 +220,8 @@ the session, and the route stage was bounded (commit 94ef78d, runs/routed.rst).
 What was not run
 ----------------
 
-Only ``e1`` went through the clock trees, and a detailed route of ``e1`` was stopped in its first
-iteration. The committed settings (``e10``) were taken on by the flow's own run ``r1``, recorded in
-runs/routed.rst. The strip figures count nets from the placed database and take one track a net.
+Of ``e1`` to ``e13`` only ``e1`` and ``e13`` went through the clock trees, and a detailed route of
+``e1`` was stopped in its first iteration. The settings of ``e10`` were taken on by the flow's own
+run ``r1``, and those of ``x1`` by the flow of commit eeff8a0, whose detailed route is recorded in
+runs/routed.rst. ``x3`` to ``x5`` were not detail-routed. The strip figures count nets from the
+placed database and take one track a net.

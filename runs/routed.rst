@@ -202,3 +202,45 @@ Detailed routing of ``r1`` was still running when this record was written, so no
 GDS or sign-off of the band-end floorplan exists yet. Its violations fell by a third to a half in
 each iteration from the fourth on. What it leaves is judged by the sign-off router check once it
 ends; the overflow at the strips' mouths (review item BE-1) is where it is expected.
+
+Run ``x1``
+~~~~~~~~~~
+
+Run ``x1`` is the flow of commit eeff8a0 (the south strips' mouths kept free as well,
+runs/floorplan_ends.rst), variant ``x1``, placed, clock-tree built and globally routed at 6
+threads (the stages before detailed routing gave the same results at 6 and 8 threads in runs
+``e10``, ``r1`` and the rebuilt ``base``). Figures at ss on the flow's own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - WNS -0.182 ns at 12.2 ns (2 endpoints), 42.26% utilization (floorplan check)
+   * - clock trees
+     - WNS -0.212 ns (478 endpoints) after repair, 216 hold buffers; late spread 0.99 ns over all
+       registers, insertion 4.03 to 5.01 ns; port registers -0.39 to +0.32 ns off the mean
+       (core_clk) and -0.11 to +0.05 ns (hclk); SRAM clock pins -0.23 to +0.07 ns from their
+       read capture flops (FS1's clk1 the latest); 1,338 clock pins over 150 ps at ss, worst
+       402 ps at FS1's clk0
+   * - global route
+     - 4,882 tracks over after the tree
+   * - repair at global route
+     - WNS -0.222 ns at 12.2 ns (846 endpoints), hold met at its 0.1 ns margin
+   * - detailed route, 10 threads, stock settings
+     - 101,841, 61,544, 57,181 and 30,096 violations after the first four iterations, about 12
+       minutes each; stopped
+   * - detailed route, 14 threads, at most 30 iterations (commit 94ef78d)
+     - 101,841, 61,544, 57,181, 30,096, 21,395, 17,131, 15,497, 14,411, 13,336, 11,497 and
+       8,626 violations after the first eleven iterations, which took 6, 5, 6, 9, 7, 7, 6, 5, 11,
+       28 and 41 minutes; stopped in the twelfth at the end of the session
+
+The same violation counts at 10 and 14 threads over the first four iterations show that the
+router's result did not depend on the thread count there. From the tenth iteration on the router
+widens its search, and each iteration took 28 minutes or more with fewer than 12,000 violations
+left, so thirty iterations would have taken about nine hours. The run was stopped at the end of
+the session with no database written, since the router writes none before its last iteration.
+No GDS, sign-off or ECO of the band-end floorplan exists yet. Routing it within a session needs
+less overflow before detailed routing, as the plan's rule to start detailed routing only with no
+overflow says.
