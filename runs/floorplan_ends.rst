@@ -202,6 +202,25 @@ route, with ten congestion iterations.
      - -0.453 before repair; stopped during its global route
      - not counted
      - not counted
+   * - x6
+     - x1 with clkbuf_8 as the sink buffer and clkbuf_16 above it
+     - not counted (stopped in repair at global route)
+     - not counted
+     - 5,044; late spread 1.33 ns, port registers -0.47 to +0.34 ns off the mean, 1,683 clock
+       pins over 150 ps at ss
+   * - x7
+     - x1 with sink clusters of up to 30 within 100 um
+     - not counted (stopped in repair at global route)
+     - not counted
+     - 4,987; late spread 1.15 ns, port registers -0.38 to +0.45 ns, 2,238 clock pins over 150 ps
+       at ss
+   * - x8
+     - x1 with MIN_CLK_ROUTING_LAYER = met1 given to the tree and routing stages
+     - as x1
+     - as x1
+     - 4,882, every figure as x1: the flow sets the routing layers at the floorplan (the
+       platform's FASTROUTE_TCL), so the setting came too late to act; run ``e14`` of the
+       session before was set up the same way and its result was lost
 
 ``x1`` is taken into the flow (commit eeff8a0). Its hottest tiles moved about 100 um further
 east into QS1's south strip (x 1700 to 1800 um, 769 tracks) rather than going away. Padding
@@ -211,6 +230,16 @@ since the stock buffer list does not reach it through CTS_ARGS; with clkbuf_4 an
 (``x5``) the late arrivals at the registers spread over 1.93 ns against 0.99 ns, the clock gates'
 clock pins over 3.3 to 5.4 ns, and the input port registers lay -0.89 to +0.77 ns off the mean,
 against the 0.5 ns budget, so ``x5`` was stopped.
+
+The cause of the rise after the tree was then measured on the database of ``x1`` after the tree
+(``4_cts.odb``) with a global route of its own (one thread, the flow's layer adjustments, ten
+congestion iterations): 5,037 tracks with the clock nets on met3 and met4 as in the flow, 4,698
+with them on met1 to met4, 4,890 on met2 to met4, and 1,373 with the 3,019 clock nets left out,
+against 1,285 for the placed database. The clock nets thus take about 3,600 of the 4,882 tracks,
+and the other cells of the tree and of hold repair little; the tree's wiring (its trunk to 622
+clock gates, 4.0 to 5.0 ns of insertion at ss) is where the next floorplan or clock change has
+to act. Neither a weaker sink buffer (``x6``), larger sink clusters (``x7``) nor other clock
+layers lowered it by more than 7% (met1 to met4 for the clock nets).
 
 The detailed route of ``x1`` ran with the stock settings at 10 threads: 101,841, 61,544, 57,181
 and 30,096 violations after its first four iterations, at about 12 minutes each. It was stopped
@@ -223,5 +252,6 @@ What was not run
 Of ``e1`` to ``e13`` only ``e1`` and ``e13`` went through the clock trees, and a detailed route of
 ``e1`` was stopped in its first iteration. The settings of ``e10`` were taken on by the flow's own
 run ``r1``, and those of ``x1`` by the flow of commit eeff8a0, whose detailed route is recorded in
-runs/routed.rst. ``x3`` to ``x5`` were not detail-routed. The strip figures count nets from the
+runs/routed.rst. ``x3`` to ``x8`` were not detail-routed, and ``x6`` and ``x7`` were stopped in their repair at
+global route to end the session. The strip figures count nets from the
 placed database and take one track a net.

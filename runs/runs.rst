@@ -260,11 +260,35 @@ Runs
      - not counted
      - not routed
      - not measured
+   * - x6, x1 with clkbuf_8 sink buffers
+     - global route; stopped in repair
+     - not counted
+     - not counted
+     - not counted
+     - 5,044 after the tree
+     - not routed
+     - not measured
+   * - x7, x1 with sink clusters of 30 within 100 um
+     - global route; stopped in repair
+     - not counted
+     - not counted
+     - not counted
+     - 4,987 after the tree
+     - not routed
+     - not measured
+   * - x8, x1 with MIN_CLK_ROUTING_LAYER met1 (no effect: layers are set at the floorplan)
+     - global route; stopped in repair
+     - as x1
+     - as x1
+     - as x1
+     - 4,882 after the tree
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1 and x3 to x5 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1 and x3 to x8 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
