@@ -606,7 +606,14 @@ about 0.4 ns at ff, beyond which each further short path between branches costs 
 buffer. These figures come from the first placement of the revised floorplan (run ``d1``), with
 the stock tree and with this one, on placement parasitics. With QS0 and QS1 at the band's ends
 (run ``r1``) the tree spreads 1.06 ns late over all registers, every port register lies within
-0.43 ns of its clock's mean, and hold repair took 827 buffers.
+0.43 ns of its clock's mean, and hold repair took 827 buffers; with the south strips' mouths kept
+free as well (run ``x1``, the committed flow) the figures are 0.99 ns, 0.39 ns and 216 buffers.
+
+The tree is not yet what the block needs. The builder takes clkbuf_16 for every buffer (2,253 in
+``x1``), the late insertion delay at ss is 4.0 to 5.0 ns, 1,338 clock pins are over 150 ps at ss,
+and the clock nets take about 3,600 of the 4,882 tracks by which the global route after the tree
+overflows (runs/floorplan_ends.rst). The next clock change has to shorten the trunk to the 622
+clock gates and their branches in the strips beside QS0 and QS1.
 
 Floorplan
 ---------
