@@ -612,8 +612,10 @@ free as well (run ``x1``, the committed flow) the figures are 0.99 ns, 0.39 ns a
 The tree is not yet what the block needs. The builder takes clkbuf_16 for every buffer (2,253 in
 ``x1``), the late insertion delay at ss is 4.0 to 5.0 ns, 1,338 clock pins are over 150 ps at ss,
 and the clock nets take about 3,600 of the 4,882 tracks by which the global route after the tree
-overflows (runs/floorplan_ends.rst). The next clock change has to shorten the trunk to the 622
-clock gates and their branches in the strips beside QS0 and QS1.
+overflows (runs/floorplan_ends.rst). Nearly all of that wire lies below the 622 clock gates, in
+branches whose registers are spread over the strips beside QS0 and QS1 (about 280 of about 294 mm
+of clock-net half-perimeter); the trunk to the gates takes about 16 mm. The next change has to
+place each gate's registers closer together or give the branches fewer, larger groups.
 
 Floorplan
 ---------

@@ -236,9 +236,12 @@ The cause of the rise after the tree was then measured on the database of ``x1``
 congestion iterations): 5,037 tracks with the clock nets on met3 and met4 as in the flow, 4,698
 with them on met1 to met4, 4,890 on met2 to met4, and 1,373 with the 3,019 clock nets left out,
 against 1,285 for the placed database. The clock nets thus take about 3,600 of the 4,882 tracks,
-and the other cells of the tree and of hold repair little; the tree's wiring (its trunk to 622
-clock gates, 4.0 to 5.0 ns of insertion at ss) is where the next floorplan or clock change has
-to act. Neither a weaker sink buffer (``x6``), larger sink clusters (``x7``) nor other clock
+and the other cells of the tree and of hold repair little. By the half-perimeters of the clock
+nets on the same database (about 294 mm in all), the trunk from the root to the 622 clock gates
+takes about 16 mm, and the branches below the gates the rest: 1,001 leaf nets from a clkbuf_16
+to flip-flops (121 mm, 121 um each on average), 720 nets between buffers (80 mm) and 521 to
+both (70 mm). Each gate's registers lie spread over the strips, so the branches of neighbouring
+gates overlap there; that is where the next placement or clock change has to act. Neither a weaker sink buffer (``x6``), larger sink clusters (``x7``) nor other clock
 layers lowered it by more than 7% (met1 to met4 for the clock nets).
 
 The detailed route of ``x1`` ran with the stock settings at 10 threads: 101,841, 61,544, 57,181
