@@ -241,7 +241,14 @@ nets on the same database (about 294 mm in all), the trunk from the root to the 
 takes about 16 mm, and the branches below the gates the rest: 1,001 leaf nets from a clkbuf_16
 to flip-flops (121 mm, 121 um each on average), 720 nets between buffers (80 mm) and 521 to
 both (70 mm). Each gate's registers lie spread over the strips, so the branches of neighbouring
-gates overlap there; that is where the next placement or clock change has to act. Neither a weaker sink buffer (``x6``), larger sink clusters (``x7``) nor other clock
+gates overlap there; that is where the next placement or clock change has to act. On the placed
+database of ``x1``, before the tree splits the gates, the registers of each of the 396 clock gates
+span a median of 292 um (half-perimeter), 194 gates span over 300 um, and the pipeline-stage
+gates of the dequeue and enqueue fronts and the AQM slots span 1.1 to 1.3 mm.
+
+The committed flow at commit 0484568, rebuilt as variant ``base`` at 8 threads for CI's early
+sign-off, placed with the figures of ``x1`` (-0.182 ns at 12.2 ns, 2 endpoints), and
+``signoff run --early`` on it passed lock, constrained, sdc, exceptions and placement. Neither a weaker sink buffer (``x6``), larger sink clusters (``x7``) nor other clock
 layers lowered it by more than 7% (met1 to met4 for the clock nets).
 
 The detailed route of ``x1`` ran with the stock settings at 10 threads: 101,841, 61,544, 57,181
