@@ -222,6 +222,19 @@ route, with ten congestion iterations.
        platform's FASTROUTE_TCL), so the setting came too late to act; run ``e14`` of the
        session before was set up the same way and its result was lost
 
+   * - x9
+     - x1 with each clock gate's registers split into groups within 150 um (300 in the flow)
+     - -0.968 after the tree and its repair (6,631 endpoints); stopped in repair at global route
+     - not counted
+     - 8,456; 751 clones, late spread 0.88 ns, port registers -0.18 to +0.22 ns, 292 clock pins
+       over 150 ps at ss (worst 361 ps)
+   * - x10
+     - as x9 within 100 um
+     - -0.885 after the tree and its repair (5,172 endpoints); stopped in repair at global route
+     - not counted
+     - 22,529; 1,305 clones, late spread 0.79 ns, port registers -0.18 to +0.39 ns, 268 clock
+       pins over 150 ps at ss (worst 193 ps)
+
 ``x1`` is taken into the flow (commit eeff8a0). Its hottest tiles moved about 100 um further
 east into QS1's south strip (x 1700 to 1800 um, 769 tracks) rather than going away. Padding
 (``x4``) spread the cells over more of the strips and raised the overflow on every layer. In the
@@ -244,7 +257,11 @@ both (70 mm). Each gate's registers lie spread over the strips, so the branches 
 gates overlap there; that is where the next placement or clock change has to act. On the placed
 database of ``x1``, before the tree splits the gates, the registers of each of the 396 clock gates
 span a median of 292 um (half-perimeter), 194 gates span over 300 um, and the pipeline-stage
-gates of the dequeue and enqueue fronts and the AQM slots span 1.1 to 1.3 mm.
+gates of the dequeue and enqueue fronts and the AQM slots span 1.1 to 1.3 mm. Splitting the groups
+tighter by cloning gates (``x9``, ``x10``) shortened the branches and met the clock-pin slew at
+ss on all but about 280 pins, but each clone adds an enable net to its gate, and the overflow rose
+to 8,456 and 22,529 tracks with setup near -0.9 ns, so the registers themselves have to be placed
+closer to their gates.
 
 The committed flow at commit 0484568, rebuilt as variant ``base`` at 8 threads for CI's early
 sign-off, placed with the figures of ``x1`` (-0.182 ns at 12.2 ns, 2 endpoints), and
@@ -262,6 +279,6 @@ What was not run
 Of ``e1`` to ``e13`` only ``e1`` and ``e13`` went through the clock trees, and a detailed route of
 ``e1`` was stopped in its first iteration. The settings of ``e10`` were taken on by the flow's own
 run ``r1``, and those of ``x1`` by the flow of commit eeff8a0, whose detailed route is recorded in
-runs/routed.rst. ``x3`` to ``x8`` were not detail-routed, and ``x6`` and ``x7`` were stopped in their repair at
+runs/routed.rst. ``x3`` to ``x10`` were not detail-routed, and ``x6`` to ``x10`` were stopped in their repair at
 global route to end the session. The strip figures count nets from the
 placed database and take one track a net.

@@ -284,11 +284,27 @@ Runs
      - 4,882 after the tree
      - not routed
      - not measured
+   * - x9, x1 with gate groups within 150 um
+     - global route; stopped in repair
+     - -0.968 after the tree
+     - -64.0 after the tree
+     - not counted
+     - 8,456 after the tree
+     - not routed
+     - not measured
+   * - x10, x1 with gate groups within 100 um
+     - global route; stopped in repair
+     - -0.885 after the tree
+     - -54.0 after the tree
+     - not counted
+     - 22,529 after the tree
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1 and x3 to x8 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1 and x3 to x10 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
