@@ -614,8 +614,10 @@ The tree is not yet what the block needs. The builder takes clkbuf_16 for every 
 and the clock nets take about 3,600 of the 4,882 tracks by which the global route after the tree
 overflows (runs/floorplan_ends.rst). Nearly all of that wire lies below the 622 clock gates, in
 branches whose registers are spread over the strips beside QS0 and QS1 (about 280 of about 294 mm
-of clock-net half-perimeter); the trunk to the gates takes about 16 mm. The next change has to
-place each gate's registers closer together or give the branches fewer, larger groups.
+of clock-net half-perimeter); the trunk to the gates takes about 16 mm. Splitting the groups
+within 150 or 100 um by cloning gates met the clock slew on all but about 280 pins but raised the
+overflow to 8,456 and 22,529 tracks through the clones' enable nets (runs ``x9``, ``x10``), so the
+next change has to place each gate's registers closer to it.
 
 Floorplan
 ---------
