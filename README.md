@@ -16,12 +16,15 @@ QS1 as an island in the middle of the band (runs `d1` to `d6`), global routing o
 40,000 tracks beside it (review item L-3 in doc/design_review.rst). At the band's ends, with the
 mouths of the strips kept free of logic, the global route after the clock trees overflows by 4,882
 tracks (run `x1`), and its detailed route had 8,626 violations after eleven iterations and did not
-end within the session, so no routed database of this floorplan exists (runs/routed.rst).
+end within the session, so no routed database of this floorplan exists (runs/routed.rst). The
+clock nets take about 3,600 of those 4,882 tracks, nearly all in the branches below the clock
+gates, whose registers are spread over the strips beside QS0 and QS1 (runs/floorplan_ends.rst).
 
 Figures for the committed floorplan come from run `x1` (the flow of commit eeff8a0, variant `x1`,
 6 threads to global route, detailed route under the route stage of commit 94ef78d at 14 threads),
 the rebuilt `base` and `r1` runs (commit 16e119f and 62aed1c, 8 threads) and the placed runs `e1`
-to `e13` (runs/floorplan_ends.rst). The routed and sign-off figures are still those of run `d6`
+to `e13` (runs/floorplan_ends.rst). The flow at commit e424668, rebuilt as `base`, placed as `x1`
+did and passed `signoff run --early`. The routed and sign-off figures are still those of run `d6`
 (island floorplan, settings of commit c86a25d), placed at 7 threads and detail-routed at 14; its
 sign-off rows are from `signoff run -D variant=d6` on its unfinished route.
 
