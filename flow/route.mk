@@ -39,14 +39,19 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Detailed routing
-# Thirty iterations at most. On the band-end floorplan the router's
-# violations fall slowly: in run x1 (14 threads) they went from 101,841
-# after the first iteration to 8,626 after the eleventh, and the iterations
-# grew from 5 to 9 minutes up to 28 and 40 minutes from the tenth on, so
-# the stock 64 iterations do not end within a working session. A route that
-# converges stops before the bound. What the router leaves is reported by
-# sign-off's routing and DRC checks.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Ten iterations at most. On the band-end floorplan the router's violations
+# fall slowly: in run x1 (14 threads) they went from 101,841 after the first
+# iteration to 11,497 after the tenth in about 90 minutes, and then to 8,626
+# after the eleventh, which took 40 minutes on two to three of the 14
+# threads, since its work lies in the few boxes east of QS0's north-east
+# corner. The stock 64 iterations, and the 30 tried before, do not end
+# within a working session. A route that converges stops before the bound.
+# What the router leaves is reported by sign-off's routing and DRC checks,
+# and signoff/pending lists it.
+export DETAILED_ROUTE_END_ITERATION = 10
 
-# Antennas that the router leaves are repaired with diodes and routed again.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# No antenna repair after the bounded route
+# Each repair reruns the detailed route with the same bound (up to five
+# times by default), which a route that ends with violations cannot afford.
+# Sign-off's antenna check reports what is left.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
