@@ -273,6 +273,66 @@ and 30,096 violations after its first four iterations, at about 12 minutes each.
 there, since the stock 64 iterations and up to five antenna rounds after them would not end within
 the session, and the route stage was bounded (commit 94ef78d, runs/routed.rst).
 
+Where the router's violations stay
+----------------------------------
+
+The router's report after the tenth iteration of ``x1``'s detailed route (8,626 violations,
+``5_route_drc.rpt-10``, binned in 100 um tiles) put 5,400 of them within x 700 to 1000 um and
+y 900 to 1100 um: 1,939 and 1,878 in the two tiles beside QS0's north-east corner (QS0 spans
+x 40 to 723 um, y 647 to 1063 um), 1,180 of those within 40 x 20 um of the corner itself, mostly
+met1 and met2 shorts between 206 nets. The next largest tile, QS0's south-east corner, held 330.
+The iterations from the ninth on ran on two to three of the 14 threads (CPU time 1 h 18 min in
+28 min, 1 h 27 min in 41 min), so the route's time is set by these few boxes. Two kinds of cells
+stood there on the database after global routing:
+
+- In the corner (x 690 to 790 um, y 960 to 1110 um), inside the soft blockages, 55 buf_6, 6 buf_12
+  and 4 buf_4 wire buffers of repair_design, placed along the nets that turn round the corner
+  from QS0's north strip and the north row's west gap (FS1's read data, the AHB bus, ``hclk``)
+  into the centre block, and 8 hold buffers.
+- About 130 um east of it (x 850 to 910 um, y 950 to 1090 um) the trees of the CSR parameter-set
+  clock gates: 37 level-0 and 28 level-1 clkbuf_16 and 12 clock-load cells. The gates of the
+  parameter sets are placed at the centres of their register groups, and those centres fall
+  together, so 94 clock cells stand within 50 x 150 um.
+
+Two runs from ``x1``'s global placement tested fixes for these, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup placed; after the tree (ns at 12.2)
+     - Hold buffers after the tree
+     - Overflow after the tree; wirelength
+   * - x1
+     - (reference)
+     - -0.182; -0.212
+     - 216
+     - 4,882; 5.58 m
+   * - y1
+     - the strips' mouths and the inner corners (the soft-blocked areas, the corners 60 um taller
+       past the macro's edge) made hard placement blockages around every legalisation from
+       detailed placement on, so that wire, tree and hold buffers are placed outside them
+     - -0.082; -0.614
+     - 809
+     - 7,767 (met1 2,318, met2 2,911, met3 1,966, met4 572); 5.90 m
+   * - y2
+     - y1 with four sites of padding on each side of clkbuf_16 and the clock gates from the tree on
+     - -0.082; -0.554
+     - 815
+     - 11,591 (met1 4,055, met2 3,664, met3 2,952, met4 920); 6.01 m
+
+Both were stopped in their repair at global route. In ``y1`` the legaliser moved about 640 cells
+out of the areas (+5% placed half-perimeter against +4% in ``x1``), and the overflow moved from the
+corner into the centre block's north-west part beside it (x 700 to 900 um, y 1100 to 1300 um:
+2,509 tracks of the congestion report in four tiles against 319 in ``x1``) and rose overall, so the corner's traffic is
+through-traffic, not the cells at it. Padding the clock cells spread the same wiring over more of
+the centre block. Neither was taken, and the route stage was bounded instead (runs/routed.rst).
+
+An exclusive region with no member, the first way tried to keep the cells out, stopped detailed
+placement with signal 11 in the legaliser's padding check (``dpl::PlacementDRC::checkPadding``),
+with the tie cells' padding set.
+
 What was not run
 ----------------
 

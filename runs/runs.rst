@@ -300,11 +300,27 @@ Runs
      - 22,529 after the tree
      - not routed
      - not measured
+   * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
+     - global route; stopped in repair
+     - -0.082 at 12.2 placed; -0.614 after the tree
+     - -8.9 at 12.2 placed
+     - 809 hold buffers
+     - 7,767 after the tree
+     - not routed
+     - not measured
+   * - y2, y1 with four sites of padding beside clock buffers and gates
+     - global route; stopped in repair
+     - -0.082 at 12.2 placed; -0.554 after the tree
+     - -8.9 at 12.2 placed
+     - 815 hold buffers
+     - 11,591 after the tree
+     - not routed
+     - not measured
 
 Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics, and the
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
-runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1 and x3 to x10 in
+runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
 runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
 
 First placement
