@@ -165,7 +165,8 @@ gets the same review as the plan before it is built.
        doc/plan.rst). The rows' gaps and outer channels are within their routing budget.
      - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst), of runs
        ``d1`` to ``d6`` (runs/floorplan_revision.rst) and of runs ``e1`` to ``e5``
-       (runs/floorplan_ends.rst)
+       (runs/floorplan_ends.rst); the routed run of the committed flow, ``r2`` (runs/routed.rst),
+       whose route still ends with 8,277 violations (BE-1)
    * - L-2
      - The met1 rail of the row below the keep-out's south edge overlapped the keep-out by 0.08 um,
        so the grid trimmed it and 42 tap VGND pins east of the keep-out edge were unconnected.
@@ -224,15 +225,19 @@ The runs of the revised floorplan cover them as follows.
      - The project's clock report before and after (runs/floorplan_revision.rst)
      - Late spread 2.90 ns with the stock tree (``d1``), 0.99 to 1.28 ns with gates split by
        group and a root buffer at the pin (``d3``, ``d5``), 0.99 ns on the band-end floorplan
-       (``x1``). Open weakness found in ``x1``: the tree builder took clkbuf_16 for every buffer
+       (``x1``); after routing (``r2``) the port registers' skew is 0.454 ns and the clock-pin slew
+       at tt 158.89 ps on 64 pins. Open weakness found in ``x1``: the tree builder took clkbuf_16 for every buffer
        (2,253 beside 622 clock gates, since CTS_ARGS replaces the stock buffer list), the late
        insertion delay is 4.0 to 5.0 ns at ss, and 1,338 clock pins are over 150 ps at ss (worst
        402 ps at FS1's clk0; 6 pins over at ff; tt not measured). A tree of clkbuf_4 and
        clkbuf_8 (``x5``) spread 1.93 ns and was not taken.
    * - Shift-mode removal and hold
-     - Sign-off timing of ``shift`` (``--only slack``) on the routed database of run ``c0``
+     - Sign-off timing of ``shift`` (``--only slack``) on the routed database of run ``c0``, and
+       the full sign-off of run ``r2``
      - Removal -3.0 ns is no longer timed (the tester holds both resets released), shift hold
        -2.21 to -0.26 ns, equal to func; the rest follows the detoured routes of ``c0``.
+       On the committed flow's routed database (``r2``) hold is met in ``shift`` and ``func``
+       at every corner (worst +0.052 ns at ff).
 
 Band ends
 ---------
@@ -262,9 +267,11 @@ again by a reader who had only the requirements and the plan. Four faults were r
        (0.95), so it was not adopted. The committed flow keeps the macros of ``e4`` and keeps the
        mouths of the north strips free of logic instead (``e10``, 1,208 tracks placed; 5,598
        after the tree in run ``r1``), and since run ``x1`` the mouths of the south strips as
-       well (4,882 tracks after the tree). Open: the detailed route of ``x1`` had 8,626
-       violations after eleven iterations and did not end within the session
-       (runs/routed.rst).
+       well (4,882 tracks after the tree). Open: the committed flow's route, bounded at
+       eleven iterations (run ``r2``), ends with 8,277 violations by the sign-off router
+       check, 5,400 of the router's 8,626 beside QS0's north-east corner; keeping that corner
+       free of cells (``y1``) moved the overflow beside it (runs/routed.rst,
+       runs/floorplan_ends.rst).
    * - BE-2
      - The plan said the outer channels hold only write-port drivers, but each 512x32 macro has
        two and each 256x32 macro four read-address pins on its outer face, 16 in all, and QS1's

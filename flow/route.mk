@@ -39,15 +39,15 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Detailed routing
-# Ten iterations at most. On the band-end floorplan the router's violations
-# fall slowly: in run x1 (14 threads) they went from 101,841 after the first
-# iteration to 11,497 after the tenth in about 90 minutes, and then to 8,626
-# after the eleventh, which took 40 minutes on two to three of the 14
-# threads, since its work lies in the few boxes east of QS0's north-east
-# corner. The stock 64 iterations, and the 30 tried before, do not end
-# within a working session. A route that converges stops before the bound.
-# What the router leaves is reported by sign-off's routing and DRC checks,
-# and signoff/pending lists it.
+# The router stops after its iteration 10, the eleventh counting the first.
+# On the band-end floorplan its violations fall slowly: in runs x1 and r2
+# (14 threads) they went from 101,841 after the first iteration to 11,497
+# after the tenth in about 90 minutes, and to 8,626 after the eleventh,
+# which took 51 minutes on two to three of the 14 threads, since its work
+# lies in the few boxes east of QS0's north-east corner. The stock 64
+# iterations, and the 30 tried before, do not end within a working session.
+# A route that converges stops before the bound. What the router leaves is
+# reported by sign-off's routing and DRC checks, and signoff/pending lists it.
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # No antenna repair after the bounded route

@@ -241,6 +241,53 @@ router's result did not depend on the thread count there. From the tenth iterati
 widens its search, and each iteration took 28 minutes or more with fewer than 12,000 violations
 left, so thirty iterations would have taken about nine hours. The run was stopped at the end of
 the session with no database written, since the router writes none before its last iteration.
-No GDS, sign-off or ECO of the band-end floorplan exists yet. Routing it within a session needs
-less overflow before detailed routing, as the plan's rule to start detailed routing only with no
-overflow says.
+Routing it cleanly within a session needs less overflow before detailed routing, as the plan's
+rule to start detailed routing only with no overflow says. The route stage was then bounded so
+that it ends within a session (run ``r2``).
+
+Run ``r2``
+~~~~~~~~~~
+
+Run ``r2`` is the committed flow at commit 8685459 (variant ``r2``): its stages up to global
+routing are those of ``x1`` (no file that they read changed from eeff8a0 to 8685459), and its
+route stage ran as committed, at 14 threads, with the router bounded at its iteration 10 and no
+antenna repair after it. The router repeated ``x1``'s counts iteration by iteration (101,841 after
+the first, 11,497 after the tenth, 8,626 after the eleventh) and ended after 2 h 23 min, the last
+iteration taking 51 minutes on about two of the 14 threads; fill, the final report and GDS took
+about 12 minutes more. The flow's own final report, on its extracted parasitics at 12.2 ns,
+read WNS -1.02 ns and TNS -698 ns.
+
+``signoff run signoff/heather_aqm.toml -D variant=r2 -j 13`` on its database and GDS::
+
+   OPEN  antenna      0 of 1 items passed      894 nets break an antenna rule
+   OPEN  electrical   7 of 19 items passed     slew 2,575 pins over 0.75 ns at ss (worst drop_handle[8],
+                                               4.30 ns), 72 at tt, 29 at ff; capacitance 18 SRAM dout1
+                                               pins over 27.56 fF at ss (worst DESC1HI dout1[6], 34.97 fF)
+   OPEN  slack        41 of 42 items passed    setup func ss -1.117 ns at 12.6 ns, 255 of 23,036
+                                               endpoints (u_csr.phase_d to QS0 din0[3])
+   OPEN  clocks       14 of 16 items passed    clock-pin slew at tt 158.89 ps on 64 of 10,962 pins
+   OPEN  routing      4 of 19 items passed     8,277 router-check violations (2,795 met1 and 2,504 met2
+                                               shorts, 901 met2 and 806 met1 spacing)
+   OPEN  lvs          9 of 11 items passed     163 shorts; 5,033 wires touching the 512x32 macros'
+                                               inner met1
+   OPEN  drc          3 of 18 items passed     3,178 violations of the kit's deck (1,689 m2.2,
+                                               1,086 m1.2)
+   OPEN  record       15 of 23 items passed    the record is still that of run c0
+   SIGNOFF OPEN heather_aqm (not signed off): 22 passed
+
+Every other class passed on this database, among them the netlist's equivalence to the RTL, the
+gate-level simulation, the crossings, the grid and IR drop (0.43%, 7.7 mV), power (157.2 mW, of
+which 104.6 mW in the SRAMs: an estimate, since their views are typical only) and the goals. Hold
+is met in both modes at every corner (worst +0.052 ns at ff in ``func``), setup at tt and ff by
+2.35 and 3.43 ns, and the port registers' skew stays within its budgets. Against the island's
+unfinished route (``d6``) the setup miss fell from -8.40 to -1.12 ns, hold from -0.94 ns to met,
+the router check from 34,756 to 8,277 and the deck's DRC from 43,676 to 3,178.
+
+The router's leftovers lie where the global route overflowed: 5,400 of its 8,626 within
+x 700 to 1000 um and y 900 to 1100 um beside QS0's north-east corner (runs/floorplan_ends.rst,
+"Where the router's violations stay"), the rest in the strips and beside FS0's south-east corner.
+The setup miss, the slews and the antenna nets follow the detours there. The stepping-B ECO was
+not run on this database, which does not route cleanly. ``make scan-sim xsim FLOW_VARIANT=r2
+CHECKS_STAGE=6_final`` passed on its netlist: eight chains with all 10,962 scan flip-flops
+shift their pattern back, and the six control outputs are known from reset on. runs/routed.png is drawn from its GDS by
+``scripts/gds_picture.py``.

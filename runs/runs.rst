@@ -300,6 +300,14 @@ Runs
      - 22,529 after the tree
      - not routed
      - not measured
+   * - r2, the committed flow at 8685459 (stages to global route as x1), route bounded at iteration 10, 14 threads
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - -1.117 at 12.6, ss, extracted (255 endpoints); -1.02 at 12.2 in the flow's final report
+     - -83.6 at 12.6 (sign-off)
+     - +0.052 at ff, met in both modes
+     - 4,882 after the tree
+     - router 8,626; sign-off router check 8,277; deck 3,178
+     - 750,785 with the tree and repair
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -321,7 +329,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0 and d6 in runs/routed.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst.
 
 First placement
 ---------------

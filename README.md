@@ -15,44 +15,46 @@ of 2200 x 1688 um derived at 44% from the area placed at RTL freeze (commit d75a
 QS1 as an island in the middle of the band (runs `d1` to `d6`), global routing overflowed by about
 40,000 tracks beside it (review item L-3 in doc/design_review.rst). At the band's ends, with the
 mouths of the strips kept free of logic, the global route after the clock trees overflows by 4,882
-tracks (run `x1`), and its detailed route had 8,626 violations after eleven iterations and did not
-end within the session, so no routed database of this floorplan exists (runs/routed.rst). The
-clock nets take about 3,600 of those 4,882 tracks, nearly all in the branches below the clock
-gates, whose registers are spread over the strips beside QS0 and QS1 (runs/floorplan_ends.rst).
+tracks (run `x1`). The committed flow now bounds its detailed route at eleven iterations, so that
+it ends within a session: run `r2` routed, filled and streamed the band-end floorplan, and
+`signoff run` on it passed 22 classes (equivalence, gate-level simulation, crossings, grid, IR
+drop, power, goals and others) and left routing, antennas, DRC, LVS, electrical, setup slack,
+clock-pin slew and the record open (runs/routed.rst). The router's leftovers lie mostly beside
+QS0's north-east corner, where the global route overflows; the clock nets take about 3,600 of the
+4,882 tracks (runs/floorplan_ends.rst).
 
-Figures for the committed floorplan come from run `x1` (the flow of commit eeff8a0, variant `x1`,
-6 threads to global route, detailed route under the route stage of commit 94ef78d at 14 threads),
-the rebuilt `base` and `r1` runs (commit 16e119f and 62aed1c, 8 threads) and the placed runs `e1`
-to `e13` (runs/floorplan_ends.rst). The flow at commit e424668, rebuilt as `base`, placed as `x1`
-did and passed `signoff run --early`. The routed and sign-off figures are still those of run `d6`
-(island floorplan, settings of commit c86a25d), placed at 7 threads and detail-routed at 14; its
-sign-off rows are from `signoff run -D variant=d6` on its unfinished route.
+Routed and sign-off figures come from run `r2`: the committed flow at commit 8685459, variant `r2`,
+whose stages up to global routing are those of run `x1` (flow of commit eeff8a0, 6 threads; no
+file that they read changed since) and whose route stage ran at 14 threads, signed off with
+`signoff run signoff/heather_aqm.toml -D variant=r2`. It was built stage by stage, not by `make
+signoff` from a clean checkout. Placed and tree figures are those of `x1`; the flow at commit
+e424668, rebuilt as `base`, placed as `x1` did and passed `signoff run --early`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `d6` |
+| Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `r2` |
 | Dequeue latency | at most 7 cycles | 6 | `test=workload` |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 | floorplan check, sign-off goal |
 | Utilization | 44% | 42.3% placed (649,608 um2, `x1`); outline derived at 44% from 678,316 um2 | floorplan check, `x1` |
 | Setup, 12.2 ns, ss, placed | no violation | -0.182 ns (2 endpoints) | `x1` |
 | Setup, 12.2 ns, ss, after the clock tree | no violation (stepping B) | -0.212 ns; -0.222 ns after repair on global-route parasitics | `x1` |
 | Clock spread, core_clk, ss | balanced gated and free branches | 0.99 ns (2.90 ns with the stock tree, `d1`) | clock report, `x1` |
-| Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.39 ns and 0.11 ns from the mean before routing | clock report, `x1` |
-| Global-route overflow | none | 4,882 after the tree (`x1`; 5,598 in `r1`); 42,238 with the island (`d6`) | `x1`, `r1`, `d6` |
-| Detailed route | no violation | 8,626 router violations after eleven iterations, not ended | `x1` |
-| Setup, 12.6 ns, ss, routed and extracted | no violation | -8.40 ns on detoured nets (+0.07 ns at tt), island floorplan | sign-off, `d6` |
-| Hold, routed | no violation | -0.94 ns at ss, -0.40 ns at ff, both modes, island floorplan | sign-off, `d6` |
-| Routing, DRC, LVS, antennas | clean | 34,756 router-check violations, 43,676 DRC, 1,267 shorts, 874 antenna nets, island floorplan | sign-off, `d6` |
-| Clock-pin slew | 150 ps at tt | 160 ps on 112 pins, island floorplan | sign-off, `d6` |
-| Static IR drop | 3% per rail | 0.46% (8.4 mV) at 163.2 mW (estimate, typical-only SRAM power) | sign-off `--only ir,power`, `d6` |
+| Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.454 ns routed (sign-off); 0.39 ns and 0.11 ns from the mean before routing (clock report) | sign-off `r2`, `x1` |
+| Global-route overflow | none | 4,882 after the tree (`x1`, `r2`; 5,598 in `r1`); 42,238 with the island (`d6`) | `x1`, `r2` |
+| Detailed route | no violation | 8,626 router violations after eleven iterations (bounded), 8,277 by the sign-off router check | `r2` |
+| Setup, 12.6 ns, ss, routed and extracted | no violation | -1.117 ns (255 endpoints); met at tt (+2.35 ns) and ff (+3.43 ns) | sign-off, `r2` |
+| Hold, routed | no violation | met at every corner in both modes (worst +0.052 ns at ff) | sign-off, `r2` |
+| Routing, DRC, LVS, antennas | clean | 8,277 router-check violations, 3,178 DRC, 163 shorts and 5,033 wires at the macros' inner met1, 894 antenna nets | sign-off, `r2` |
+| Clock-pin slew | 150 ps at tt | 158.89 ps on 64 of 10,962 pins | sign-off, `r2` |
+| Static IR drop | 3% per rail | 0.43% (7.7 mV) at 157.2 mW (estimate, typical-only SRAM power) | sign-off, `r2` |
 | SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest | floorplan check, `x1` |
 | Keep-out, pin sides, macro rows, layers | as the plan | pass on the placed database | floorplan check, `x1` |
-| Scan | eight chains | 8 chains, 10,962 flip-flops shift | `make scan-sim`, `d6` routed |
-| Reset | no unknown control output | 6 of 6 known | `make xsim`, `d6` routed |
-| Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `d6` |
+| Scan | eight chains | 8 chains, 10,962 flip-flops shift | `make scan-sim`, `r2` routed |
+| Reset | no unknown control output | 6 of 6 known | `make xsim`, `r2` routed |
+| Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `r2` |
 | Coverage | 90% lines and branches | 99.6% and 99.3% | sign-off |
 | Mutants | 85% and 70% | 28 of 30 and 17 of 20 | sign-off |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | not run: no clean base | |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | not run: no clean base (the ECO has run only on a copy of `c0`) | |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -79,14 +81,12 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 
 ## Open
 
-Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, slack and clocks, measured
-on the unfinished route of the island floorplan (`d6`), since no database of the band-end
-floorplan has been detail-routed to the end; placed utilization (42.3% against 44%); the sign-off
-record, still that of run `c0`; and stepping B, whose ECO stage and sign-off configuration have
-run only on a copy of the overflowed run `c0`. The global route of the band-end floorplan still
-overflows after the clock trees (4,882 tracks in `x1`), in QS1's south strip and beside QS0's
-north-east corner (review item BE-1), and its detailed route did not converge within a session.
-The clock tree is built of clkbuf_16 only, with 4.0 to 5.0 ns of insertion delay at ss and 1,338
-clock pins over 150 ps at ss (doc/design_review.rst). The hand-off views were built for `c0` at
-the slow corner only. The documents are in doc/ (plan.rst, interface.rst, integration.rst,
+Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, setup slack and clock-pin
+slew, measured on run `r2`, whose bounded route ends with 8,277 violations beside QS0's north-east
+corner and in the strips (review item BE-1); placed utilization (42.3% against 44%); the sign-off
+record, still that of run `c0`, since no clean `make signoff` has run; and stepping B, whose ECO
+stage and sign-off configuration have run only on a copy of the overflowed run `c0`. Antenna repair
+after the route is off while the route is bounded. The clock tree is built of clkbuf_16 only, with
+4.0 to 5.0 ns of insertion delay at ss (doc/design_review.rst). The hand-off views were built for
+`c0` at the slow corner only. The documents are in doc/ (plan.rst, interface.rst, integration.rst,
 design_review.rst, model_checking.rst).
