@@ -750,6 +750,16 @@ after the tree from 5,598 to 4,882 tracks, and setup after repair at global rout
 -0.222 ns at 12.2 ns (runs ``r1`` and ``x1``); the hottest tiles moved about 100 um further into
 QS1's south strip rather than going away.
 
+The detailed router resolves the south strips but not QS0's north-east corner: in the committed
+flow's routed run ``r2`` 5,400 of the 8,626 violations left after eleven iterations lie within
+300 x 200 um east of that corner, where the nets of QS0's north strip and of the north row's west
+gap (FS1's read data, the AHB bus, ``hclk``) turn into the centre block, and where the trees of the
+CSR parameter-set clock gates stand together. Keeping the corner and the mouths free of every
+cell from detailed placement on (run ``y1``) moved the overflow into the centre block beside them
+and raised it to 7,767 tracks, so the corner carries through-traffic that the floorplan has to
+spread, not cells that can be moved. This is open (review item BE-1); the route stage is bounded
+at eleven iterations so that it ends within a session.
+
 Global placement is kept out of the outer channels, the row gaps, the side channels and the column
 between FS0 and the keep-out by soft blockages, and after it an exclusive region over the row gaps
 and the side channels (``flow/gap_fences.tcl``) keeps every later cell but the SRAM drivers and
