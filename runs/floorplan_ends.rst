@@ -329,6 +329,13 @@ corner into the centre block's north-west part beside it (x 700 to 900 um, y 110
 through-traffic, not the cells at it. Padding the clock cells spread the same wiring over more of
 the centre block. Neither was taken, and the route stage was bounded instead (runs/routed.rst).
 
+The same standalone global route of ``x1``'s database after the tree (one thread, ten congestion
+iterations) that gave 5,037 tracks at the flow's layer shares (met1 0.25, met2 0.2, met3 and met4
+0.05) gave 21,743 at 0.45, 0.35, 0.1 and 0.1 and 59,202 at 0.6, 0.45, 0.2 and 0.15, the shares
+with which detailed routing of sky130hd blocks has been seen to take half the time. The floorplan
+thus fits its wiring only by giving the global router nearly every track of met3 and met4, which
+leaves the detailed router little room where pins crowd; the shares were not changed.
+
 An exclusive region with no member, the first way tried to keep the cells out, stopped detailed
 placement with signal 11 in the legaliser's padding check (``dpl::PlacementDRC::checkPadding``),
 with the tie cells' padding set.
