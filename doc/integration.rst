@@ -140,8 +140,9 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS`` (1.8 V), on met5 straps 1.6 um wide at a
 27.2 um pitch across the whole block, the SRAMs included, fed at the straps' ends on the block
-edge. Below them are met4 stripes outside the macros and met1 rails. The SRAMs' ``vccd1`` and
-``vssd1`` are joined to the straps inside the block.
+edge. Below them are met4 stripes 1.6 um wide outside the macros, each supply every 54.28 um (a
+stripe every 27.14 um), and met1 rails. The SRAMs' ``vccd1`` and ``vssd1`` are joined to the straps
+inside the block.
 
 The IR-drop budget is 3% of 1.8 V (54 mV) per rail. The routed run ``c0`` of the first floorplan
 measured 161.8 mW and a static drop of 0.43% (7.7 mV). The SRAMs have only a typical Liberty view,

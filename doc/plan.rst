@@ -826,6 +826,34 @@ and the centre block pass, and the two north strips are just over:
 The north strips are fullest where they meet the centre block (QS0) and under the east end of FS0
 (QS1), where the global route of ``e4`` also overflowed.
 
+Power grid and routing tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid (``flow/pdn.tcl``) has met1 rails along the rows, met4 stripes outside the macros and met5
+straps over everything, fed at the straps' ends. Each rail meets every met4 stripe of its supply in
+a via stack, whose met2 pad (1.54 x 0.37 um) and met3 pad (1.58 x 0.33 um) lie at the rail's height.
+That costs the signal layers more than the stripes' own width:
+
+- met2: each stack blocks the four vertical tracks under its stripe.
+- met3: the platform's horizontal met3 tracks lie at 0.34 + 0.68 k um, and the rails, every
+  2.72 um from 10.88 um, lie half a pitch between two of them. A wire on either track beside a rail
+  passes the pad at 0.025 um against met3's 0.3 um spacing, so both are blocked at every stripe of
+  the rail's supply. With stripes of both supplies, a horizontal met3 wire that crosses two
+  stripes can use only two of every four tracks. Global routing counts the pads as taking no
+  track (its met3 capacity was 315,167 tracks with the platform's tracks and 315,089 with the
+  tracks moved), so its routes planned on met3 capacity that detailed routing did not have.
+
+Two changes follow. The route stage puts the met3 tracks on the rails' rows before detailed
+routing (``flow/pre_detail_route.tcl``): a pad then lies on one track, and the tracks beside it keep
+0.365 um, so one of every four is blocked. met1, met2 and met4 keep the platform's tracks, which
+already lie best against the rails and stripes (on a rail or a stripe's axis each would lose one
+more track). The met4 stripes of each supply stand 54.28 um apart (27.14 um before), so that a
+stripe of either supply comes every 27.14 um: the grid dropped 0.43% at sign-off against the 3%
+limit (run ``r2``), and a global route of ``r2``'s database after the tree, with the grid rebuilt at
+the new pitch, overflowed by 2,894 tracks against 5,057, with 9% more met2 and met4 capacity. The
+grid's own drop analysis on the same two databases (tt, the straps as feed) rose from 1.03% to
+1.29% on VDD and from 1.13% to 1.24% on VSS. runs/grid_tracks.rst records both changes.
+
 Outline
 ~~~~~~~
 

@@ -39,6 +39,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Detailed routing
+# Before it, the met3 tracks move onto the rails' rows (the hook says why).
+export PRE_DETAIL_ROUTE_TCL = $(HEATHER_ROOT)/flow/pre_detail_route.tcl
+
 # The router stops after its iteration 10, the eleventh counting the first.
 # On the band-end floorplan its violations fall slowly: in runs x1 and r2
 # (14 threads) they went from 101,841 after the first iteration to 11,497
