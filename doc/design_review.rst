@@ -165,8 +165,10 @@ gets the same review as the plan before it is built.
        doc/plan.rst). The rows' gaps and outer channels are within their routing budget.
      - Global routes of runs ``A``, ``b1``, ``b2`` and ``c0`` (runs/outline_44.rst), of runs
        ``d1`` to ``d6`` (runs/floorplan_revision.rst) and of runs ``e1`` to ``e5``
-       (runs/floorplan_ends.rst); the routed run of the committed flow, ``r2`` (runs/routed.rst),
-       whose route still ends with 8,277 violations (BE-1)
+       (runs/floorplan_ends.rst); the routed runs of the committed flow, ``r2`` (runs/routed.rst),
+       whose route ended with 8,277 violations, and ``r3`` (runs/grid_tracks.rst), with the met3
+       tracks on the rails and half the met4 stripes, whose global route after the tree
+       overflows by 2,810 tracks and whose route still ends with 2,507 (BE-1)
    * - L-2
      - The met1 rail of the row below the keep-out's south edge overlapped the keep-out by 0.08 um,
        so the grid trimmed it and 42 tap VGND pins east of the keep-out edge were unconnected.
@@ -226,7 +228,7 @@ The runs of the revised floorplan cover them as follows.
      - Late spread 2.90 ns with the stock tree (``d1``), 0.99 to 1.28 ns with gates split by
        group and a root buffer at the pin (``d3``, ``d5``), 0.99 ns on the band-end floorplan
        (``x1``); after routing (``r2``) the port registers' skew is 0.454 ns and the clock-pin slew
-       at tt 158.89 ps on 64 pins. Open weakness found in ``x1``: the tree builder took clkbuf_16 for every buffer
+       at tt 158.89 ps on 64 pins (158.94 ps on 84 pins on ``r3``, same tree). Open weakness found in ``x1``: the tree builder took clkbuf_16 for every buffer
        (2,253 beside 622 clock gates, since CTS_ARGS replaces the stock buffer list), the late
        insertion delay is 4.0 to 5.0 ns at ss, and 1,338 clock pins are over 150 ps at ss (worst
        402 ps at FS1's clk0; 6 pins over at ff; tt not measured). A tree of clkbuf_4 and
@@ -236,8 +238,8 @@ The runs of the revised floorplan cover them as follows.
        the full sign-off of run ``r2``
      - Removal -3.0 ns is no longer timed (the tester holds both resets released), shift hold
        -2.21 to -0.26 ns, equal to func; the rest follows the detoured routes of ``c0``.
-       On the committed flow's routed database (``r2``) hold is met in ``shift`` and ``func``
-       at every corner (worst +0.052 ns at ff).
+       On the committed flow's routed databases hold is met in ``shift`` and ``func`` at every
+       corner (worst +0.052 ns at ff on ``r2``, +0.057 ns on ``r3``).
 
 Band ends
 ---------
@@ -268,10 +270,13 @@ again by a reader who had only the requirements and the plan. Four faults were r
        mouths of the north strips free of logic instead (``e10``, 1,208 tracks placed; 5,598
        after the tree in run ``r1``), and since run ``x1`` the mouths of the south strips as
        well (4,882 tracks after the tree). Open: the committed flow's route, bounded at
-       eleven iterations (run ``r2``), ends with 8,277 violations by the sign-off router
+       eleven iterations (run ``r2``), ended with 8,277 violations by the sign-off router
        check, 5,400 of the router's 8,626 beside QS0's north-east corner; keeping that corner
        free of cells (``y1``) moved the overflow beside it (runs/routed.rst,
-       runs/floorplan_ends.rst).
+       runs/floorplan_ends.rst). The grid's via stacks had blocked half of the met3 tracks
+       unseen by global routing; with the tracks moved and half the stripes (``r3``,
+       runs/grid_tracks.rst) the route ends with 2,507, 1,782 of the router's 2,634 still
+       beside that corner.
    * - BE-2
      - The plan said the outer channels hold only write-port drivers, but each 512x32 macro has
        two and each 256x32 macro four read-address pins on its outer face, 16 in all, and QS1's
@@ -293,3 +298,29 @@ again by a reader who had only the requirements and the plan. Four faults were r
      - The clock report of the committed flow's routed run measures the SRAM clock pins again
        (runs/routed.rst).
 
+
+Found in the routed runs
+------------------------
+
+These were found by reading the routed databases and the router's reports, not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 8 42
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, and what covers it
+   * - RR-1
+     - The grid's via stacks from the met1 rails to the met4 stripes put a 0.33 um met3 pad
+       halfway between two met3 tracks, which blocked both at every stripe of the rail's
+       supply: a horizontal met3 wire crossing two stripes could use two of every four tracks.
+       Global routing counted the pads as taking no track, so its met3 routes did not fit.
+     - high
+     - The route stage moves the met3 tracks onto the rails (one of four blocked), and each
+       supply's met4 stripes stand 54.28 um apart (``flow/pre_detail_route.tcl``,
+       ``flow/pdn.tcl``). Run ``r3`` against ``r2``, same placement and tree: global-route
+       overflow 2,810 against 4,882 tracks, router check 2,507 against 8,277, IR drop 0.48%
+       against 0.43% (runs/grid_tracks.rst). Global routing still does not see the one blocked
+       track in four.

@@ -827,7 +827,7 @@ The north strips are fullest where they meet the centre block (QS0) and under th
 (QS1), where the global route of ``e4`` also overflowed.
 
 Power grid and routing tracks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid (``flow/pdn.tcl``) has met1 rails along the rows, met4 stripes outside the macros and met5
 straps over everything, fed at the straps' ends. Each rail meets every met4 stripe of its supply in

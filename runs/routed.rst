@@ -289,5 +289,17 @@ x 700 to 1000 um and y 900 to 1100 um beside QS0's north-east corner (runs/floor
 The setup miss, the slews and the antenna nets follow the detours there. The stepping-B ECO was
 not run on this database, which does not route cleanly. ``make scan-sim xsim FLOW_VARIANT=r2
 CHECKS_STAGE=6_final`` passed on its netlist: eight chains with all 10,962 scan flip-flops
-shift their pattern back, and the six control outputs are known from reset on. runs/routed.png is drawn from its GDS by
-``scripts/gds_picture.py``.
+shift their pattern back, and the six control outputs are known from reset on. runs/routed.png was drawn from its GDS by
+``scripts/gds_picture.py`` until run ``r3`` replaced it.
+
+Run ``r3``
+~~~~~~~~~~
+
+Run ``r3`` is the committed flow at commit 68e8c19, with the met3 tracks moved onto the rails
+before detailed routing and each supply's met4 stripes 54.28 um apart, on the placement and tree
+of ``x1``. Its router left 2,634 violations after eleven iterations in 1 h 48 min, and sign-off
+gave SIGNOFF OPEN with 22 classes passed: router check 2,507, the kit's DRC 668, LVS 104 shorts
+and 1,357 wires touching the 512x32 macros' inner met1, 859 antenna nets, setup -1.181 ns at ss
+(263 endpoints), 2,335 slew pins at ss, clock-pin slew 158.94 ps at tt on 84 pins, IR drop 0.48%.
+runs/grid_tracks.rst records the cause, the runs and the figures against ``r2``. runs/routed.png
+is drawn from ``r3``'s GDS by ``scripts/gds_picture.py``.

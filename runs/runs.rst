@@ -204,7 +204,7 @@ Runs
      - 15,433 placed
      - not routed
      - not measured
-   * - e13, as e10 with deq_rsp_ in the north strip and deq_req_ in the south strip
+   * - e13, as e10 with ``deq_rsp_`` in the north strip and ``deq_req_`` in the south strip
      - 4_cts; global route
      - -0.035 at 12.2 placed; -0.350 after the tree
      - -0.3 at 12.2 placed
@@ -308,6 +308,30 @@ Runs
      - 4,882 after the tree
      - router 8,626; sign-off router check 8,277; deck 3,178
      - 750,785 with the tree and repair
+   * - t1, r2's global route with the met3 tracks moved onto the rails before detailed routing, 14 threads
+     - detailed route, eleven iterations (not filled or streamed)
+     - not measured
+     - not measured
+     - as r2
+     - 4,882 after the tree (as r2)
+     - router 5,193 (r2 8,626)
+     - as r2
+   * - g4, r2's database after the tree with each supply's met4 stripes 54.28 um apart, standalone global route
+     - global route, one thread
+     - not measured
+     - not measured
+     - not measured
+     - 2,894 (5,057 for the grid rebuilt as r2's, g6)
+     - not routed
+     - as r2
+   * - r3, the committed flow at 68e8c19 (met3 tracks on the rails, met4 stripes 54.28 um a supply), stages to global route at 8 threads, route at 14
+     - GDS and full sign-off (SIGNOFF OPEN)
+     - -1.181 at 12.6, ss, extracted (263 endpoints); -0.584 at 12.2 after repair at global route; -1.02 at 12.2 in the flow's final report
+     - -106.1 at 12.6 (sign-off)
+     - +0.057 at ff, met in both modes
+     - 2,810 after the tree
+     - router 2,634; sign-off router check 2,507; deck 668
+     - 751,844 with the tree and repair
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -329,7 +353,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst.
 
 First placement
 ---------------

@@ -14,44 +14,44 @@ channels, and QS0 and QS1 at the two ends of the centre band between them (doc/p
 of 2200 x 1688 um derived at 44% from the area placed at RTL freeze (commit d75ac34). With QS0 and
 QS1 as an island in the middle of the band (runs `d1` to `d6`), global routing overflowed by about
 40,000 tracks beside it (review item L-3 in doc/design_review.rst). At the band's ends, with the
-mouths of the strips kept free of logic, the global route after the clock trees overflows by 4,882
-tracks (run `x1`). The committed flow now bounds its detailed route at eleven iterations, so that
-it ends within a session: run `r2` routed, filled and streamed the band-end floorplan, and
-`signoff run` on it passed 22 classes (equivalence, gate-level simulation, crossings, grid, IR
-drop, power, goals and others) and left routing, antennas, DRC, LVS, electrical, setup slack,
-clock-pin slew and the record open (runs/routed.rst). The router's leftovers lie mostly beside
-QS0's north-east corner, where the global route overflows; the clock nets take about 3,600 of the
-4,882 tracks (runs/floorplan_ends.rst).
+mouths of the strips kept free of logic, the global route after the clock trees overflowed by 4,882
+tracks (run `x1`), and the bounded route of run `r2` left 8,277 violations. The grid's via stacks
+had blocked half of the met3 tracks where global routing saw them free (review item RR-1): with the
+met3 tracks moved onto the rails and half the met4 stripes, the overflow is 2,810 tracks and the
+route of run `r3` ends with 2,507 violations by the sign-off router check, most of them beside
+QS0's north-east corner (runs/grid_tracks.rst). `signoff run` on `r3` passed 22 classes
+(equivalence, gate-level simulation, crossings, grid, IR drop, power, goals and others) and left
+routing, antennas, DRC, LVS, electrical, setup slack, clock-pin slew and the record open.
 
-Routed and sign-off figures come from run `r2`: the committed flow at commit 8685459, variant `r2`,
-whose stages up to global routing are those of run `x1` (flow of commit eeff8a0, 6 threads; no
-file that they read changed since) and whose route stage ran at 14 threads, signed off with
-`signoff run signoff/heather_aqm.toml -D variant=r2`. It was built stage by stage, not by `make
-signoff` from a clean checkout. Placed and tree figures are those of `x1`; the flow at commit
-e424668, rebuilt as `base`, placed as `x1` did and passed `signoff run --early`.
+Routed and sign-off figures come from run `r3`: the committed flow at commit 68e8c19, variant `r3`,
+stages to global routing at 8 threads and the route stage at 14, signed off with `signoff run
+signoff/heather_aqm.toml -D variant=r3`. It was built stage by stage (synthesis taken from run `r2`),
+not by `make signoff` from a clean checkout. Its placement and clock trees equal those of `x1`
+(instance by instance), whose placed and tree figures are given; the flow at commit e424668,
+rebuilt as `base`, placed as `x1` did and passed `signoff run --early`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `r2` |
+| Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `r3` |
 | Dequeue latency | at most 7 cycles | 6 | `test=workload` |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 | floorplan check, sign-off goal |
 | Utilization | 44% | 42.3% placed (649,608 um2, `x1`); outline derived at 44% from 678,316 um2 | floorplan check, `x1` |
 | Setup, 12.2 ns, ss, placed | no violation | -0.182 ns (2 endpoints) | `x1` |
 | Setup, 12.2 ns, ss, after the clock tree | no violation (stepping B) | -0.212 ns; -0.222 ns after repair on global-route parasitics | `x1` |
 | Clock spread, core_clk, ss | balanced gated and free branches | 0.99 ns (2.90 ns with the stock tree, `d1`) | clock report, `x1` |
-| Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.454 ns routed (sign-off); 0.39 ns and 0.11 ns from the mean before routing (clock report) | sign-off `r2`, `x1` |
-| Global-route overflow | none | 4,882 after the tree (`x1`, `r2`; 5,598 in `r1`); 42,238 with the island (`d6`) | `x1`, `r2` |
-| Detailed route | no violation | 8,626 router violations after eleven iterations (bounded), 8,277 by the sign-off router check | `r2` |
-| Setup, 12.6 ns, ss, routed and extracted | no violation | -1.117 ns (255 endpoints); met at tt (+2.35 ns) and ff (+3.43 ns) | sign-off, `r2` |
-| Hold, routed | no violation | met at every corner in both modes (worst +0.052 ns at ff) | sign-off, `r2` |
-| Routing, DRC, LVS, antennas | clean | 8,277 router-check violations, 3,178 DRC, 163 shorts and 5,033 wires at the macros' inner met1, 894 antenna nets | sign-off, `r2` |
-| Clock-pin slew | 150 ps at tt | 158.89 ps on 64 of 10,962 pins | sign-off, `r2` |
-| Static IR drop | 3% per rail | 0.43% (7.7 mV) at 157.2 mW (estimate, typical-only SRAM power) | sign-off, `r2` |
+| Port-register skew | 0.5 ns core_clk, 0.6 ns hclk | 0.476 ns and 0.122 ns routed; 0.39 ns and 0.11 ns from the mean before routing (clock report) | sign-off `r3`, `x1` |
+| Global-route overflow | none | 2,810 after the tree (`r3`); 4,882 before the grid and track change (`x1`, `r2`); 42,238 with the island (`d6`) | `r3` |
+| Detailed route | no violation | 2,634 router violations after eleven iterations (bounded), 2,507 by the sign-off router check (8,277 on `r2`) | `r3` |
+| Setup, 12.6 ns, ss, routed and extracted | no violation | -1.181 ns (263 endpoints); met at tt (+2.01 ns) and ff (+3.20 ns) | sign-off, `r3` |
+| Hold, routed | no violation | met at every corner in both modes (worst +0.057 ns at ff) | sign-off, `r3` |
+| Routing, DRC, LVS, antennas | clean | 2,507 router-check violations, 668 DRC, 104 shorts and 1,357 wires at the macros' inner met1, 859 antenna nets | sign-off, `r3` |
+| Clock-pin slew | 150 ps at tt | 158.94 ps on 84 of 10,962 pins | sign-off, `r3` |
+| Static IR drop | 3% per rail | 0.48% (8.6 mV) at 157.1 mW (estimate, typical-only SRAM power) | sign-off, `r3` |
 | SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest | floorplan check, `x1` |
 | Keep-out, pin sides, macro rows, layers | as the plan | pass on the placed database | floorplan check, `x1` |
-| Scan | eight chains | 8 chains, 10,962 flip-flops shift | `make scan-sim`, `r2` routed |
-| Reset | no unknown control output | 6 of 6 known | `make xsim`, `r2` routed |
-| Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `r2` |
+| Scan | eight chains | 8 chains, 10,962 flip-flops shift | `make scan-sim`, `r3` routed |
+| Reset | no unknown control output | 6 of 6 known | `make xsim`, `r3` routed |
+| Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `r3` |
 | Coverage | 90% lines and branches | 99.6% and 99.3% | sign-off |
 | Mutants | 85% and 70% | 28 of 30 and 17 of 20 | sign-off |
 | Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | not run: no clean base (the ECO has run only on a copy of `c0`) | |
@@ -82,8 +82,8 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 ## Open
 
 Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, setup slack and clock-pin
-slew, measured on run `r2`, whose bounded route ends with 8,277 violations beside QS0's north-east
-corner and in the strips (review item BE-1); placed utilization (42.3% against 44%); the sign-off
+slew, measured on run `r3`, whose bounded route ends with 2,507 violations, most beside QS0's
+north-east corner (review items BE-1 and RR-1); placed utilization (42.3% against 44%); the sign-off
 record, still that of run `c0`, since no clean `make signoff` has run; and stepping B, whose ECO
 stage and sign-off configuration have run only on a copy of the overflowed run `c0`. Antenna repair
 after the route is off while the route is bounded. The clock tree is built of clkbuf_16 only, with
