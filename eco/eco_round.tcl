@@ -253,6 +253,54 @@ dict for {name net} $reroute {
 }
 puts "eco_round: [dict size $reroute] nets to route again"
 
+# Take the wires off the nets of the changed cells' neighbours as well
+# On run r3's database the detailed route stopped with DRT-1231 (a pin
+# without access point) at a flip-flop's reset pin, a pin of a net that the
+# round had not changed, beside cells that it had moved or added: the old
+# wires of the neighbours' nets left the pin no way in. Every signal net of
+# a cell within ECO_NEIGHBOUR_UM of a changed cell is routed again; clock
+# nets keep their wires.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set neighbour_nets 0
+dict for {name change} $changes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} {
+      continue
+    }
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net_name [$net getName]
+      if {[dict exists $clock_nets $net_name] || [dict exists $reroute $net_name]} {
+        continue
+      }
+      dict set reroute $net_name $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr neighbour_nets
+    }
+  }
+}
+puts "eco_round: $neighbour_nets nets of neighbouring cells to route again"
+
 # Route the changed nets
 global_route -end_incremental
 set route_args [list -output_drc $round_dir/route_drc.rpt -verbose 1]

@@ -54,7 +54,7 @@ rebuilt as `base`, placed as `x1` did and passed `signoff run --early`.
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `r3` |
 | Coverage | 90% lines and branches | 99.6% and 99.3% | sign-off |
 | Mutants | 85% and 70% | 28 of 30 and 17 of 20 | sign-off |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | not run: no clean base (the ECO has run only on a copy of `c0`) | |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | open: round 1 on `r3` repaired setup from -1.574 to -1.218 ns (estimate, 0.77% of instances); its route did not end within the session, no sign-off | runs/stepping_b.rst |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -84,8 +84,8 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 Listed in `signoff/pending`: routing, DRC, LVS, antennas, electrical, setup slack and clock-pin
 slew, measured on run `r3`, whose bounded route ends with 2,507 violations, most beside QS0's
 north-east corner (review items BE-1 and RR-1); placed utilization (42.3% against 44%); the sign-off
-record, still that of run `c0`, since no clean `make signoff` has run; and stepping B, whose ECO
-stage and sign-off configuration have run only on a copy of the overflowed run `c0`. Antenna repair
+record, still that of run `c0`, since no clean `make signoff` has run; and stepping B, whose first round on `r3` did not finish
+(runs/stepping_b.rst). Antenna repair
 after the route is off while the route is bounded. The clock tree is built of clkbuf_16 only, with
 4.0 to 5.0 ns of insertion delay at ss (doc/design_review.rst). The hand-off views were built for
 `c0` at the slow corner only. The documents are in doc/ (plan.rst, interface.rst, integration.rst,
