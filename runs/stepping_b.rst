@@ -37,8 +37,10 @@ parasitics of its sign-off run. At the start the round read setup -1.574 ns (TNS
    * - 7
      - as 6, with every signal net of a cell within 3 um of a changed cell routed again (6,353 more
        nets; committed as ``ECO_NEIGHBOUR_UM``)
-     - the detailed route passed its first iteration (51,044 violations) and was still running at
-       the end of the session, at 2,778 violations after a later iteration
+     - the detailed route passed its first iteration and was still running at
+       the end of the writing: 51,044, 18,526, 15,844, 9,414, 7,088, 6,140, 5,387, 4,832, 4,463,
+       3,877 and 2,778 violations after its eleven iterations, with fill, extraction and
+       sign-off still to run
 
 Tries 3 and 4 were not kept in the script. No round database, extraction or sign-off under
 signoff/heather_aqm_b.toml exists from this session, so stepping B stays open in
