@@ -408,7 +408,8 @@ Every unit keeps its own stage registers for the fields that it needs later.
      - a register operation waits for a slot; ``op_ack`` pulses when it takes one
    * - ``phase_d``, ``core_run``
      - ``csr`` to all
-     - phase D cycle; out of reset and initialization
+     - phase D cycle, one register for each unit that reads it (all reset and toggled together, so
+       that no single register drives the phase across the die); out of reset and initialization
    * - ``rate_epoch``, ``pi_count``
      - ``csr`` to fronts, ``drain_rate``, ``pi_update``
      - rate epoch and PI interval count of the registered timestamp

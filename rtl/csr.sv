@@ -4,7 +4,7 @@ module csr (
   input  logic         rst_n,
   input  logic         scan_mode,
 
-  output logic         phase_d,
+  output logic [6:0]   phase_d,
   output logic         core_run,
 
   input  logic [31:0]  ts_count,
@@ -144,9 +144,15 @@ module csr (
   assign in_reset = !rst_n;
 
   // Toggle the slot phase
+  // One register for each unit that reads the phase, all reset together and
+  // toggled together, so that each copy stands beside its own unit's loads.
+  // From a single register the phase crossed the die through a tree of
+  // eleven buffers, 6.6 ns at ss after the clock tree, and set the worst
+  // routed path. Each copy toggles on its own output, so synthesis keeps
+  // them apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_d <= 1'b0;
+      phase_d <= 7'h00;
     end else begin
       phase_d <= ~phase_d;
     end

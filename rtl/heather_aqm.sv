@@ -51,7 +51,8 @@ module heather_aqm #(
   logic core_reset_n;
 
   // Slot and timestamp
-  logic       phase_d;
+  // csr keeps one copy of the slot phase for each unit that reads it
+  logic [6:0] phase_d;
   logic       core_run;
   logic [5:0] rate_epoch;
   logic [3:0] pi_count;
@@ -195,7 +196,7 @@ module heather_aqm #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_mode       (scan_mode),
-    .phase_d         (phase_d),
+    .phase_d         (phase_d[0]),
     .core_run        (core_run),
     .enq_valid       (enq_valid),
     .enq_ready       (enq_ready),
@@ -250,7 +251,7 @@ module heather_aqm #(
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_mode          (scan_mode),
-    .phase_d            (phase_d),
+    .phase_d            (phase_d[1]),
     .op_valid_c1        (op_valid_c1),
     .op_kind_c1         (op_kind_c1),
     .op_mem_c1          (op_mem_c1),
@@ -288,7 +289,7 @@ module heather_aqm #(
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .scan_mode          (scan_mode),
-    .phase_d            (phase_d),
+    .phase_d            (phase_d[2]),
     .op_index_c1        (op_index_c1),
     .desc_read_c1       (desc_read_c1),
     .desc_hold_c1       (desc_hold_c1),
@@ -316,7 +317,7 @@ module heather_aqm #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_mode       (scan_mode),
-    .phase_d         (phase_d),
+    .phase_d         (phase_d[3]),
     .op_valid_c1     (op_valid_c1),
     .op_kind_c1      (op_kind_c1),
     .op_ll_c1        (op_ll_c1),
@@ -347,7 +348,7 @@ module heather_aqm #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_mode       (scan_mode),
-    .phase_d         (phase_d),
+    .phase_d         (phase_d[4]),
     .op_valid_c1     (op_valid_c1),
     .op_kind_c1      (op_kind_c1),
     .op_mem_c1       (op_mem_c1),
@@ -374,7 +375,7 @@ module heather_aqm #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .scan_mode      (scan_mode),
-    .phase_d        (phase_d),
+    .phase_d        (phase_d[5]),
     .core_run       (core_run),
     .op_valid_c0    (op_valid_c0),
     .op_flow_c0     (op_flow_c0),
@@ -399,7 +400,7 @@ module heather_aqm #(
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .scan_mode         (scan_mode),
-    .phase_d           (phase_d),
+    .phase_d           (phase_d[6]),
     .core_run          (core_run),
     .deq_req_valid     (deq_req_valid),
     .deq_req_ready     (deq_req_ready),
