@@ -151,7 +151,11 @@ module drain_rate #(
   logic [23:0]            bytes_t3;
   logic [13:0]            len_t3;
   logic                   t3_clk;
-  logic [24:0]            bytes_sum_t3;
+  logic [13:0]            lo_g0_t3, lo_p0_t3, lo_g1_t3, lo_p1_t3, lo_g2_t3, lo_p2_t3, lo_g3_t3, lo_p3_t3;
+  logic [13:0]            lo_carry_t3;
+  logic [13:0]            lo_sum_t3;
+  logic [9:0]             hi_t3;
+  logic [9:0]             hi_inc_t3;
   logic [23:0]            bytes_next_t3;
 
   // Fold pipeline
@@ -496,8 +500,37 @@ module drain_rate #(
   end
 
   // T3 (phase E): add the bytes, saturating at 24 bits
-  assign bytes_sum_t3 = {1'b0, bytes_t3} + {11'd0, len_t3};
-  assign bytes_next_t3 = bytes_sum_t3[24] ? 24'hFF_FFFF : bytes_sum_t3[23:0];
+  // The sum reaches the byte count of all 32 entries in the same cycle. The
+  // length adds to the low 14 bits through a parallel-prefix (Kogge-Stone)
+  // carry network, and the high 10 bits select their increment by the
+  // carry out; the sum saturates when that carry meets high bits that are
+  // all ones. As one 24-bit addition, synthesis built a chain of ten
+  // majority cells (about 7 ns at ss), which set 688 of the 694 failing
+  // endpoints after global routing.
+  assign lo_g0_t3 = bytes_t3[13:0] & len_t3;
+  assign lo_p0_t3 = bytes_t3[13:0] ^ len_t3;
+  assign lo_g1_t3 = lo_g0_t3 | (lo_p0_t3 & (lo_g0_t3 << 1));
+  assign lo_p1_t3 = lo_p0_t3 & (lo_p0_t3 << 1);
+  assign lo_g2_t3 = lo_g1_t3 | (lo_p1_t3 & (lo_g1_t3 << 2));
+  assign lo_p2_t3 = lo_p1_t3 & (lo_p1_t3 << 2);
+  assign lo_g3_t3 = lo_g2_t3 | (lo_p2_t3 & (lo_g2_t3 << 4));
+  assign lo_p3_t3 = lo_p2_t3 & (lo_p2_t3 << 4);
+  // Carry out of bits 0 to i
+  assign lo_carry_t3 = lo_g3_t3 | (lo_p3_t3 & (lo_g3_t3 << 8));
+  assign lo_sum_t3 = lo_p0_t3 ^ (lo_carry_t3 << 1);
+
+  assign hi_t3 = bytes_t3[23:14];
+  for (genvar i = 0; i < 10; i++) begin : g_hi_inc
+    if (i == 0) begin : g_low
+      assign hi_inc_t3[i] = ~hi_t3[0];
+    end else begin : g_high
+      assign hi_inc_t3[i] = hi_t3[i] ^ (&hi_t3[i-1:0]);
+    end
+  end
+
+  assign bytes_next_t3 = !lo_carry_t3[13] ? {hi_t3, lo_sum_t3} :
+                         (&hi_t3)        ? 24'hFF_FFFF :
+                                           {hi_inc_t3, lo_sum_t3};
 
   // Gate the tag and the byte count of each entry apart, so neither needs a hold path
   for (genvar e = 0; e < HOT_FLOWS; e++) begin : g_entry
