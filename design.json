@@ -60,6 +60,7 @@
       "+test=aqm_ramp",
       "+test=aqm_pi",
       "+test=rate",
+      "+test=heavy_flow",
       "+test=regs",
       "+test=core_reset",
       "+test=ahb_reset",

@@ -266,8 +266,9 @@ epoch ``e``, with ``n = (e - stamp) mod 64``:
 * ``n >= 1``: ``R = min(8191, floor(avg / 2) + cur) >> (n - 1)``
 
 The steady value of ``R`` is twice the flow's bytes per interval. A fold of ``B`` dequeued bytes of
-epoch ``t`` adds ``v = min(8191, floor((B + h) / 2^S))``, with ``h = 2^(S-1)`` for ``S > 0`` and 0
-for ``S = 0``, to the word as follows, with ``m = (t - stamp) mod 64``:
+epoch ``t`` adds ``v = min(8191, floor((min(B, 2^24 - 1) + h) / 2^S))``, with ``h = 2^(S-1)`` for
+``S > 0`` and 0 for ``S = 0``, to the word as follows, with ``m = (t - stamp) mod 64``. The hot-flow
+table counts ``B`` in 24 bits, so a flow's bytes in one fold saturate at ``2^24 - 1``.
 
 * ``m = 0``: ``cur = min(8191, cur + v)``
 * ``1 <= m < 32``: the word first becomes ``avg = R`` as computed above for epoch ``t``,

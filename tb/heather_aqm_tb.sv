@@ -2463,6 +2463,176 @@ module heather_aqm_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Run heavy_flow
+    //--------------------------------------------------------------------------
+
+    // Compare FS0 of a flow dequeued in one interval with a single fold of its bytes
+    // The model rounds each response apart, so it takes the word read. The hot-flow entry's byte count
+    // saturates at 2^24 - 1.
+    task check_single_fold(input int flow, input longint bytes, input longint epoch_used);
+      bit [31:0] word;
+      bit [31:0] expected;
+      longint    counted;
+      longint    value;
+      int        shift;
+      shift = model.rate_shift();
+      counted = (bytes > 64'hFF_FFFF) ? 64'hFF_FFFF : bytes;
+      value = (counted + ((shift > 0) ? (64'd1 << (shift - 1)) : 64'd0)) >> shift;
+      if (value > 8191) begin
+        value = 8191;
+      end
+      expected = {6'(epoch_used), 13'(value), 13'd0};
+      window_read_raw(MEM_FS0, flow, word);
+      progress($sformatf("flow %0d: %0d bytes in epoch %0d, FS0 %08h, expected cur %0d", flow, bytes,
+                         epoch_used & 63, word, value));
+      if (word != expected) begin
+        fail($sformatf("FS0 of flow %0d is %08h (cur %0d) after %0d bytes in epoch %0d, expected %08h (cur %0d from one fold)",
+                       flow, word, word[25:13], bytes, epoch_used & 63, expected, value));
+      end
+      model.rate_all[flow] = '{avg: 0, cur: value, stamp: epoch_used};
+      model.rate_settled[flow] = model.rate_all[flow];
+    endtask
+
+    // Start a new interval and return its epoch
+    task open_interval(output longint epoch_used);
+      ts_next_interval();
+      core_wait(4);
+      epoch_used = model.epoch;
+    endtask
+
+    // Leave the interval and let every fold of it reach FS0
+    task close_interval(input longint epoch_used);
+      if (model.epoch != epoch_used) begin
+        fail("test plan: the requests of one interval span two");
+      end
+      ts_next_interval();
+      core_wait(150);
+    endtask
+
+    task test_heavy_flow();
+      bit [31:0] word;
+      int        counts [4];
+      longint    bytes [4];
+      int        steps [4];
+      longint    epoch_used;
+      longint    total;
+      bit [31:0] dequeued_before;
+      int        length;
+      int        queued;
+      int        sent;
+      watchdog_ns = 2000000;
+      start_block();
+
+      // Intervals and PI intervals of 512 ticks, the timestamp moved only by the test
+      set_timing(9, 9, 4);
+      set_ts_rate(0.0);
+      quiet_group(0);
+      set_group(2, FLOOR, 5000);
+      set_group(2, RAMP, {12'd0, 4'd15, 16'hFFFF});
+      set_group(2, PI_GAIN, 0);
+      set_flow_group(60, 2);
+
+      // Four flows of 2, 3, 5 and 8 descriptors of 9,000 to 15,000 bytes, so that the hot-flow counts
+      // carry out of bit 13 with bit 14 both clear and set
+      progress("RATE_SHIFT 4: four flows pass 16, 32, 64 and 96 KiB in one interval");
+      counts = '{2, 3, 5, 8};
+      for (int f = 0; f < 4; f++) begin
+        bytes[f] = 0;
+        for (int i = 0; i < counts[f]; i++) begin
+          length = $urandom_range(9000, 15000);
+          push_arrival(make_desc(200 + f, 0, 2'b10, length, next_handle(), 8'(i)));
+          bytes[f] += length;
+        end
+      end
+      wait_core_idle();
+      open_interval(epoch_used);
+      for (int i = 0; i < 8; i++) begin
+        for (int f = 0; f < 4; f++) begin
+          if (i < counts[f]) begin
+            push_request((4 * i + f) % 16, 200 + f);
+          end
+        end
+      end
+      wait_core_idle();
+      close_interval(epoch_used);
+      for (int f = 0; f < 4; f++) begin
+        check_single_fold(200 + f, bytes[f], epoch_used);
+      end
+
+      // FLOOR 5000 gives T = 3360, so bit 34 of the backlog times T is set from 5.1 to 10.2 MB and again
+      // above 15.3 MB. The delay stays below 1,023 units at each step, and PI_GAIN 0 keeps p at zero
+      // while prev records the delay.
+      progress("classic delay of flow 60 with 200 to 1,000 descriptors of 16 KB queued");
+      steps = '{200, 400, 700, 1000};
+      queued = 0;
+      foreach (steps[k]) begin
+        while (queued < steps[k]) begin
+          push_arrival(make_desc(60, 0, 2'b10, 16383 - 17 * (queued % 5), next_handle(), 8'(queued)));
+          queued++;
+        end
+        wait_core_idle();
+
+        // Update prev with the first arrival of a new PI interval
+        ts_next_interval();
+        core_wait(4);
+        push_arrival(make_desc(60, 0, 2'b10, 16383, next_handle(), 8'(queued)));
+        queued++;
+        wait_core_idle();
+        window_read(MEM_FS1, 60, word);
+        window_read(MEM_QS1, 120, word);
+        progress($sformatf("flow 60: %0d descriptors, %0d bytes, classic delay %0d units", flow_depth(60),
+                           model.queue_bytes[120], model.fs1_prev[60]));
+      end
+
+      // Dequeue the whole backlog in one interval
+      progress("RATE_SHIFT 12: flow 60's backlog dequeued in one interval over eight channels");
+      set_timing(9, 9, 12);
+      total = model.queue_bytes[120];
+      open_interval(epoch_used);
+      for (int i = 0; i < queued; i++) begin
+        push_request(i % 8, 60);
+      end
+      wait_core_idle();
+      close_interval(epoch_used);
+      check_single_fold(60, total, epoch_used);
+
+      // Stream 1,100 descriptors of 16,383 bytes (18.0 MB, past the 24-bit count) through a short queue
+      progress("RATE_SHIFT 12: 1,100 descriptors of 16,383 bytes through flow 61 in one interval");
+      dequeued_before = model.dequeued[0];
+      open_interval(epoch_used);
+      for (int i = 0; i < 1100; i++) begin
+        push_arrival(make_desc(61, 0, 2'b10, 16383, next_handle(), 8'(i)));
+      end
+      sent = 0;
+      while (enq_items.size() > 0) begin
+        if ((deq_items.size() < 2) && (flow_depth(61) > deq_items.size() + 4)) begin
+          push_request(sent % 16, 61);
+          sent++;
+          if ((sent % 256) == 0) begin
+            progress($sformatf("%0d requests of flow 61", sent));
+          end
+        end
+        core_wait(1);
+      end
+
+      // Request the rest once the last arrival has joined
+      core_wait(16);
+      while (sent < 1100) begin
+        push_request(sent % 16, 61);
+        sent++;
+      end
+      wait_core_idle();
+      if (model.dequeued[0] - dequeued_before != 1100) begin
+        fail($sformatf("test plan: %0d of 1,100 descriptors of flow 61 dequeued", model.dequeued[0] - dequeued_before));
+      end
+      close_interval(epoch_used);
+      check_single_fold(61, 64'd1100 * 64'd16383, epoch_used);
+
+      set_timing(9, 20, 0);
+      final_checks(1);
+    endtask
+
+    //--------------------------------------------------------------------------
     // Run regs
     //--------------------------------------------------------------------------
 
@@ -3217,6 +3387,7 @@ module heather_aqm_tb;
       "aqm_ramp":   bench.test_aqm_ramp();
       "aqm_pi":     bench.test_aqm_pi();
       "rate":       bench.test_rate();
+      "heavy_flow": bench.test_heavy_flow();
       "regs":       bench.test_regs();
       "core_reset": bench.test_core_reset();
       "ahb_reset":  bench.test_ahb_reset();
