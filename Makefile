@@ -1,6 +1,9 @@
 # Heather-AQM
 
 SIGNOFF ?= signoff
+# Extra arguments of the two sign-off runs of make signoff, such as --record
+# to renew runs/signoff.csv from a clean run
+SIGNOFF_ARGS ?=
 CONFIG = signoff/heather_aqm.toml
 PLACED = build/flow/results/sky130hd/heather_aqm/base/3_place.odb
 
@@ -34,9 +37,9 @@ signoff: flow-final
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FINAL) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim xsim CHECKS_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory checks-test CHECKS_STAGE=6_final || failed=1; \
-	$(SIGNOFF) run $(CONFIG) || failed=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory eco-b || failed=1; \
-	$(SIGNOFF) run signoff/heather_aqm_b.toml || failed=1; \
+	$(SIGNOFF) run signoff/heather_aqm_b.toml $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	[ $$failed -eq 0 ]
 

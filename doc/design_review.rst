@@ -324,3 +324,29 @@ These were found by reading the routed databases and the router's reports, not b
        overflow 2,810 against 4,882 tracks, router check 2,507 against 8,277, IR drop 0.48%
        against 0.43% (runs/grid_tracks.rst). Global routing still does not see the one blocked
        track in four.
+   * - RR-2
+     - One slot-phase register in ``csr`` drove the phase to all seven units through a tree of
+       eleven buffers across the die (6.6 ns at ss after the tree), and set the worst routed
+       setup path of ``r3`` (-1.181 ns at 12.6 ns).
+     - high
+     - ``csr`` keeps one copy of the phase for each unit that reads it (commit acee638). The
+       phase no longer appears among the failing paths of runs ``p1`` and ``k1``
+       (runs/phase_and_adder.rst).
+   * - RR-3
+     - The hot-flow table's 24-bit addition with saturation was mapped to a chain of ten
+       majority cells (about 7 ns at ss) ahead of the byte counts of all 32 entries, and set 688
+       of the 694 failing endpoints after global routing in ``p1``.
+     - high
+     - The low 14 bits add through a parallel-prefix carry network and the high 10 bits select
+       their increment (commit dfbe212, proved equal by SAT). Run ``k1``: -0.806 ns over 219
+       endpoints after repair at global route, against -0.969 ns over 1,118. The bench run
+       ``heavy_flow`` covers the carries and the saturation.
+   * - RR-4
+     - Beside QS0's north-east corner, where most router violations lie, ``csr``'s parameter
+       registers, the slew buffers that repair puts beside them and the gated clocks of the
+       parameter sets fill 65% to 95% of 50 um bins after the tree, against 55% after global
+       placement.
+     - high
+     - Open. Padding ``csr``'s cells (run ``s1``) left the density and the overflow as they were.
+       The counter and fold paths that remain after RR-3 have the same shared read, modify and
+       write shape (runs/phase_and_adder.rst).

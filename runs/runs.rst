@@ -332,6 +332,38 @@ Runs
      - 2,810 after the tree
      - router 2,634; sign-off router check 2,507; deck 668
      - 751,844 with the tree and repair
+   * - r3c, the flow of r3 (commit adc472c) rebuilt by make from an empty build folder on a new machine, 7 threads to global route
+     - global route (stopped in repair after global routing)
+     - -0.182 at 12.2 placed (2 endpoints); -0.212 after the tree
+     - -0.3 at 12.2 placed
+     - 216 hold buffers after the tree
+     - 2,810 after the tree (as r3)
+     - not routed
+     - as r3
+   * - p1, commit acee638: one slot-phase register per unit, 14 threads to global route
+     - detailed route, stopped after iteration 5 for k1
+     - -0.239 at 12.2 placed (891 endpoints); -0.772 after the tree; -0.969 after repair at global route (1,118 endpoints)
+     - -46.8 at 12.2 placed; -410.0 after repair at global route
+     - 848 hold buffers after the tree, 35 after global routing
+     - 2,559 after the tree
+     - router 81,520, 48,878, 47,138, 19,759, 11,935 and 8,988 after iterations 0 to 5 (r3 80,542 to 8,054)
+     - not measured
+   * - s1, p1 with two sites of padding each side of csr's cells in every legalization
+     - global route (stopped in repair after global routing)
+     - -0.279 at 12.2 placed (1,177 endpoints); -0.594 after the tree
+     - -72.8 at 12.2 placed
+     - 617 hold buffers after the tree
+     - 2,896 after the tree
+     - not routed
+     - not measured
+   * - k1, commit dfbe212: p1 with the hot-flow byte count added through a parallel-prefix carry network, 4 threads to global route
+     - see runs/phase_and_adder.rst
+     - -0.127 at 12.2 placed (482 endpoints); -0.657 after the tree; -0.806 after repair at global route (219 endpoints)
+     - -27.5 at 12.2 placed; -56.1 after repair at global route
+     - 1,178 hold buffers after the tree, 16 after global routing
+     - 3,017 after the tree
+     - see runs/phase_and_adder.rst
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -353,7 +385,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, and runs r3c, p1, s1 and k1 in runs/phase_and_adder.rst.
 
 First placement
 ---------------

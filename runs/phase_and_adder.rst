@@ -1,0 +1,99 @@
+Slot-phase copies and the hot-flow adder
+========================================
+
+The build folder of this machine started empty, so the flow of run ``r3`` (commit adc472c) was
+first rebuilt by ``make`` as run ``r3c``. Its global route after the tree overflowed by 2,810
+tracks, as ``r3``'s did, with the same placed and tree figures (216 hold buffers). The flow
+repeats on a new machine.
+
+Setup
+-----
+
+The sign-off of ``r3`` failed setup by 1.181 ns at ss, worst from ``u_csr.phase_d`` to the enable
+of ``u_pi_update.u_offset_gate``. The timing of ``r3c`` after the tree (placement parasitics,
+propagated clocks) showed why: the one slot-phase register drove its loads in all seven units
+through eleven buffers across the die, 6.6 ns at ss from its clock pin to the last buffer::
+
+   u_csr.phase_d$_DFF_PN0_/Q (sdfrbp_2)      3.630
+   wire5603 ... _32255_ (10 buffers)        10.269
+   load_slew3100/X (buf_12)                 10.269
+
+``csr`` now keeps seven copies of the phase, one for each unit that reads it, reset and toggled
+together (commit acee638). Run ``p1`` built that commit. Its global route after the tree
+overflowed by 2,559 tracks, but repair after global routing left -0.969 ns at 12.2 ns over 1,118
+endpoints, and 688 of the 694 endpoints that the resizer's estimate found failing began at
+``u_drain_rate.len_t3`` and ended at the byte counts of the 32 hot-flow entries. The worst path::
+
+   u_drain_rate.len_t3[0]$_DFF_P_/Q (sdfxtp_4)     3.393
+   _31178_ (a32o_2), then 9 x maj3_4               10.375
+   _31187_ ... _35252_ (and, nor, buffers)          13.910  (entry 9, bit 5)
+
+The 24-bit addition with saturation had been mapped to a chain of ten majority cells, about 7 ns
+at ss. The low 14 bits are now added through a Kogge-Stone carry network, and the high 10 bits
+select their increment by its carry out (commit dfbe212, the same function: a SAT proof in Yosys
+compared the new expression with the old one, and fails on a changed saturation constant). Run
+``k1`` built it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed, 12.2 ns
+     - After the tree
+     - Hold buffers
+     - Overflow after the tree
+     - After repair at global route
+   * - r3c (= r3)
+     - -0.182 ns (2)
+     - -0.212 ns
+     - 216
+     - 2,810
+     - not run (r3: -0.584 ns)
+   * - p1, phase copies
+     - -0.239 ns (891)
+     - -0.772 ns
+     - 848
+     - 2,559
+     - -0.969 ns (1,118), TNS -410.0 ns
+   * - s1, p1 with csr padded
+     - -0.279 ns (1,177)
+     - -0.594 ns
+     - 617
+     - 2,896
+     - stopped
+   * - k1, phase copies and prefix adder
+     - -0.127 ns (482)
+     - -0.657 ns
+     - 1,178
+     - 3,017
+     - -0.806 ns (219), TNS -56.1 ns
+
+Endpoint counts are in parentheses. The resizer's own estimate after global routing of ``k1``
+(placement parasitics, 52 endpoints) names the two classes that are left: 36 endpoints from
+``u_drain_rate.fold_use_last`` to the fold's last word and FS0's write data, and 15 from
+``u_csr.select_group`` through each counter kind's 16-to-1 multiplexer and incrementer to the
+counters. Both have the shape of the hot-flow adder, a shared read, modify and write fanned out to
+many registers in one cycle.
+
+The tree's outcome changes from run to run with the placement: with the same scripts the spread of
+``core_clk`` over all registers was 0.99 ns in ``r3c``, 0.88 ns in ``p1`` and 1.26 ns in ``k1``,
+and hold repair after the tree put in 216, 848 and 1,178 buffers. One run therefore judges a netlist
+change only roughly: setup after the tree moved between these runs by more than the two changes
+would explain alone.
+
+Density beside QS0's north-east corner
+---------------------------------------
+
+Most of ``r3``'s router violations lay within 300 x 200 um east of QS0's north-east corner. In
+``r3c`` the cells there fill 55% of 50 um bins after global placement, which is the density asked
+(0.56; the least feasible is 0.55), and 65% to 95% after placement repair and the tree. Half of
+the cell area in x 750 to 1100 um and y 950 to 1200 um belongs to ``csr``'s parameter registers,
+a further 13% to clock buffers of their gated branches and 12% to repair buffers (``wire``,
+``load_slew``): repair upsizes the registers that drive the parameter buses across the die and
+puts slew buffers beside them, and the tree adds the parameter sets' gated clocks there.
+
+Run ``s1`` padded ``csr``'s cells by two sites each side in every legalization. The density in
+the bins did not change (the padding takes the free sites inside them), and the global route
+overflowed by 2,896 tracks against 2,559 for ``p1``, so ``s1`` was not routed and the padding was
+not committed. The tile at the corner overflowed by 160 to 167 tracks in ``r3c``, ``p1`` and ``s1``
+alike.
