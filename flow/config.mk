@@ -45,17 +45,8 @@ export SKIP_REPORT_METRICS ?= 0
 # Synthesis maps against the slow corner (flow.mk passes LIB_FILES), with
 # ABC timed for the flow period.
 export ABC_CLOCK_PERIOD_IN_PS ?= 12200
+export ABC_AREA ?= 0
 export SYNTH_HIERARCHICAL = 0
-
-# Map with ABC's delay-first mapper, and skip Yosys's own generic ABC pass
-# The platform's speed script (ABC_AREA 0) left ripple chains of nine to
-# eleven majority cells in the hot-flow, fold and counter additions, about
-# 7 ns at ss, which set the failing paths after global routing. The
-# script that ORFS names for area maps with 'map', delay first: before
-# placement those paths gained 3.8 to 4.7 ns, for 53,339 cells against
-# 38,043 and 0.1% more area.
-export ABC_AREA ?= 1
-export SYNTH_ARGS = -noabc
 
 # Map adders through ABC, not the platform's full-adder map: the map built
 # 24-bit ripple chains of fa_1 cells (1.2 ns a bit at ss), which gave the

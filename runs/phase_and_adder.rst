@@ -97,3 +97,51 @@ the bins did not change (the padding takes the free sites inside them), and the 
 overflowed by 2,896 tracks against 2,559 for ``p1``, so ``s1`` was not routed and the padding was
 not committed. The tile at the corner overflowed by 160 to 167 tracks in ``r3c``, ``p1`` and ``s1``
 alike.
+
+Synthesis script
+----------------
+
+The two classes left after ``k1`` ran through the same kind of chain as the hot-flow adder: nine
+to eleven majority cells in the fold's 13-bit saturating addition ahead of FS0's write data, and an
+or4 chain (about 1 ns a cell at ss) in each counter kind's incrementer. The platform's speed script
+(``ABC_AREA = 0``) maps with ``&nf`` after ``&syn2`` and ``&dch``, and left those chains; its
+delay target (``-D``) changed nothing (7.5 and 9.0 ns gave the same netlist). The script that ORFS
+names for area maps with ``map``, which optimizes delay first. Synthesized alone and timed before
+placement (no wires, ideal clocks, ss, 12.2 ns), the worst path from each start point read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings
+     - Cells
+     - Area with macros (mm2)
+     - ``fold_use_last``
+     - ``select_group``
+     - ``len_t3``
+   * - k1 (``ABC_AREA = 0``)
+     - 38,043
+     - 2.5547
+     - +0.613 ns
+     - -0.236 ns
+     - +1.089 ns
+   * - ``SYNTH_ARGS = -noabc``
+     - 38,767
+     - 2.5533
+     - +1.018 ns
+     - +0.277 ns
+     - +1.739 ns
+   * - ``-noabc`` and ``ABC_AREA = 1`` (committed)
+     - 53,339
+     - 2.5566
+     - +4.479 ns
+     - +3.534 ns
+     - +5.787 ns
+
+Run ``k3`` built the flow with both (commit 818e6cd). Placement ended at -0.041 ns at 12.2 ns
+(1 endpoint) and setup after the tree at -0.097 ns (1 endpoint; 982 hold buffers), against
+-0.657 ns for ``k1``. But global placement needed a density of 0.57 (0.55 before), and the
+global route after the tree overflowed by 18,309 tracks against 3,017 (met1 6,071, met2 6,769,
+met3 4,569, met4 900; met1 and met2 69% and 70% used, against 58% and 61%): the extra 15,000
+cells are small, and their nets and pins crowd the same area. ``k3`` was stopped there, the
+synthesis settings went back to those of ``k1``, and ``k1`` was routed. A mapping that speeds up
+only the failing additions, rather than the whole netlist, is left open.
