@@ -364,6 +364,14 @@ Runs
      - 3,017 after the tree
      - see runs/phase_and_adder.rst
      - not measured
+   * - k3, commit 818e6cd: k1 synthesized with ABC_AREA 1 and SYNTH_ARGS -noabc (53,339 cells)
+     - global route (stopped in repair after global routing)
+     - -0.041 at 12.2 placed (1 endpoint); -0.097 after the tree
+     - -8.1 at 12.2 placed
+     - 982 hold buffers after the tree
+     - 18,309 after the tree
+     - not routed
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -385,7 +393,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, and runs r3c, p1, s1 and k1 in runs/phase_and_adder.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, and runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst.
 
 First placement
 ---------------
