@@ -339,8 +339,9 @@ These were found by reading the routed databases and the router's reports, not b
      - high
      - The low 14 bits add through a parallel-prefix carry network and the high 10 bits select
        their increment (commit dfbe212, proved equal by SAT). Run ``k1``: -0.806 ns over 219
-       endpoints after repair at global route, against -0.969 ns over 1,118. The bench run
-       ``heavy_flow`` covers the carries and the saturation.
+       endpoints after repair at global route, against -0.969 ns over 1,118, and -1.117 ns at
+       sign-off (12.6 ns, ss; -1.181 ns on ``r3``). The bench run ``heavy_flow`` covers the
+       carries and the saturation.
    * - RR-4
      - Beside QS0's north-east corner, where most router violations lie, ``csr``'s parameter
        registers, the slew buffers that repair puts beside them and the gated clocks of the
@@ -348,5 +349,6 @@ These were found by reading the routed databases and the router's reports, not b
        placement.
      - high
      - Open. Padding ``csr``'s cells (run ``s1``) left the density and the overflow as they were.
-       The counter and fold paths that remain after RR-3 have the same shared read, modify and
-       write shape (runs/phase_and_adder.rst).
+       The routed run ``k1`` left 3,946 violations by the sign-off router check, at this corner
+       and at QS1's south-west corner, and its worst clock pins (239 ps at tt) are ``csr``'s
+       counter clocks here (runs/phase_and_adder.rst).

@@ -151,8 +151,8 @@ The routing budget (``make route-budget``) on ``e4``::
 
 runs/floorplan_ends_congestion.png shows the overflow of run ``x1`` after the clock trees (red, the
 boxes of its first global route's congestion report, 4,882 tracks by the router's total) over its
-cells (blue), and runs/place.png its placement, both drawn by ``scripts/layout_picture.py``
-(runs/routed.rst).
+cells (blue), drawn by ``scripts/layout_picture.py`` (runs/routed.rst). runs/place.png now shows
+the placement of run ``k1`` (runs/phase_and_adder.rst), drawn the same way.
 
 After the clock trees
 ---------------------

@@ -145,3 +145,72 @@ met3 4,569, met4 900; met1 and met2 69% and 70% used, against 58% and 61%): the 
 cells are small, and their nets and pins crowd the same area. ``k3`` was stopped there, the
 synthesis settings went back to those of ``k1``, and ``k1`` was routed. A mapping that speeds up
 only the failing additions, rather than the whole netlist, is left open.
+
+Routed run ``k1``
+-----------------
+
+``k1`` was routed at 14 threads in 1 h 40 min: 77,215, 44,708, 43,437, 19,695, 11,850, 8,565,
+7,230, 6,559, 5,612, 5,004 and 4,048 violations after its eleven iterations (``r3``: 80,542 to
+2,634). ``make signoff SIGNOFF_ARGS=--record`` then ran the floorplan check, both simulations and
+the sign-off on it (the flow inputs of commit 6371eee are those of dfbe212, so make rebuilt
+nothing)::
+
+   SIGNOFF FAIL heather_aqm (not signed off): 22 passed; failed: record; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical
+
+The record class failed only because the run renewed runs/signoff.csv and the pending row for the
+old record still stood; the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``r3``
+     - ``k1``
+   * - setup, func, ss, 12.6 ns
+     - -1.181 ns (263 endpoints), from ``u_csr.phase_d``
+     - -1.117 ns (233 endpoints), from ``u_descriptor_store.g_free[19].bits_q[8]`` to
+       ``find_bits[27]``
+   * - hold, both modes
+     - +0.057 ns at ff
+     - +0.062 ns at ff
+   * - routing (sign-off router check)
+     - 2,507
+     - 3,946 (1,326 met2 and 1,234 met1 shorts, 595 met3 shorts)
+   * - drc (the kit's deck)
+     - 668
+     - 1,408 (1,013 m2.2, 227 m1.2)
+   * - lvs
+     - 104 shorts, 1,357 macro-edge wires
+     - 59 shorts, 3,132 macro-edge wires (at QS1's south-west corner)
+   * - antenna
+     - 859 nets
+     - 880 nets
+   * - electrical, slew at ss
+     - 2,335 pins
+     - 2,308 pins (worst ``drop_handle[7]``, 3.84 ns)
+   * - clock-pin slew at tt
+     - 158.94 ps on 84 pins
+     - 239 ps on 183 pins
+   * - port-register skew, core_clk, ss
+     - 0.476 ns
+     - 0.618 ns (17 of 687 registers over 0.5 ns)
+   * - static IR drop
+     - 0.48%
+     - 0.47% (8.5 mV) at 156.5 mW (estimate)
+
+Setup improved a little, while the route, the clock-pin slew and the port skew got worse. The
+router's leftovers now lie at QS1's south-west corner as well as at QS0's north-east corner, and
+the worst clock pins are ``csr``'s counter clocks at QS0's corner, under 110 ps at tt with
+placement parasitics after the tree. The RTL changes moved the placement, and with it where the
+congestion falls. ``make scan-sim`` (8 chains, 10,968 flip-flops) and ``make xsim`` (6 of 6
+control outputs known) passed on the routed netlist, and ``make checks-test`` missed none of its
+bad inputs. The floorplan check on the final database fails only utilization, which counts the
+tree and repair buffers there (49.1%); on the placed database it reads 42.3%.
+
+Not run in this session: an antenna repair, the hand-off views of ``k1``, and the fold and counter
+changes, which were written, proved equal to the old additions by SAT and passed bench and
+coverage, but left a new mutant survivor in the rolled rate and were not built.
+
+runs/place.png (``make picture``) and runs/routed.png (``make picture-routed``) are drawn from
+``k1``'s placed database and GDS.

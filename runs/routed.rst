@@ -302,4 +302,5 @@ gave SIGNOFF OPEN with 22 classes passed: router check 2,507, the kit's DRC 668,
 and 1,357 wires touching the 512x32 macros' inner met1, 859 antenna nets, setup -1.181 ns at ss
 (263 endpoints), 2,335 slew pins at ss, clock-pin slew 158.94 ps at tt on 84 pins, IR drop 0.48%.
 runs/grid_tracks.rst records the cause, the runs and the figures against ``r2``. runs/routed.png
-is drawn from ``r3``'s GDS by ``scripts/gds_picture.py``.
+was drawn from ``r3``'s GDS by ``scripts/gds_picture.py``, and is now drawn from that of run ``k1``
+(runs/phase_and_adder.rst).

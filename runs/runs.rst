@@ -356,14 +356,14 @@ Runs
      - 2,896 after the tree
      - not routed
      - not measured
-   * - k1, commit dfbe212: p1 with the hot-flow byte count added through a parallel-prefix carry network, 4 threads to global route
-     - see runs/phase_and_adder.rst
+   * - k1, commit dfbe212: p1 with the hot-flow byte count added through a parallel-prefix carry network, 4 threads to global route, route at 14
+     - GDS and full sign-off by make signoff (SIGNOFF FAIL on the stale record row only; open otherwise)
      - -0.127 at 12.2 placed (482 endpoints); -0.657 after the tree; -0.806 after repair at global route (219 endpoints)
      - -27.5 at 12.2 placed; -56.1 after repair at global route
      - 1,178 hold buffers after the tree, 16 after global routing
      - 3,017 after the tree
-     - see runs/phase_and_adder.rst
-     - not measured
+     - router 4,048; sign-off router check 3,946; deck 1,408; setup -1.117 at 12.6, ss, extracted (233 endpoints)
+     - 754,243 with the tree and repair
    * - k3, commit 818e6cd: k1 synthesized with ABC_AREA 1 and SYNTH_ARGS -noabc (53,339 cells)
      - global route (stopped in repair after global routing)
      - -0.041 at 12.2 placed (1 endpoint); -0.097 after the tree

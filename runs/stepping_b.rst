@@ -45,3 +45,15 @@ parasitics of its sign-off run. At the start the round read setup -1.574 ns (TNS
 Tries 3 and 4 were not kept in the script. No round database, extraction or sign-off under
 signoff/heather_aqm_b.toml exists from this session, so stepping B stays open in
 signoff/pending. The repair's figures are the round's own estimates, not sign-off's.
+
+Round 1 on run ``k1``
+---------------------
+
+``make signoff`` went on from the sign-off of run ``k1`` (runs/phase_and_adder.rst) to
+``make eco-b``, which ran round 1 on its routed database with its sign-off parasitics, at 8
+threads. At 12.207 ns the round read setup -1.510 ns (TNS -581.5 ns) at the start, with 2,975
+clock nets and 2,370 clock buffers left as they were. Resizing, pin swaps and cloning took the
+estimate to -1.066 ns (TNS -108.6 ns) with hold at +0.100 ns, and touched 583 of 49,211 instances
+(1.18%: 91 added, 492 resized, 348 moved). The round routed 1,475 changed nets and 8,138 nets of
+neighbouring cells again. Its detailed route had not ended when this record was written, so the
+round has no database, extraction or sign-off, and stepping B stays open.
