@@ -208,7 +208,11 @@ control outputs known) passed on the routed netlist, and ``make checks-test`` mi
 bad inputs. The floorplan check on the final database fails only utilization, which counts the
 tree and repair buffers there (49.1%); on the placed database it reads 42.3%.
 
-Not run in this session: an antenna repair, the hand-off views of ``k1``, and the fold and counter
+``make views-base`` then built the base revision's hand-off views of ``k1`` in 3 minutes (GDS,
+LEF abstract, netlist, Liberty and SPEF at ss, tt and ff, each corner in its own session, and the
+SDC of each mode).
+
+Not run in this session: an antenna repair, and the fold and counter
 changes, which were written, proved equal to the old additions by SAT and passed bench and
 coverage, but left a new mutant survivor in the rolled rate and were not built.
 

@@ -56,6 +56,7 @@ north-east corner. The scan-shift and reset simulations passed on its netlist.
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `k1` |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | sign-off, `k1` |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (one equivalent and one set aside in the first draw) | sign-off, `k1` |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base built (`make views-base`, 3 min); stepping B not built | `k1` |
 | Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | open: round 1 on `k1` repaired the estimate from -1.510 to -1.066 ns (1.18% of instances); its route had not ended, no sign-off | runs/stepping_b.rst |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
@@ -90,7 +91,9 @@ at ss); setup slack (-1.117 ns at ss, 12.6 ns); clocks (clock-pin slew 239 ps at
 skew 0.618 ns at ss); placed utilization (42.3% against 44%); and stepping B, whose first round on
 `k1` repaired setup but had not finished routing when this was written (runs/stepping_b.rst).
 Antenna repair after the route is off while the route is bounded. The clock tree is built of
-clkbuf_16 only. The hand-off views were built for `c0` at the slow corner only, and not for `k1`.
+clkbuf_16 only. The base revision's hand-off views (GDS, LEF abstract, netlist, Liberty and SPEF
+at ss, tt and ff, each corner in its own session, and the SDC of each mode) were built for `k1` by
+`make views-base`; stepping B has none, since no round has finished.
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
