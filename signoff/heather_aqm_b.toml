@@ -204,5 +204,5 @@ sources.VSS = [
   ["met5", 2219.20, 1058.08], ["met5", 2219.20, 1085.28], ["met5", 2219.20, 1112.48], ["met5", 2219.20, 1139.68],
   ["met5", 2219.20, 1166.88], ["met5", 2219.20, 1194.08], ["met5", 2219.20, 1221.28], ["met5", 2219.20, 1248.48],
   ["met5", 2219.20, 1275.68], ["met5", 2219.20, 1302.88], ["met5", 2219.20, 1330.08], ["met5", 2219.20, 1357.28],
-  ["met5", 2219.20, 1384.48], ["met5", 2219.20, 1411.68],
+  ["met5", 2219.20, 1384.48],
 ]
