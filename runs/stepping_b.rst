@@ -99,6 +99,10 @@ The frozen and equivalence checks pass. Setup at ss and 12.207 ns reads -1.054 n
 endpoints (worst again from ``u_pi_update.fs1_group_c4[0]``), and hold +0.095 ns. The sign-off
 router check finds 3,662 violations, close to the base's 3,637, so the router's own count of
 28,321 was not what the layout holds; the deck finds 823. The IR-drop check stopped with an error
-(a power source of the configuration lies on no VSS wire) and was not investigated. The record
+(a power source of the configuration lies on no VSS wire). signoff/heather_aqm_b.toml had one
+more VSS point than the base's list, at (2219.2, 1411.68) on the east edge, where the keep-out
+cuts that met5 strap; with the base's 113 points (commit 9026f78) ``signoff run
+signoff/heather_aqm_b.toml -D variant=b --only ir`` on the round's database passes with 0.478%
+of drop (8.6 mV at FS0), an estimate that rests on the SRAMs' typical-only power views. The record
 class asks for a first ``--record`` run. ``make views-b`` built the stepping-B views on this
 database. Why the router's count stayed near 28,000 was not found.
