@@ -364,10 +364,7 @@ Every unit keeps its own stage registers for the fields that it needs later.
      - AQM view (11, 24, 1 bits)
    * - ``fs1_group_c4``
      - ``pi_update`` to ``aqm_decide``
-     - group after forwarding, held through c5, as four equal copies (16 bits): bits 3:0 select
-       the rate floor and go on with the arrival, 7:4 the queue limit, 11:8 the ramp minimum and
-       15:12 the ramp step and ``k``; ``pi_update`` keeps two more for alpha with beta and for
-       the target, so that no copy drives more than 64 mux4 selects from a bit
+     - group after forwarding, held through c5
    * - ``rate_c4``
      - ``drain_rate`` to ``aqm_decide``
      - ``R``, 13 bits

@@ -49,7 +49,7 @@ FLOW_PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_ROOT)/flow/first_place.tcl
                     $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/sram_drivers.tcl $(FLOW_ROOT)/flow/gap_fences.tcl \
                     $(FLOW_ROOT)/flow/fanout_trees.tcl $(FLOW_ROOT)/flow/pins.tcl \
                     $(FLOW_ROOT)/flow/release_trees.tcl $(FLOW_ROOT)/flow/tie_padding.tcl \
-                    $(FLOW_ROOT)/flow/post_place_repair.tcl
+                    $(FLOW_ROOT)/flow/post_place_repair.tcl $(FLOW_ROOT)/flow/buffer_trees.tcl
 FLOW_CTS_INPUTS = $(FLOW_KEYS)/place.key $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/scripts/clock_report.tcl \
                   $(FLOW_ROOT)/flow/pre_cts_clock.tcl $(FLOW_ROOT)/flow/post_cts_clock.tcl
 FLOW_GRT_INPUTS = $(FLOW_KEYS)/cts.key $(FLOW_ROOT)/flow/pre_global_route.tcl

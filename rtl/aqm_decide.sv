@@ -13,7 +13,7 @@ module aqm_decide (
   input  logic [31:0]    seed_value,
   output logic [31:0]    aqm_state,
   input  logic [12:0]    rate_c4,
-  input  logic [4*4-1:0] fs1_group_c4,
+  input  logic [3:0]     fs1_group_c4,
   input  logic [10:0]    view_count_c5,
   input  logic [23:0]    view_bytes_c5,
   output logic [9:0]     pi_dc_c9,
@@ -286,7 +286,7 @@ module aqm_decide (
   end
 
   // c4: rate floor
-  assign floor_c4 = grp_floor[fs1_group_c4[3:0]*13 +: 13];
+  assign floor_c4 = grp_floor[fs1_group_c4*13 +: 13];
   assign rate_max_c4 = (rate_c4 > floor_c4) ? rate_c4 : floor_c4;
   assign rate_load = phase_d & slot_valid[2];
 
@@ -310,14 +310,14 @@ module aqm_decide (
     ll_c6 <= ll_c4;
     ecn_c6 <= ecn_c4;
     draw_c6 <= draw_c4;
-    group_c6 <= fs1_group_c4[3:0];
+    group_c6 <= fs1_group_c4;
     recip_c6 <= reciprocal(mantissa_c5);
     amount_c6 <= amount_c5;
     bytes_c6 <= view_bytes_c5;
-    limit_hit_c6 <= view_count_c5 >= grp_limit[fs1_group_c4[7:4]*11 +: 11];
-    ramp_min_c6 <= grp_ramp_min[fs1_group_c4[11:8]*16 +: 16];
-    ramp_log2_c6 <= grp_ramp_log2[fs1_group_c4[15:12]*4 +: 4];
-    k_c6 <= grp_k[fs1_group_c4[15:12]*4 +: 4];
+    limit_hit_c6 <= view_count_c5 >= grp_limit[fs1_group_c4*11 +: 11];
+    ramp_min_c6 <= grp_ramp_min[fs1_group_c4*16 +: 16];
+    ramp_log2_c6 <= grp_ramp_log2[fs1_group_c4*4 +: 4];
+    k_c6 <= grp_k[fs1_group_c4*4 +: 4];
   end
 
   // c6: backlog times reciprocal, reduced to two rows

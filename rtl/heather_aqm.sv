@@ -137,7 +137,7 @@ module heather_aqm #(
   logic [10:0] view_count_c5;
   logic [23:0] view_bytes_c5;
   logic        view_c_empty_c5;
-  logic [15:0] fs1_group_c4;
+  logic [3:0]  fs1_group_c4;
   logic [12:0] rate_c4;
   logic [9:0]  pi_dc_c9;
   logic [15:0] pi_p_c11;

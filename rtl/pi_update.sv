@@ -20,7 +20,7 @@ module pi_update (
   input  logic [16*10-1:0] grp_target,
   input  logic [16*8-1:0]  grp_alpha,
   input  logic [16*8-1:0]  grp_beta,
-  output logic [4*4-1:0]   fs1_group_c4,
+  output logic [3:0]       fs1_group_c4,
   output logic [15:0]      pi_p_c11,
   output logic             win_rvalid_c11,
   output logic [31:0]      win_rdata_c11
@@ -378,35 +378,7 @@ module pi_update (
     prev_c4 <= prev_c3;
   end
 
-  // c4: copies of the group for the parameter selections
-  // Each parameter bit of the group is a 16-to-1 selection among the
-  // parameter sets, 74 bits in all (alpha, beta and target here; floor,
-  // limit, ramp and k in aqm_decide), so one copy of the group would drive
-  // 296 mux4 selects from each of its two low bits. Each copy below serves
-  // one set of selections and is placed with it. Its own clock gate, on the
-  // enable of slot_clk[2], keeps synthesis from merging the copies, which
-  // load in the same cycles as group_c4 and hold the same value.
-  localparam int GROUP_COPIES = 6;
-
-  logic [GROUP_COPIES-1:0] group_copy_clk;
-  logic [GROUP_COPIES-1:0][3:0] group_copy_c4;
-
-  for (genvar k = 0; k < GROUP_COPIES; k++) begin : g_group_copy
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (slot_load[2]),
-      .test_enable (scan_mode),
-      .gated_clk   (group_copy_clk[k])
-    );
-
-    always_ff @(posedge group_copy_clk[k]) begin
-      group_copy_c4[k] <= group_c3;
-    end
-  end
-
-  // Copies 2 to 5 go to aqm_decide: floor, limit, ramp minimum, and ramp
-  // step with k
-  assign fs1_group_c4 = {group_copy_c4[5], group_copy_c4[4], group_copy_c4[3], group_copy_c4[2]};
+  assign fs1_group_c4 = group_c4;
 
   // c4: gains and target of the group
   assign gain_load = phase_d & slot_valid[2] & arrival_c4;
@@ -419,9 +391,9 @@ module pi_update (
   );
 
   always_ff @(posedge gain_clk) begin
-    alpha_c5 <= grp_alpha[group_copy_c4[0]*8 +: 8];
-    beta_c5 <= grp_beta[group_copy_c4[0]*8 +: 8];
-    target_c5 <= grp_target[group_copy_c4[1]*10 +: 10];
+    alpha_c5 <= grp_alpha[group_c4*8 +: 8];
+    beta_c5 <= grp_beta[group_c4*8 +: 8];
+    target_c5 <= grp_target[group_c4*10 +: 10];
   end
 
   // c5: PI map, cleared at each new PI interval

@@ -388,6 +388,38 @@ Runs
      - 2,710 after the tree
      - not routed
      - not measured
+   * - n3, commit ca2bd70: n1 with six copies of the group register behind their own clock gates
+     - global route
+     - -0.040 at 12.2 placed (1 endpoint); -0.201 after the tree; -0.491 after repair at global route (40)
+     - -8.0 at 12.2 placed; -4.9 after repair at global route
+     - 826 hold buffers after the tree
+     - 5,819 after the tree
+     - not routed
+     - not measured
+   * - n3b, n3 with clkbuf_4 and clkbuf_8 in the tree builder's list
+     - global route (stopped in repair)
+     - -0.032 after the tree (5 endpoints)
+     - not read
+     - 902 hold buffers after the tree
+     - 5,536 after the tree
+     - not routed
+     - not measured
+   * - n3c, n3 placed in the routability mode
+     - global route (stopped in repair)
+     - 0.000 at 12.2 placed; -0.623 after the tree (587 endpoints)
+     - not read
+     - 784 hold buffers after the tree
+     - 9,007 after the tree
+     - not routed
+     - not measured
+   * - n4, n1's RTL with the deep buffer chains rebuilt as balanced trees after detailed placement
+     - detailed route
+     - -0.343 at 12.2 placed (95 endpoints); -0.193 after the tree (147); -0.375 after repair at global route (31)
+     - -4.3 at 12.2 placed; -4.7 after repair at global route
+     - 974 hold buffers after the tree
+     - 1,574 after the tree
+     - see runs/select_trees.rst
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -409,7 +441,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, and runs n1 and n2 in runs/fold_and_corners.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst.
 
 First placement
 ---------------
