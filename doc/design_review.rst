@@ -355,6 +355,8 @@ These were found by reading the routed databases and the router's reports, not b
        strip corner (run ``n2``) moved the cells next to the squares and overflowed global routing
        by 2,710 tracks against 2,422. The routed run ``n1`` left 3,637 violations, 947 of them in
        one 50 um box at this corner and 706 at QS1's south-west corner (runs/fold_and_corners.rst).
+       The routed run ``n4`` (RR-6) left 2,040, 654 and 687 of them in those boxes
+       (runs/select_trees.rst).
    * - RR-5
      - The fold's 13-bit saturating additions into FS0 and ``csr``'s counter incrementers were
        chained through maj3 and or4 cells, and set 51 failing endpoints after repair at global
@@ -364,3 +366,16 @@ These were found by reading the routed databases and the router's reports, not b
        run ``n1`` left -0.295 ns at 12.2 ns over 28 endpoints, the worst a clock-gate enable in
        ``dequeue_front``, and setup at sign-off went from -1.117 to -0.431 ns, the worst from
        ``pi_update`` (runs/fold_and_corners.rst). The 28 endpoints were not listed one by one.
+   * - RR-6
+     - Synthesis buffered high-fanout nets as chains, and the placer's repair lengthened them:
+       the group select ``u_pi_update.fs1_group_c4[0]`` reached its 300 mux4 selects through 56
+       buffers 16 deep (the worst routed setup path of ``n1``), and 81 nets of 48 to 999 loads
+       ran through five or more levels.
+     - high
+     - ``flow/buffer_trees.tcl`` rebuilds each such tree by bisection after detailed placement
+       (commit 44adfa9). Run ``n4``, with ``n1``'s netlist and global placement: global-route
+       overflow 1,574 against 2,422 tracks, sign-off router check 2,040 against 3,637, setup
+       -0.311 against -0.431 ns at 12.6 ns, no failing path through the group select. Copies of
+       the group register in the RTL (run ``n3``) also shortened the path but moved the whole
+       placement, and global routing overflowed by 5,819 tracks; that change was reverted
+       (runs/select_trees.rst).

@@ -412,14 +412,14 @@ Runs
      - 9,007 after the tree
      - not routed
      - not measured
-   * - n4, n1's RTL with the deep buffer chains rebuilt as balanced trees after detailed placement
-     - detailed route
+   * - n4, commit 44adfa9: n1's RTL with the deep buffer chains rebuilt as balanced trees after detailed placement
+     - GDS and full sign-off (SIGNOFF OPEN: every failure on the pending list)
      - -0.343 at 12.2 placed (95 endpoints); -0.193 after the tree (147); -0.375 after repair at global route (31)
      - -4.3 at 12.2 placed; -4.7 after repair at global route
      - 974 hold buffers after the tree
      - 1,574 after the tree
-     - see runs/select_trees.rst
-     - not measured
+     - router 2,103; sign-off router check 2,040; deck 264; setup -0.311 at 12.6, ss, extracted (46 endpoints)
+     - 744,579 with the tree and repair
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree

@@ -129,3 +129,68 @@ buffers. Global routing overflowed by 1,574 tracks against ``n1``'s 2,422 (286 o
 the flow's estimate left -0.375 ns at 12.2 ns over 31 endpoints (TNS -4.7 ns), the worst now FS0's
 write data ``u_drain_rate.u_fs0.u_macro/din0[13]``, against ``n1``'s -0.295 ns over 28. ``n4`` went
 on to detailed routing at 14 threads.
+
+Routed run ``n4``
+-----------------
+
+``n4`` was routed at 14 threads in 1 h 27 min: 69,428, 38,767, 35,980, 12,067, 5,703, 3,766,
+3,020, 2,819, 2,717, 2,481 and 2,103 violations after its eleven iterations (``n1``: 79,222 to
+3,804). The steps of ``make signoff`` then ran one by one on the same files: the floorplan check
+(every item but utilization, 48.44% on the final database), ``make scan-sim xsim`` (8 chains and
+10,968 flip-flops shift; 6 of 6 control outputs known), ``make checks-test`` (none of its bad
+inputs missed), and ``signoff run signoff/heather_aqm.toml --record``, which renewed
+runs/signoff.csv::
+
+   SIGNOFF OPEN heather_aqm (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``n1``
+     - ``n4``
+   * - setup, func, ss, 12.6 ns
+     - -0.431 ns (44 endpoints), from ``u_pi_update.fs1_group_c4[0]``
+     - -0.311 ns (46 endpoints, 3.1 ns in all), from a repair buffer's output to
+       ``u_descriptor_store.find_bits[18]``
+   * - setup at tt and ff
+     - +2.43 ns, +3.49 ns
+     - +2.48 ns, +3.53 ns
+   * - hold, both modes
+     - +0.066 ns at ff
+     - +0.087 ns at ff
+   * - routing (sign-off router check)
+     - 3,637
+     - 2,040 (832 met2 and 494 met1 shorts, 305 met3 shorts, 137 met2 and 107 met3 spacing)
+   * - drc (the kit's deck)
+     - 780
+     - 264 (93 m2.2, 51 m1.2, 41 m3.2)
+   * - lvs
+     - 87 shorts, 3,147 macro-edge wires
+     - 42 shorts, 427 macro-edge wires
+   * - antenna
+     - 884 nets
+     - 805 nets
+   * - electrical, slew at ss
+     - 2,804 pins (worst ``drop_handle[21]``, 4.87 ns)
+     - 2,571 pins (worst ``drop_handle[16]``, 3.26 ns)
+   * - clock-pin slew at tt
+     - 158.2 ps on 81 pins
+     - 155.4 ps on 74 pins
+   * - port-register skew, core_clk, ss
+     - 0.718 ns
+     - 0.698 ns (worst ``u_enqueue_front.g_ring[0].data_q[27]``, early)
+   * - static IR drop
+     - 0.47% at 155.5 mW
+     - 0.47% (8.5 mV) at 154.3 mW (estimate)
+   * - cell area, wire
+     - 752,827 um2, 4.38 m
+     - 744,579 um2, 4.18 m
+
+Every class moved the right way, and none closed. The router's violations still lie at the two strip corners:
+687 of the 2,040 in the 50 um box at QS1's south-west corner (x 1450 um, y 600 um) and 654 in the
+one at QS0's north-east corner (x 700 um, y 1050 um), against 706 and 947 in ``n1``. The worst setup path no longer passes the
+group select. runs/place.png and runs/routed.png are drawn from ``n4``. Not run: an antenna
+repair, slew repair after detailed routing, and the hand-off views of ``n4``.
+
