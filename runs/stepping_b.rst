@@ -106,3 +106,17 @@ signoff/heather_aqm_b.toml -D variant=b --only ir`` on the round's database pass
 of drop (8.6 mV at FS0), an estimate that rests on the SRAMs' typical-only power views. The record
 class asks for a first ``--record`` run. ``make views-b`` built the stepping-B views on this
 database. Why the router's count stayed near 28,000 was not found.
+
+Round 1 on run ``n4``
+---------------------
+
+The same round (``make eco-b NUM_CORES=14``) ran on run ``n4``'s routed database after its
+sign-off (runs/select_trees.rst), where the group select no longer runs through a buffer chain. At
+12.207 ns the round read setup -0.802 ns (TNS -907.0 ns) and hold +0.083 ns at the start, with
+2,966 clock nets and 2,358 clock buffers left as they were. Resizing, pin swaps and 41 clones took
+the estimate to -0.562 ns (TNS -25.8 ns, 139 endpoints, worst the enable of a clone of
+``u_dequeue_front.u_c4_gate``), and 19 hold buffers took hold to +0.100 ns. The round touched 344
+of 49,051 instances (0.70%: 60 added, 284 resized, 188 moved) and routed 937 changed nets and
+5,467 nets of neighbouring cells again. Its detailed route, unlike the rounds on ``n1``, ``k1``
+and ``r3``, fell steadily: 40,083, 13,522, 11,185, 6,139, 3,845, 3,038 and 2,616 violations after
+its first seven iterations.

@@ -57,7 +57,7 @@ Run `n1` (commit 858a37f) is the run before it, built from an empty build folder
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `n4` |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | sign-off, `n4` |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | sign-off, `n4` |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | built for `n1` (`make signoff` for the base, `make views-b` for its stepping-B round), each corner in its own session; not yet built for `n4` | `n1` |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base built for `n4` by `make views-base`, each corner in its own session; stepping B built for the round on `n1` (`make views-b`) | `n4`, `n1` |
 | Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | open: round 1 on `n1` (0.71% of instances) signed off as FAIL (setup -1.054 ns at ss, 3,662 router-check violations; frozen, equiv and, with the configuration fixed, IR pass); the round on `n4` is in runs/stepping_b.rst | runs/stepping_b.rst |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
@@ -92,7 +92,7 @@ at ss); setup slack (-0.311 ns at ss, 12.6 ns); clocks (clock-pin slew 155.4 ps 
 port-register skew 0.698 ns at ss); placed utilization (41.8% against 44%); and stepping B
 (runs/stepping_b.rst). Antenna repair after the route is off while the route is bounded, and slew
 is not repaired after detailed routing. The clock tree is built of clkbuf_16 for nearly every
-buffer. The hand-off views have not been built for `n4`.
+buffer.
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
