@@ -119,4 +119,49 @@ the estimate to -0.562 ns (TNS -25.8 ns, 139 endpoints, worst the enable of a cl
 of 49,051 instances (0.70%: 60 added, 284 resized, 188 moved) and routed 937 changed nets and
 5,467 nets of neighbouring cells again. Its detailed route, unlike the rounds on ``n1``, ``k1``
 and ``r3``, fell steadily: 40,083, 13,522, 11,185, 6,139, 3,845, 3,038 and 2,616 violations after
-its first seven iterations.
+its first seven iterations, and 2,569, 2,458, 2,185 and 2,076 after the last four (the base's own
+route had left 2,103). The round's own extraction and timing at 12.207 ns read setup -0.826 ns
+(TNS -178.1 ns) at ss and +3.404 ns at ff, hold +0.356 ns at ss and +0.063 ns at ff: the repair's
+estimate of -0.562 ns did not hold once the changed nets were routed. ``signoff run
+signoff/heather_aqm_b.toml --record`` then judged the round's database and wrote the first
+stepping-B rows of runs/signoff.csv::
+
+   SIGNOFF FAIL heather_aqm_b (not signed off): 23 passed; failed: routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Round 1 on ``n1``
+     - Round 1 on ``n4``
+   * - setup, func, ss, 12.207 ns
+     - -1.054 ns (184 endpoints), from ``u_pi_update.fs1_group_c4[0]``
+     - -0.460 ns (137 endpoints, 21.1 ns in all), from ``u_dequeue_front.deq_flow_c1[2]`` to
+       QS1's ``csb1``
+   * - hold
+     - +0.095 ns
+     - +0.098 ns
+   * - frozen, equiv, IR drop
+     - pass, pass, error (configuration)
+     - pass (0 changes), pass, pass (0.476%, estimate)
+   * - routing (sign-off router check), DRC
+     - 3,662, 823
+     - 1,992, 292
+   * - LVS, antennas
+     - not read
+     - 36 shorts and 370 macro-edge wires, 802 nets
+   * - slew pins at ss, clock-pin slew at tt, port skew at ss
+     - not read
+     - 2,464, 156.2 ps, 0.704 ns
+   * - instances touched
+     - 0.71%
+     - 0.70%
+
+The round took the worst stepping-B path from -1.054 to -0.460 ns, mostly through the base's
+rebuilt select trees, and its route ends close to the base's. It does not pass: 137 endpoints
+still miss at ss, led by the dequeue front's flow index into QS1's port-1 select, and every
+layout class that the base leaves open stays open. ``make views`` built the views of both
+revisions on ``n4`` and this round. The rounds on ``r3``, ``k1``, ``n1`` and ``n4`` used the same
+repair (sizing, pin swaps and clones, no buffering); a round with buffering, on this database,
+was not run.

@@ -57,8 +57,8 @@ Run `n1` (commit 858a37f) is the run before it, built from an empty build folder
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | sign-off, `n4` |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | sign-off, `n4` |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | sign-off, `n4` |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base built for `n4` by `make views-base`, each corner in its own session; stepping B built for the round on `n1` (`make views-b`) | `n4`, `n1` |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | open: round 1 on `n1` (0.71% of instances) signed off as FAIL (setup -1.054 ns at ss, 3,662 router-check violations; frozen, equiv and, with the configuration fixed, IR pass); the round on `n4` is in runs/stepping_b.rst | runs/stepping_b.rst |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | both built for `n4` and its stepping-B round (`make views-base`, `make views`), each corner in its own session | `n4` |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | open: round 1 on `n4` (0.70% of instances) signed off as FAIL: setup -0.460 ns at ss over 137 endpoints (-1.054 ns on `n1`'s round), router check 1,992, DRC 292; frozen, equiv and IR pass | runs/stepping_b.rst, `n4` |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
