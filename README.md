@@ -27,8 +27,8 @@ threads) and `make flow-final` (the route at its pinned 14) in a build folder th
 `n1`'s synthesis and floorplan (same inputs, so those stages were kept; global placement came out
 the same as `n1`'s), then the steps of `make signoff` one by one on the same files: the floorplan
 check, `make scan-sim xsim checks-test`, `signoff run signoff/heather_aqm.toml --record`,
-`make eco-b`, `signoff run signoff/heather_aqm_b.toml --record` and `make views`. The sign-off renewed runs/signoff.csv and ended in SIGNOFF OPEN: `signoff run`
-passed 22 classes (equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals
+`make eco-b`, `signoff run signoff/heather_aqm_b.toml --record` and `make views`. The base's
+sign-off renewed runs/signoff.csv and ended in SIGNOFF OPEN: `signoff run` passed 22 classes (equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals
 and others), and every class that failed (routing, antennas, DRC, LVS, electrical, setup slack and
 clocks) is listed in signoff/pending. The scan-shift and reset simulations passed on its netlist.
 Run `n1` (commit 858a37f) is the run before it, built from an empty build folder.
