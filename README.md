@@ -22,16 +22,17 @@ counters) now have parallel-prefix carries, each unit has its own copy of the sl
 flow rebuilds the buffer chains that synthesis left on high-fanout nets as balanced trees after
 placement (review items RR-2, RR-3 and RR-6).
 
-Routed and sign-off figures come from run `n4`: commit 44adfa9, built by `make flow-grt` (7
-threads) and `make flow-final` (the route at its pinned 14) in a build folder that held run
-`n1`'s synthesis and floorplan (same inputs, so those stages were kept; global placement came out
-the same as `n1`'s), then the steps of `make signoff` one by one on the same files: the floorplan
-check, `make scan-sim xsim checks-test`, `signoff run signoff/heather_aqm.toml --record`,
-`make eco-b`, `signoff run signoff/heather_aqm_b.toml --record` and `make views`. The base's
-sign-off renewed runs/signoff.csv and ended in SIGNOFF OPEN: `signoff run` passed 22 classes (equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals
-and others), and every class that failed (routing, antennas, DRC, LVS, electrical, setup slack and
-clocks) is listed in signoff/pending. The scan-shift and reset simulations passed on its netlist.
-Run `n1` (commit 858a37f) is the run before it, built from an empty build folder.
+Routed and sign-off figures come from run `n4`: commit 44adfa9, built by `make flow-grt` (7 threads)
+and `make flow-final` (the route at its pinned 14) in a build folder that held run `n1`'s synthesis
+and floorplan (same inputs, so those stages were kept; global placement came out the same as
+`n1`'s), then the steps of `make signoff` one by one on the same files: the floorplan check, `make
+scan-sim xsim checks-test`, `signoff run signoff/heather_aqm.toml --record`, `make eco-b`, `signoff
+run signoff/heather_aqm_b.toml --record` and `make views`. The base's sign-off renewed
+runs/signoff.csv and ended in SIGNOFF OPEN: `signoff run` passed 22 classes (equivalence, RTL,
+gate-level simulation, crossings, grid, IR drop, power, goals and others), and every class that
+failed (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is listed in
+signoff/pending. The scan-shift and reset simulations passed on its netlist. Run `n1` (commit
+858a37f) is the run before it, built from an empty build folder.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
