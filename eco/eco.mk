@@ -10,13 +10,13 @@ ECO_ROUNDS ?= 1
 ECO_TOUCH_LIMIT_PCT ?= 3
 # Nets of cells this close to a changed cell are routed again (eco_round.tcl)
 ECO_NEIGHBOUR_UM ?= 3
-# Setup repair resizes, swaps pins and clones, but neither buffers nor
-# removes buffers. On run r3's database, with either left in, repair_timing
-# stopped with RSZ-0074 (a net's global route reached one of its pins): on
-# net _21269_ with buffer removal, on u_queue_state.u_qs0.p0_wdata[3] with
-# buffering. Neither a fresh global route before the repair nor the
-# platform's met3 tracks changed that.
-ECO_SETUP_ARGS ?= -skip_buffering -skip_buffer_removal
+# Setup repair resizes, swaps pins, clones and buffers. On run r3's
+# database repair_timing with buffering or buffer removal stopped with
+# RSZ-0074 (a net's global route reached one of its pins), so the rounds on
+# r3, k1, n1 and n4 left both out. On n4's routed database both ran without
+# that error (the base's closure rounds use them too), and buffering is what
+# the long wires into the SRAM pins need.
+ECO_SETUP_ARGS ?=
 ECO_BASE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/heather_aqm
 
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/heather_aqm/$(ECO_BASE_VARIANT)
@@ -67,6 +67,7 @@ $(ECO_RESULTS)/round_$(1)/round.done: $(ECO_KEYS)/round_$(1).key
 	mkdir -p $(ECO_RESULTS)/round_$(1)
 	$(6)
 	ECO_ROUND=$(1) ECO_INPUT_DB=$(4) ECO_INPUT_PARASITICS=$(5) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) \
+	  ECO_SDC=$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CLOCK_BALANCE=0 \
 	  ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
 	$(foreach corner,$(ECO_CORNERS),$(call corner_timing,$(corner),$(ECO_RESULTS)/round_$(1)/eco.odb,$(ECO_RESULTS)/round_$(1)/$(corner).spef,$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc,,$(ECO_RESULTS)/round_$(1)/$(corner).log) &&) true

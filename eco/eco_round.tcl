@@ -1,4 +1,10 @@
-# Stepping-B timing ECO round
+# Timing ECO round on a routed database
+# Stepping B runs it with its own constraints at 12.207 ns (eco/eco.mk), and
+# the base's closure stage with the flow constraints (flow/flow.mk). Each
+# caller names the constraints (ECO_SDC) and which repairs run: antenna
+# diodes on the routed wires (ECO_ANTENNA_ARGS), slew, capacitance and
+# fanout (ECO_DESIGN_ARGS), setup (ECO_SETUP_ARGS) and hold. An empty
+# ECO_ANTENNA_ARGS or ECO_DESIGN_ARGS leaves that repair out.
 
 set round $::env(ECO_ROUND)
 set round_dir $::env(ECO_ROUND_DIR)
@@ -15,9 +21,9 @@ foreach corner {slow fast} {
 read_db $::env(ECO_INPUT_DB)
 set block [ord::get_db_block]
 
-# Read the stepping-B constraints with the tree built
+# Read the round's constraints with the tree built
 set ::clock_tree_built 1
-read_sdc $::env(HEATHER_ROOT)/eco/heather_aqm_b_flow.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -115,10 +121,49 @@ puts "eco_round: [dict size $clock_nets] clock nets and $kept_cells clock buffer
 source $::env(FASTROUTE_TCL)
 source $::env(HEATHER_ROOT)/flow/pre_global_route.tcl
 
-# Repair setup, then hold
+# Repair antennas on the routed wires
+# The checker reads each net's detailed route, and the diodes go next to the
+# gates that break the ratio. Their nets change pins, so they are routed
+# again below with the rest.
+set antenna_args [expr {[info exists ::env(ECO_ANTENNA_ARGS)] ? $::env(ECO_ANTENNA_ARGS) : ""}]
+if {$antenna_args ne ""} {
+  puts "eco_round: [check_antennas] nets over the antenna ratio before the round"
+  # Clock nets keep their wires and pins: the repair may not connect to a
+  # net that is kept (ODB-0373), so they are released for it, and a diode
+  # that it put on one is taken out again; that violation stays in the report
+  dict for {name net} $clock_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas {*}$antenna_args
+  set clock_diodes 0
+  dict for {name net} $clock_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $placed_before [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr clock_diodes
+      }
+    }
+    $net setDoNotTouch 1
+  }
+  puts "eco_round: $clock_diodes diodes on clock nets taken out"
+}
+
+# Balance the clock where asked, then repair slew, capacitance and fanout,
+# then setup, then hold
 # The flow lets global routing end in overflow, and the incremental routes
-# that repair makes for its changed nets follow the same rule.
+# that repair makes for its changed nets follow the same rule. Only the
+# clock touch-up (eco/clock_balance.tcl) changes clock nets, and only those
+# are routed again.
 global_route -start_incremental -allow_congestion
+set clock_changed {}
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
+  source $::env(HEATHER_ROOT)/eco/clock_balance.tcl
+}
+set design_args [expr {[info exists ::env(ECO_DESIGN_ARGS)] ? $::env(ECO_DESIGN_ARGS) : ""}]
+if {$design_args ne ""} {
+  repair_design {*}$design_args -verbose
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(ECO_SETUP_ARGS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $limit_pct -verbose
@@ -243,7 +288,7 @@ dict for {name change} $changes {
   }
 }
 dict for {name net} $reroute {
-  if {[dict exists $clock_nets $name]} {
+  if {[dict exists $clock_nets $name] && ![dict exists $clock_changed $name]} {
     error "eco_round: clock net $name changed"
   }
   set wire [$net getWire]
@@ -262,6 +307,21 @@ puts "eco_round: [dict size $reroute] nets to route again"
 # nets keep their wires.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+# Cells are looked up in bins of 20 um, so that a round with thousands of
+# changes does not test every pair
+set bin [expr {20 * $dbu}]
+set bins {}
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock]} {
+    continue
+  }
+  set obox [$other getBBox]
+  for {set bx [expr {[$obox xMin] / $bin}]} {$bx <= [$obox xMax] / $bin} {incr bx} {
+    for {set by [expr {[$obox yMin] / $bin}]} {$by <= [$obox yMax] / $bin} {incr by} {
+      dict lappend bins "$bx $by" $other
+    }
+  }
+}
 set neighbour_nets 0
 dict for {name change} $changes {
   set inst [$block findInst $name]
@@ -273,12 +333,17 @@ dict for {name change} $changes {
   set y1 [expr {[$box yMin] - $reach}]
   set x2 [expr {[$box xMax] + $reach}]
   set y2 [expr {[$box yMax] + $reach}]
-  foreach other [$block getInsts] {
+  set others {}
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {[dict exists $bins "$bx $by"]} {
+        lappend others {*}[dict get $bins "$bx $by"]
+      }
+    }
+  }
+  foreach other [lsort -unique $others] {
     set obox [$other getBBox]
     if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} {
-      continue
-    }
-    if {[[$other getMaster] isBlock]} {
       continue
     }
     foreach iterm [$other getITerms] {

@@ -127,10 +127,82 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key | $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Closure ECO on the routed database
+# Detailed routing ends with nets that break the slew and capacitance limits
+# (2,579 pins at ss in run n4, repaired against the estimate at global
+# route), nets over the antenna ratio (805), setup paths short of the flow
+# period, and port registers whose clock branches come early. Two scripted
+# rounds of eco/eco_round.tcl follow the route. Each reads the parasitics
+# extracted from the database before it at ss and ff, repairs against the
+# flow constraints, legalizes only what it changed, and routes the changed
+# nets and their neighbours' again.
+# - Round 1 puts diodes on the nets over the antenna ratio, with a margin of
+#   20%, repairs slew and capacitance with a margin of 20%, then setup with
+#   buffering, then hold. The clock tree keeps its cells and wires.
+# - Round 2 first delays the clock branches of early port registers and
+#   buffers slow clock leaves (eco/clock_balance.tcl), then repeats the
+#   repairs of round 1 on what the first route left.
+CLOSURE_ROUNDS = 1 2
+CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
+CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CLOSURE_COMMON = ECO_ANTENNA_ARGS="-ratio_margin 20 -iterations 1" ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 20" \
+                 ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100
+# Ports timed against core_clk (doc/interface.rst), the 0.5 ns window of
+# port registers with macros, and 0.235 ns of clock-pin slew at ss for the
+# 150 ps limit at tt (eco/clock_balance.tcl)
+CLOSURE_1_ARGS = $(CLOSURE_COMMON) ECO_CLOCK_BALANCE=0
+CLOSURE_2_ARGS = $(CLOSURE_COMMON) ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
+                 ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*"
+CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/corner_timing.tcl \
+                 $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc \
+                 $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
+
+# One round
+# Arguments: round, the key before it, its input database, and the folder
+# of that database's parasitics.
+define CLOSURE_ROUND_RULES
+$(FLOW_KEYS)/closure_$(1).key: $(2) flow-key-force
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $$@ --text '$(FLOW_SETTINGS) $(ROUTE_CORES) $(CLOSURE_$(1)_ARGS)' \
+	  $(2) $(CLOSURE_INPUTS)
+
+$(FLOW_RESULTS)/closure_$(1)/round.done: $(FLOW_KEYS)/closure_$(1).key
+	rm -rf $(FLOW_RESULTS)/closure_$(1)
+	mkdir -p $(FLOW_RESULTS)/closure_$(1)
+	ECO_ROUND=closure_$(1) ECO_INPUT_DB=$(3) ECO_INPUT_PARASITICS=$(4) ECO_ROUND_DIR=$(FLOW_RESULTS)/closure_$(1) \
+	  ECO_SDC=$(CLOSURE_SDC) $(CLOSURE_$(1)_ARGS) \
+	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_closure_$(1)
+	$(foreach corner,$(CLOSURE_CORNERS),$(call corner_timing,$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$(corner).log,CORE_CLK_PERIOD=$(CORE_CLK_PERIOD)) &&) true
+	touch $$@
+endef
+
+# Parasitics of the routed database
+$(FLOW_KEYS)/closure_0.key: $(FLOW_KEYS)/route.key flow-key-force
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $@ --text "$(FLOW_SETTINGS)" $(FLOW_KEYS)/route.key \
+	  $(FLOW_ROOT)/eco/corner_timing.tcl $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc
+
+$(FLOW_RESULTS)/closure_0/round.done: $(FLOW_KEYS)/closure_0.key | $(FLOW_RESULTS)/5_route.odb
+	rm -rf $(FLOW_RESULTS)/closure_0
+	mkdir -p $(FLOW_RESULTS)/closure_0
+	$(foreach corner,$(CLOSURE_CORNERS),$(call corner_timing,$(corner),$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/closure_0/$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_0/$(corner).log,CORE_CLK_PERIOD=$(CORE_CLK_PERIOD)) &&) true
+	touch $@
+
+$(eval $(call CLOSURE_ROUND_RULES,1,$(FLOW_KEYS)/closure_0.key,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/closure_0))
+$(FLOW_RESULTS)/closure_1/round.done: $(FLOW_RESULTS)/closure_0/round.done
+$(eval $(call CLOSURE_ROUND_RULES,2,$(FLOW_KEYS)/closure_1.key,$(FLOW_RESULTS)/closure_1/eco.odb,$(FLOW_RESULTS)/closure_1))
+$(FLOW_RESULTS)/closure_2/round.done: $(FLOW_RESULTS)/closure_1/round.done
+
 # Final database, reports and GDS
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+# ORFS's density fill is a copy on this platform, so the last round's
+# database stands in for 6_1_fill.
+CLOSURE_LAST = $(FLOW_RESULTS)/closure_$(lastword $(CLOSURE_ROUNDS))
+$(FLOW_RESULTS)/6_final.gds: $(CLOSURE_LAST)/round.done
+	cp $(CLOSURE_LAST)/eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(CLOSURE_LAST)/eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
+	@for round in $(CLOSURE_ROUNDS); do \
+	  echo "closure: $$(tail -n 1 $(FLOW_RESULTS)/closure_$$round/changes.txt)"; \
+	done
 
 # Floorplan and scan check on the placed database
 FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,383 @@
+# Clock touch-up on a routed database (sourced by eco_round.tcl)
+#
+# Two fixes to the built tree, each found from the extracted parasitics that
+# the round has read:
+#
+# - Port registers whose clock branch comes early. Sign-off holds every
+#   register on a port path within ECO_PORT_SKEW_NS of the mean clock
+#   arrival of all core_clk registers at each corner. The tree builder
+#   balanced the gated branches of the enqueue ring coarsely: on run n4 the
+#   ring's registers came 0.46 to 0.71 ns before the mean at ss. Each clock
+#   gate whose port registers come on average more than 0.6 of the limit
+#   early gets one delay cell on its output, the one from a short list that
+#   brings the group's mean arrival nearest the overall mean.
+# - Register clock pins whose slew at ss is over ECO_CLOCK_SLEW_NS. On run
+#   n4's routed tree 155 ps at tt read 0.253 ns at ss, so 0.235 ns at ss
+#   stands for about 143 ps at tt, under the 150 ps limit. The sinks of such
+#   a leaf within 150 um of its slowest pin get a clkbuf_8 at their centre,
+#   as flow/post_cts_clock.tcl does before routing, one leaf at a time in
+#   each of two passes.
+#
+# - SRAM ports whose inputs miss setup while their read data has time to
+#   spare. On run n4 the dequeue flow index reached QS1's csb1 through four
+#   mux4 levels (5.7 ns at ss) and missed the flow period by 0.57 ns after
+#   repair, while QS0's read data kept 2.1 ns. Such a port's clock pin gets a
+#   delay cell that moves its capture later, by no more than the read data's
+#   setup slack and the inputs' hold slack allow, each less 0.3 ns, so that
+#   neither needs repair (hold buffers on SRAM inputs would break their
+#   drivers' distance).
+#
+# Inputs from eco_round.tcl: block, clock_nets (kept nets, dont_touch).
+# Output: clock_changed, a dict of the clock nets whose pins change, which
+# the round routes again; the new cells and nets are kept from the repairs.
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_changed {}
+set balance_log {}
+
+proc cb_late_arrival {pin} {
+  set late ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [expr {[[$paths next] arrival] * 1e9}]
+    if {$late eq "" || $time > $late} {
+      set late $time
+    }
+  }
+  $paths finish
+  return $late
+}
+
+proc cb_timing_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc cb_is_register {inst} {
+  return [regexp {__(s?df|sedf|dl|s?dlx)} [[$inst getMaster] getName]]
+}
+
+proc cb_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Keep a new cell and its nets from the repairs that follow
+proc cb_keep {inst} {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# Mean late arrival over core_clk's registers
+sta::worst_slack_cmd max
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+  set time [cb_late_arrival $pin]
+  if {$time ne ""} {
+    set arrival_sum [expr {$arrival_sum + $time}]
+    incr arrival_count
+  }
+}
+set mean_arrival [expr {$arrival_sum / $arrival_count}]
+puts "clock_balance: mean clock arrival [format %.3f $mean_arrival] ns over $arrival_count core_clk register pins"
+
+# Registers on port paths: a walk through the logic from each core_clk port
+# to the first registers, forward from inputs and backward from outputs
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set matched 0
+  foreach pattern $::env(ECO_PORT_PATTERNS) {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set front [list [$bterm getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 40 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+          continue
+        }
+        if {[cb_is_register $inst]} {
+          dict set port_registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+puts "clock_balance: [dict size $port_registers] registers on port paths"
+
+# Group them by the clock gate above their branch
+set groups {}
+dict for {name inst} $port_registers {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  set gate ""
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [cb_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp {dlclkp} [[$driver_inst getMaster] getName]]} {
+      set gate $driver_inst
+      break
+    }
+    set input NULL
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$gate ne ""} {
+    dict lappend groups [$gate getName] [cb_timing_pin $clock]
+  }
+}
+
+proc cb_group_offset {pins mean} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [cb_late_arrival $pin] - $mean}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay the early branches
+set trigger [expr {0.6 * $::env(ECO_PORT_SKEW_NS)}]
+set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+                 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set delayed 0
+dict for {gate_name pins} $groups {
+  sta::worst_slack_cmd max
+  set offset [cb_group_offset $pins $mean_arrival]
+  if {$offset > -$trigger} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [cb_timing_pin $iterm]
+    }
+  }
+  lassign [$gate getLocation] x y
+  $gate_net setDoNotTouch 0
+  incr delayed
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkdelay_port -net_name clknet_delay_port
+  set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
+  # Try each cell and keep the one that centres the group best
+  set best ""
+  foreach cell $delay_cells {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    sta::worst_slack_cmd max
+    set trial [cb_group_offset $pins $mean_arrival]
+    if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+      set best [list $cell $trial]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  cb_keep $buffer
+  $gate_net setDoNotTouch 1
+  dict set clock_changed [$gate_net getName] 1
+  dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
+  set line [format "%s: %d port registers from %+.3f to %+.3f ns of the mean with %s" $gate_name [llength $pins] \
+    $offset [lindex $best 1] [regsub {sky130_fd_sc_hd__} [lindex $best 0] {}]]
+  lappend balance_log $line
+  puts "clock_balance: $line"
+}
+puts "clock_balance: $delayed early branches delayed"
+
+# Buffer the far sinks of slow leaves
+proc cb_pin_slew {pin} {
+  set slew 0.0
+  foreach edge {rise fall} {
+    set slew [expr {max($slew, [get_property $pin slew_max_$edge])}]
+  }
+  return $slew
+}
+# One buffer a leaf in each pass, at its slowest pin, and the slews are
+# timed again before the next pass
+set near 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set far_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] && [cb_pin_slew $pin] > $::env(ECO_CLOCK_SLEW_NS)} {
+      lappend far_pins [list [cb_pin_slew $pin] $iterm [$iterm getNet]]
+    }
+  }
+  # A pin that a buffer of this pass took over waits for the next pass
+  set done_nets {}
+  foreach entry [lsort -real -decreasing -index 0 $far_pins] {
+    lassign $entry slew iterm net
+    if {[$iterm getNet] ne $net || [dict exists $done_nets [$net getId]]} {
+      continue
+    }
+    dict set done_nets [$net getId] 1
+    lassign [$iterm getAvgXY] found x0 y0
+    set loads {}
+    set x_sum 0
+    set y_sum 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found x y
+      # A buffer that this step put on the leaf stays on it
+      if {[string match clkbuf_slew* [[$load getInst] getName]]} {
+        continue
+      }
+      if {[$load isInputSignal] && abs($x - $x0) + abs($y - $y0) <= 150 * $dbu} {
+        lappend loads [cb_timing_pin $load]
+        incr x_sum $x
+        incr y_sum $y
+      }
+    }
+    set count [llength $loads]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads \
+      -location [list [expr {$x_sum / double($count * $dbu)}] [expr {$y_sum / double($count * $dbu)}]] \
+      -buffer_name clkbuf_slew -net_name clknet_slew
+    set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
+    cb_keep $buffer
+    $net setDoNotTouch 1
+    dict set clock_changed [$net getName] 1
+    dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
+    incr near
+    set line [format "pass %d, %s: %d sinks near %s (%.3f ns at ss) buffered" $pass [$net getName] $count \
+      [[$iterm getInst] getName] $slew]
+    lappend balance_log $line
+    puts "clock_balance: $line"
+  }
+}
+puts "clock_balance: $near slow leaves buffered"
+
+# Useful skew at SRAM ports
+proc cb_path_slack {args} {
+  set paths [find_timing_paths {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set skewed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set name [$macro getName]
+  foreach {clock inputs outputs} {
+    clk1 {addr1* csb1} {dout1*}
+    clk0 {addr0* csb0 web0 din0* wmask0*} {dout0*}
+  } {
+    set input_pins [get_pins -quiet [lmap pattern $inputs {string cat $name / $pattern}]]
+    set output_pins [get_pins -quiet [lmap pattern $outputs {string cat $name / $pattern}]]
+    set clock_iterm [$macro findITerm $clock]
+    if {[llength $input_pins] == 0 || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    sta::worst_slack_cmd max
+    set setup_in [cb_path_slack -to $input_pins -path_delay max]
+    if {$setup_in eq "" || $setup_in >= 0} {
+      continue
+    }
+    set hold_in [cb_path_slack -to $input_pins -path_delay min]
+    set setup_out [cb_path_slack -from $output_pins -path_delay max]
+    if {$setup_out eq ""} {
+      set setup_out 1e9
+    }
+    set room [expr {min($setup_out, $hold_in) - 0.3}]
+    set want [expr {min(-$setup_in + 0.1, $room)}]
+    if {$want < 0.1} {
+      puts [format "clock_balance: %s/%s misses setup by %.3f ns, no room (read data %.3f, hold %.3f)" \
+        $name $clock $setup_in $setup_out $hold_in]
+      continue
+    }
+    set clock_pin [cb_timing_pin $clock_iterm]
+    set before [cb_late_arrival $clock_pin]
+    set net [$clock_iterm getNet]
+    lassign [$clock_iterm getAvgXY] found x y
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $clock_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkdelay_sram -net_name clknet_delay_sram
+    set buffer [[cb_driver [$clock_iterm getNet]] getInst]
+    set best ""
+    foreach cell $delay_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      sta::worst_slack_cmd max
+      set shift [expr {[cb_late_arrival $clock_pin] - $before}]
+      if {$shift <= $room && ($best eq "" || abs($shift - $want) < abs([lindex $best 1] - $want))} {
+        set best [list $cell $shift]
+      }
+    }
+    if {$best eq ""} {
+      # Even the fastest cell moves the clock too far: take it out again
+      set new_net [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $new_net
+      $net setDoNotTouch 1
+      puts [format "clock_balance: %s/%s misses setup by %.3f ns, no delay cell within %.3f ns" $name $clock $setup_in $room]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    cb_keep $buffer
+    $net setDoNotTouch 1
+    dict set clock_changed [$net getName] 1
+    dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
+    incr skewed
+    sta::worst_slack_cmd max
+    set line [format "%s/%s: inputs %.3f ns, read data %.3f ns, input hold %.3f ns; clock %+.3f ns later with %s, inputs now %.3f ns" \
+      $name $clock $setup_in $setup_out $hold_in [lindex $best 1] [regsub {sky130_fd_sc_hd__} [lindex $best 0] {}] \
+      [cb_path_slack -to $input_pins -path_delay max]]
+    lappend balance_log $line
+    puts "clock_balance: $line"
+  }
+}
+puts "clock_balance: $skewed SRAM port clocks delayed"
