@@ -65,11 +65,12 @@ $(ECO_KEYS)/round_$(1).key: $(2) flow-key-force
 $(ECO_RESULTS)/round_$(1)/round.done: $(ECO_KEYS)/round_$(1).key
 	rm -rf $(ECO_RESULTS)/round_$(1)
 	mkdir -p $(ECO_RESULTS)/round_$(1)
+	cp $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(ECO_RESULTS)/round_$(1)/
 	$(6)
 	ECO_ROUND=$(1) ECO_INPUT_DB=$(4) ECO_INPUT_PARASITICS=$(5) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) \
 	  ECO_SDC=$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CLOCK_BALANCE=0 \
 	  ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
 	$(foreach corner,$(ECO_CORNERS),$(call corner_timing,$(corner),$(ECO_RESULTS)/round_$(1)/eco.odb,$(ECO_RESULTS)/round_$(1)/$(corner).spef,$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc,,$(ECO_RESULTS)/round_$(1)/$(corner).log) &&) true
 	touch $$@
 endef

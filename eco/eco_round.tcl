@@ -158,7 +158,7 @@ if {$antenna_args ne ""} {
 global_route -start_incremental -allow_congestion
 set clock_changed {}
 if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
-  source $::env(HEATHER_ROOT)/eco/clock_balance.tcl
+  source [file join $round_dir clock_balance.tcl]
 }
 set design_args [expr {[info exists ::env(ECO_DESIGN_ARGS)] ? $::env(ECO_DESIGN_ARGS) : ""}]
 if {$design_args ne ""} {

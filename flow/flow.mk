@@ -135,7 +135,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # rounds of eco/eco_round.tcl follow the route. Each reads the parasitics
 # extracted from the database before it at ss and ff, repairs against the
 # flow constraints, legalizes only what it changed, and routes the changed
-# nets and their neighbours' again.
+# nets and their neighbours' again. Each round runs copies of the scripts
+# in its own folder: the session reads its script as it goes, and a run
+# whose script was edited under it stopped with STA-0341.
 # - Round 1 puts diodes on the nets over the antenna ratio, with a margin of
 #   20%, repairs slew and capacitance with a margin of 20%, then setup with
 #   buffering, then hold. The clock tree keeps its cells and wires.
@@ -168,9 +170,11 @@ $(FLOW_KEYS)/closure_$(1).key: $(2) flow-key-force
 $(FLOW_RESULTS)/closure_$(1)/round.done: $(FLOW_KEYS)/closure_$(1).key
 	rm -rf $(FLOW_RESULTS)/closure_$(1)
 	mkdir -p $(FLOW_RESULTS)/closure_$(1)
+	cp $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_RESULTS)/closure_$(1)/
 	ECO_ROUND=closure_$(1) ECO_INPUT_DB=$(3) ECO_INPUT_PARASITICS=$(4) ECO_ROUND_DIR=$(FLOW_RESULTS)/closure_$(1) \
 	  ECO_SDC=$(CLOSURE_SDC) $(CLOSURE_$(1)_ARGS) \
-	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_closure_$(1)
+	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_round.tcl \
+	  RUN_LOG_NAME_STEM=eco_round_closure_$(1)
 	$(foreach corner,$(CLOSURE_CORNERS),$(call corner_timing,$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$(corner).log,CORE_CLK_PERIOD=$(CORE_CLK_PERIOD)) &&) true
 	touch $$@
 endef
