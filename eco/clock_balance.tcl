@@ -76,6 +76,25 @@ proc cb_keep {inst} {
   }
 }
 
+# Insert a buffer before loads that the round keeps
+# insert_buffer refuses loads of a kept cell (RSZ-3017), such as the first
+# clock buffer below a gate, so they are released around it.
+proc cb_insert_buffer {cell loads location buffer_name net_name} {
+  set released {}
+  foreach load $loads {
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
+  insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $buffer_name -net_name $net_name
+  foreach inst $released {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Mean late arrival over core_clk's registers
 sta::worst_slack_cmd max
 set arrival_sum 0.0
@@ -207,9 +226,8 @@ dict for {gate_name pins} $groups {
   lassign [$gate getLocation] x y
   $gate_net setDoNotTouch 0
   incr delayed
-  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkdelay_port -net_name clknet_delay_port
+  cb_insert_buffer [lindex $delay_cells 0] $loads \
+    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] clkdelay_port clknet_delay_port
   set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
   # Try each cell and keep the one that centres the group best
   set best ""
@@ -279,9 +297,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set count [llength $loads]
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads \
-      -location [list [expr {$x_sum / double($count * $dbu)}] [expr {$y_sum / double($count * $dbu)}]] \
-      -buffer_name clkbuf_slew -net_name clknet_slew
+    cb_insert_buffer sky130_fd_sc_hd__clkbuf_8 $loads \
+      [list [expr {$x_sum / double($count * $dbu)}] [expr {$y_sum / double($count * $dbu)}]] clkbuf_slew clknet_slew
     set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
     cb_keep $buffer
     $net setDoNotTouch 1
@@ -342,9 +359,8 @@ foreach macro [$block getInsts] {
     set net [$clock_iterm getNet]
     lassign [$clock_iterm getAvgXY] found x y
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $clock_pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkdelay_sram -net_name clknet_delay_sram
+    cb_insert_buffer [lindex $delay_cells 0] [list $clock_pin] \
+      [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] clkdelay_sram clknet_delay_sram
     set buffer [[cb_driver [$clock_iterm getNet]] getInst]
     set best ""
     foreach cell $delay_cells {
