@@ -130,30 +130,29 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # Closure ECO on the routed database
 # Detailed routing ends with nets that break the slew and capacitance limits
 # (2,579 pins at ss in run n4, repaired against the estimate at global
-# route), nets over the antenna ratio (805), setup paths short of the flow
-# period, and port registers whose clock branches come early. Two scripted
-# rounds of eco/eco_round.tcl follow the route. Each reads the parasitics
-# extracted from the database before it at ss and ff, repairs against the
-# flow constraints, legalizes only what it changed, and routes the changed
-# nets and their neighbours' again. Each round runs copies of the scripts
-# in its own folder: the session reads its script as it goes, and a run
-# whose script was edited under it stopped with STA-0341.
-# - Round 1 puts diodes on the nets over the antenna ratio, with a margin of
-#   20%, repairs slew and capacitance with a margin of 20%, then setup with
-#   buffering, then hold. The clock tree keeps its cells and wires.
-# - Round 2 first delays the clock branches of early port registers and
-#   buffers slow clock leaves (eco/clock_balance.tcl), then repeats the
-#   repairs of round 1 on what the first route left.
-CLOSURE_ROUNDS = 1 2
+# route), setup paths short of the flow period, port registers whose clock
+# branches come early and clock leaves over the slew limit. One scripted
+# round of eco/eco_round.tcl follows the route. It reads the parasitics
+# extracted from the routed database at ss and ff, touches up the clock
+# tree (eco/clock_balance.tcl), repairs slew and capacitance with a margin
+# of 10%, then setup with buffering, then hold, against the flow
+# constraints, legalizes only what it changed, and routes the changed nets
+# and their neighbours' again. The round runs copies of its scripts in its
+# own folder: the session reads its script as it goes, and a run whose
+# script was edited under it stopped with STA-0341.
+# Antenna diodes are left out: a first round on run n5 that also put 2,530
+# diodes on the routed nets (5,701 instances touched, 27,274 nets routed
+# again) left 10,850 router violations after eight iterations and was
+# stopped (runs/closure_eco.rst).
+CLOSURE_ROUNDS = 1
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
-CLOSURE_COMMON = ECO_ANTENNA_ARGS="-ratio_margin 20 -iterations 1" ECO_DESIGN_ARGS="-slew_margin 20 -cap_margin 20" \
-                 ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100
 # Ports timed against core_clk (doc/interface.rst), the 0.5 ns window of
 # port registers with macros, and 0.235 ns of clock-pin slew at ss for the
 # 150 ps limit at tt (eco/clock_balance.tcl)
-CLOSURE_1_ARGS = $(CLOSURE_COMMON) ECO_CLOCK_BALANCE=0
-CLOSURE_2_ARGS = $(CLOSURE_COMMON) ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
+CLOSURE_1_ARGS = ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" \
+                 ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 \
+                 ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
                  ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*"
 CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/corner_timing.tcl \
                  $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc \
@@ -192,8 +191,6 @@ $(FLOW_RESULTS)/closure_0/round.done: $(FLOW_KEYS)/closure_0.key | $(FLOW_RESULT
 
 $(eval $(call CLOSURE_ROUND_RULES,1,$(FLOW_KEYS)/closure_0.key,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/closure_0))
 $(FLOW_RESULTS)/closure_1/round.done: $(FLOW_RESULTS)/closure_0/round.done
-$(eval $(call CLOSURE_ROUND_RULES,2,$(FLOW_KEYS)/closure_1.key,$(FLOW_RESULTS)/closure_1/eco.odb,$(FLOW_RESULTS)/closure_1))
-$(FLOW_RESULTS)/closure_2/round.done: $(FLOW_RESULTS)/closure_1/round.done
 
 # Final database, reports and GDS
 # ORFS's density fill is a copy on this platform, so the last round's
