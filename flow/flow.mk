@@ -146,11 +146,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # stopped (runs/closure_eco.rst).
 CLOSURE_ROUNDS = 1
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
+CLOSURE_PERIOD ?= $(CORE_CLK_PERIOD)
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 # Ports timed against core_clk (doc/interface.rst), the 0.5 ns window of
 # port registers with macros, and 0.235 ns of clock-pin slew at ss for the
 # 150 ps limit at tt (eco/clock_balance.tcl)
-CLOSURE_1_ARGS = ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" \
+CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" \
                  ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 \
                  ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
                  ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*"
@@ -163,7 +164,7 @@ CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.t
 # of that database's parasitics.
 define CLOSURE_ROUND_RULES
 $(FLOW_KEYS)/closure_$(1).key: $(2) flow-key-force
-	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $$@ --text '$(FLOW_SETTINGS) $(ROUTE_CORES) $(CLOSURE_$(1)_ARGS)' \
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $$@ --text '$(FLOW_SETTINGS) $(ROUTE_CORES) $(CLOSURE_PERIOD) $(CLOSURE_$(1)_ARGS)' \
 	  $(2) $(CLOSURE_INPUTS)
 
 $(FLOW_RESULTS)/closure_$(1)/round.done: $(FLOW_KEYS)/closure_$(1).key
@@ -172,9 +173,9 @@ $(FLOW_RESULTS)/closure_$(1)/round.done: $(FLOW_KEYS)/closure_$(1).key
 	cp $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_RESULTS)/closure_$(1)/
 	ECO_ROUND=closure_$(1) ECO_INPUT_DB=$(3) ECO_INPUT_PARASITICS=$(4) ECO_ROUND_DIR=$(FLOW_RESULTS)/closure_$(1) \
 	  ECO_SDC=$(CLOSURE_SDC) $(CLOSURE_$(1)_ARGS) \
-	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_round.tcl \
+	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) CORE_CLK_PERIOD=$(CLOSURE_PERIOD) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_round.tcl \
 	  RUN_LOG_NAME_STEM=eco_round_closure_$(1)
-	$(foreach corner,$(CLOSURE_CORNERS),$(call corner_timing,$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$(corner).log,CORE_CLK_PERIOD=$(CORE_CLK_PERIOD)) &&) true
+	$(foreach corner,$(CLOSURE_CORNERS),$(call corner_timing,$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$(corner).log,CORE_CLK_PERIOD=$(CLOSURE_PERIOD)) &&) true
 	touch $$@
 endef
 
