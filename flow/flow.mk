@@ -128,33 +128,36 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Closure ECO on the routed database
-# Detailed routing ends with nets that break the slew and capacitance limits
-# (2,579 pins at ss in run n4, repaired against the estimate at global
-# route), setup paths short of the flow period, port registers whose clock
-# branches come early and clock leaves over the slew limit. One scripted
-# round of eco/eco_round.tcl follows the route. It reads the parasitics
-# extracted from the routed database at ss and ff, touches up the clock
-# tree (eco/clock_balance.tcl), repairs slew and capacitance with a margin
-# of 10%, then setup with buffering, then hold, against the flow
-# constraints, legalizes only what it changed, and routes the changed nets
-# and their neighbours' again. The round runs copies of its scripts in its
-# own folder: the session reads its script as it goes, and a run whose
-# script was edited under it stopped with STA-0341.
-# Antenna diodes are left out: a first round on run n5 that also put 2,530
-# diodes on the routed nets (5,701 instances touched, 27,274 nets routed
-# again) left 10,850 router violations after eight iterations and was
-# stopped (runs/closure_eco.rst).
+# Detailed routing ends with port registers whose clock branches come early
+# (0.46 to 0.71 ns before the mean at ss in run n4, against a window of
+# 0.5 ns), clock leaves over the slew limit, and setup paths short of the
+# sign-off period. One scripted round of eco/eco_round.tcl follows the
+# route. It reads the parasitics extracted from the routed database at ss
+# and ff, touches up the clock tree (eco/clock_balance.tcl), repairs setup
+# with buffering and then hold against the flow constraints at the sign-off
+# period, legalizes only what it changed, and routes the changed nets and
+# their neighbours' again. The round runs copies of its scripts in its own
+# folder: the session reads its script as it goes, and a run whose script
+# was edited under it stopped with STA-0341.
+# The round changes as little as it can, since the router converges only
+# on a small change on this floorplan (runs/closure_eco.rst): with antenna
+# diodes, slew repair and setup repair at the flow period (5,701 instances
+# touched) the router read 10,850 violations after eight iterations, and
+# with slew repair and setup repair at the flow period alone (1,676) 10,744
+# after seven, against run n4's 2,040 at the end; both were stopped. At the
+# sign-off period without slew repair the round touched 206 instances.
+# Slew and antennas stay with sign-off, and stepping B carries the step from
+# 12.6 to 12.207 ns on its own.
 CLOSURE_ROUNDS = 1
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
-CLOSURE_PERIOD ?= $(CORE_CLK_PERIOD)
+CLOSURE_PERIOD ?= 12.6
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 # Ports timed against core_clk (doc/interface.rst), the 0.5 ns window of
 # port registers with macros, and 0.235 ns of clock-pin slew at ss for the
 # 150 ps limit at tt (eco/clock_balance.tcl)
-CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 10 -cap_margin 10" \
-                 ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 \
-                 ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
-                 ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*"
+CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 \
+                  ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
+                  ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*"
 CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/corner_timing.tcl \
                  $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc \
                  $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
