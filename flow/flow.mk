@@ -163,6 +163,8 @@ CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.t
                  $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
 
 # One round
+# corner_timing comes from eco/eco.mk, which is read later, so the
+# extraction after the round is expanded when its recipe runs ($$).
 # Arguments: round, the key before it, its input database, and the folder
 # of that database's parasitics.
 define CLOSURE_ROUND_RULES
@@ -178,7 +180,7 @@ $(FLOW_RESULTS)/closure_$(1)/round.done: $(FLOW_KEYS)/closure_$(1).key
 	  ECO_SDC=$(CLOSURE_SDC) $(CLOSURE_$(1)_ARGS) \
 	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) CORE_CLK_PERIOD=$(CLOSURE_PERIOD) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_round.tcl \
 	  RUN_LOG_NAME_STEM=eco_round_closure_$(1)
-	$(foreach corner,$(CLOSURE_CORNERS),$(call corner_timing,$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$(corner).log,CORE_CLK_PERIOD=$(CLOSURE_PERIOD)) &&) true
+	$$(foreach corner,$(CLOSURE_CORNERS),$$(call corner_timing,$$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$$(corner).log,CORE_CLK_PERIOD=$(CLOSURE_PERIOD)) &&) true
 	touch $$@
 endef
 
