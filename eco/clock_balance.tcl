@@ -223,7 +223,20 @@ dict for {gate_name pins} $groups {
       lappend loads [cb_timing_pin $iterm]
     }
   }
-  lassign [$gate getLocation] x y
+  # The delay cell stands at the centre of the gate's loads, so that the gate
+  # keeps driving the long wire and the weak delay cell drives a short one:
+  # placed at the gate in run n5b, a clkdlybuf4s25_1 drove the gate's 92 fF
+  # net with a 1.45 ns slew and came 1.5 ns late, since the trial here times
+  # the new nets without wires, and hold then missed by 0.86 ns at ss.
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
   $gate_net setDoNotTouch 0
   incr delayed
   cb_insert_buffer [lindex $delay_cells 0] $loads \
