@@ -379,3 +379,34 @@ These were found by reading the routed databases and the router's reports, not b
        the group register in the RTL (run ``n3``) also shortened the path but moved the whole
        placement, and global routing overflowed by 5,819 tracks; that change was reverted
        (runs/select_trees.rst).
+   * - RR-7
+     - Port buffers stand by their registers, not by their pins: ``output1310`` drives
+       ``drop_handle[16]`` on the west edge from x 1434 um. On run ``n4``'s routed database 133
+       ports and 1,690 logic inputs (median -0.048 ns) were over the 0.75 ns slew limit at ss, the
+       worst 3.26 ns; the flow repaired slew only on the estimate at global route.
+     - high
+     - Open. Slew repair on the extracted parasitics after detailed routing (runs ``n5`` and
+       ``n5a``) touched 1,676 to 5,701 instances, and the router then stopped converging (10,744
+       and 10,850 violations after seven and eight iterations; runs/closure_eco.rst). Placing the
+       port buffers at their pins, and a slew margin in the repairs before routing, are not done.
+   * - RR-8
+     - The enqueue ring's clock gates and the first stages' gates put their port registers 0.46 to
+       0.71 ns before the mean clock arrival at ss on ``n4``: their branches are two buffers deep
+       and the tree builder did not pad them. Port-register skew 0.698 ns against 0.5 ns.
+     - high
+     - Open. The closure round's clock touch-up (eco/clock_balance.tcl) puts a delay cell on each
+       such gate's output. In run ``n5b`` the cell stood at the gate and drove its long net with a
+       1.45 ns slew, and hold missed by 0.86 ns at ss; commit 1cc6e13 puts it at the gate's
+       loads, and run ``n5c`` tries that (runs/closure_eco.rst). Neither was signed off at the
+       commit that records this.
+   * - RR-9
+     - QS1's ``csb1`` is reached from ``u_dequeue_front.deq_flow_c1`` through four ``mux4`` levels
+       (5.7 ns at ss) of the per-flow state selection, and missed the flow period by 0.57 ns
+       after every repair on ``n4``; the stepping-B round on ``n4`` failed on it. The flow
+       constraints also leave ``scan_mode`` free, so the flow repairs a path from it into
+       ``u_dequeue_front.u_c4_gate`` that sign-off's modes hold constant.
+     - high
+     - Open. The closure round's clock touch-up clocks an SRAM port whose inputs miss setup later,
+       within the slack of its read data and its inputs' hold: at 12.6 ns QS1's clk1 by 0.35 ns in
+       run ``n5b``, which took its inputs from -0.171 to +0.149 ns on the round's estimate. Not
+       signed off; the selection itself is not restructured in the RTL.

@@ -620,6 +620,15 @@ within 150 or 100 um by cloning gates met the clock slew on all but about 280 pi
 overflow to 8,456 and 22,529 tracks through the clones' enable nets (runs ``x9``, ``x10``), so the
 next change has to place each gate's registers closer to it.
 
+After detailed routing, the closure round's clock touch-up (eco/clock_balance.tcl,
+runs/closure_eco.rst) reads the extracted tree and mends three things that the builder leaves: a delay cell on the
+output of each clock gate whose port registers come more than 0.3 ns before the mean arrival (the
+enqueue ring's gates came 0.46 to 0.71 ns early on run ``n4``), a clkbuf_8 near the slowest sinks
+of each leaf over 0.235 ns at ss, and a later clock on an SRAM port whose inputs miss setup while
+its read data and its inputs' hold have slack, by no more than either less 0.3 ns. No database
+with the touch-up has been signed off yet: in run ``n5b`` a delay cell at a gate drove the gate's
+long net and hold missed by 0.86 ns, and the cell now stands at the gate's loads.
+
 Floorplan
 ---------
 

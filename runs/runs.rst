@@ -420,6 +420,30 @@ Runs
      - 1,574 after the tree
      - router 2,103; sign-off router check 2,040; deck 264; setup -0.311 at 12.6, ss, extracted (46 endpoints)
      - 744,579 with the tree and repair
+   * - n5, n4's route with closure rounds: 2,530 antenna diodes, slew repair at 20%, setup at 12.2 with buffering, hold
+     - closure round 1, detailed route stopped after eight iterations
+     - -0.789 at 12.2 extracted before the round; -0.576 on the round's estimate
+     - -880.5 before; -15.2 on the estimate
+     - +0.100 on the estimate
+     - not read
+     - router 10,850 after eight iterations (5,701 instances touched)
+     - not measured
+   * - n5a, n4's route with one closure round: clock touch-up, slew repair at 10%, setup at 12.2 with buffering, hold
+     - closure round, detailed route stopped after seven iterations
+     - -0.545 at 12.2 on the round's estimate
+     - -28.7 on the estimate
+     - +0.100 on the estimate
+     - not read
+     - router 10,744 after seven iterations (1,676 instances touched)
+     - not measured
+   * - n5b, n4's route with one closure round at 12.6: clock touch-up, setup with buffering, hold (commit fba23d0)
+     - closure round routed and extracted; not signed off
+     - -0.321 at 12.6 on the round's estimate (a path from scan_mode)
+     - -4.1 on the estimate
+     - -0.912 at ss, -0.290 at ff, extracted (delay cell on a long clock net)
+     - not read
+     - router 1,862 (206 instances touched)
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -441,7 +465,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst.
 
 First placement
 ---------------

@@ -34,6 +34,16 @@ failed (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is list
 signoff/pending. The scan-shift and reset simulations passed on its netlist. Run `n1` (commit
 858a37f) is the run before it, built from an empty build folder.
 
+Since then the flow has a closure ECO stage after detailed routing (commits 8f48293 to 1cc6e13,
+runs/closure_eco.rst): one scripted round on the routed database that delays the clock branches
+of early port registers, buffers slow clock leaves, clocks an SRAM port whose inputs miss setup
+later, and repairs setup and hold at the sign-off period. None of its runs is signed off: with
+slew repair or antenna diodes in the round the router stopped converging (runs `n5`, `n5a`), and
+without them (`n5b`, 1,862 router violations) a delay cell drove a long clock net and hold missed
+by 0.86 ns at ss. Run `n5c`, with that cell moved to its loads, had not ended at the commit that
+states this. `make signoff` from this commit therefore builds a database that differs from `n4`
+and has not been signed off; the figures below are `n4`'s, from the flow without the round.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each) | `test=workload`, sign-off `n4` |
@@ -78,7 +88,7 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | `make flow-place` | synthesis, floorplan and placement under build/flow |
 | `make route-budget` | the routing budget of every gap, side channel, strip, outer channel and the centre block on the placed database |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-final` | the flow through clock trees, routing and GDS |
+| `make flow-final` | the flow through clock trees, routing, the closure ECO round and GDS |
 | `make scan-sim`, `make xsim`, `make checks-test` | the scan shift and four-state reset simulations, and their bad-input cases |
 | `make eco-b` | the stepping-B timing ECO on the routed base database, into flow variant b |
 | `make views` | the hand-off views of both revisions under build/views |
@@ -92,8 +102,11 @@ and RR-6), DRC, LVS and antennas, which follow from it; electrical (2,571 pins o
 at ss); setup slack (-0.311 ns at ss, 12.6 ns); clocks (clock-pin slew 155.4 ps at tt,
 port-register skew 0.698 ns at ss); placed utilization (41.8% against 44%); and stepping B
 (runs/stepping_b.rst). Antenna repair after the route is off while the route is bounded, and slew
-is not repaired after detailed routing. The clock tree is built of clkbuf_16 for nearly every
-buffer.
+is not repaired after detailed routing: the closure rounds that repaired slew or put antenna
+diodes on the routed nets left the router at five times `n4`'s violations (runs/closure_eco.rst).
+The closure round's clock touch-up is not signed off yet (run `n5c`). The clock tree is built of
+clkbuf_16 for nearly every buffer. The stepping-B rounds now buffer in setup repair; the recorded
+round on `n4` did not, and no round has been run on a database with the closure round.
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
