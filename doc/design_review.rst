@@ -396,9 +396,9 @@ These were found by reading the routed databases and the router's reports, not b
      - high
      - Open. The closure round's clock touch-up (eco/clock_balance.tcl) puts a delay cell on each
        such gate's output. In run ``n5b`` the cell stood at the gate and drove its long net with a
-       1.45 ns slew, and hold missed by 0.86 ns at ss; commit 1cc6e13 puts it at the gate's
-       loads, and run ``n5c`` tries that (runs/closure_eco.rst). Neither was signed off at the
-       commit that records this.
+       1.45 ns slew, and hold missed by 0.86 ns at ss; with the cell at the gate's loads (run
+       ``n5c``) port-register skew read 0.526 ns at sign-off, but setup and slew came out worse
+       than ``n4``'s, so the stage is off by default (runs/closure_eco.rst).
    * - RR-9
      - QS1's ``csb1`` is reached from ``u_dequeue_front.deq_flow_c1`` through four ``mux4`` levels
        (5.7 ns at ss) of the per-flow state selection, and missed the flow period by 0.57 ns

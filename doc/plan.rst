@@ -627,7 +627,9 @@ enqueue ring's gates came 0.46 to 0.71 ns early on run ``n4``), a clkbuf_8 near 
 of each leaf over 0.235 ns at ss, and a later clock on an SRAM port whose inputs miss setup while
 its read data and its inputs' hold have slack, by no more than either less 0.3 ns. No database
 with the touch-up has been signed off yet: in run ``n5b`` a delay cell at a gate drove the gate's
-long net and hold missed by 0.86 ns, and the cell now stands at the gate's loads.
+long net and hold missed by 0.86 ns; with the cell at the gate's loads (run ``n5c``) port-register
+skew read 0.526 ns at sign-off, but the round's setup repair made setup and slew worse, and the
+stage is off by default.
 
 Floorplan
 ---------

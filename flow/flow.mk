@@ -148,7 +148,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # sign-off period without slew repair the round touched 206 instances.
 # Slew and antennas stay with sign-off, and stepping B carries the step from
 # 12.6 to 12.207 ns on its own.
-CLOSURE_ROUNDS = 1
+# The round is off by default (CLOSURE_ROUNDS empty): no database with it
+# has been signed off yet, and run n5c, the last one, was worse than run n4
+# in setup, slew and clock-pin slew (runs/closure_eco.rst). CLOSURE_ROUNDS=1
+# on make's command line turns it on.
+CLOSURE_ROUNDS ?=
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_PERIOD ?= 12.6
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
@@ -198,18 +202,27 @@ $(FLOW_RESULTS)/closure_0/round.done: $(FLOW_KEYS)/closure_0.key | $(FLOW_RESULT
 $(eval $(call CLOSURE_ROUND_RULES,1,$(FLOW_KEYS)/closure_0.key,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/closure_0))
 $(FLOW_RESULTS)/closure_1/round.done: $(FLOW_RESULTS)/closure_0/round.done
 
+ifeq ($(strip $(CLOSURE_ROUNDS)),)
+# Final database, reports and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
+else
 # Final database, reports and GDS
 # ORFS's density fill is a copy on this platform, so the last round's
-# database stands in for 6_1_fill.
+# database stands in for 6_1_fill, with the round's do-not-touch marks
+# cleared and every supply pin connected (eco/finish_round.tcl).
 CLOSURE_LAST = $(FLOW_RESULTS)/closure_$(lastword $(CLOSURE_ROUNDS))
 $(FLOW_RESULTS)/6_final.gds: $(CLOSURE_LAST)/round.done
-	cp $(CLOSURE_LAST)/eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	FINISH_INPUT_DB=$(CLOSURE_LAST)/eco.odb FINISH_OUTPUT_DB=$(FLOW_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/eco/finish_round.tcl
 	cp $(CLOSURE_LAST)/eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-6_final.sdc do-6_report
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
 	@for round in $(CLOSURE_ROUNDS); do \
 	  echo "closure: $$(tail -n 1 $(FLOW_RESULTS)/closure_$$round/changes.txt)"; \
 	done
+endif
 
 # Floorplan and scan check on the placed database
 FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -162,5 +162,40 @@ sign-off's modes hold constant; they were not traced further. ``n5b`` was not si
 stage is not the committed default.
 
 Commit 1cc6e13 puts the delay cell at the centre of the gate's loads, so that the gate keeps
-driving the long wire and the delay cell a short one. Run ``n5c`` is that round on the same
-start; it had not ended at the commit that records this.
+driving the long wire and the delay cell a short one.
+
+Run ``n5c``
+~~~~~~~~~~~
+
+``n5c`` is commit 1cc6e13's round on the same start. It touched the same 206 instances, and its
+router read 21,308, 5,942, 5,126, 2,819, 2,348, 2,127, 2,019, 1,992, 1,979, 1,969 and 1,937
+violations. The extraction after the round read hold +0.290 ns at ss and +0.030 ns at ff on the
+flow constraints. ``make flow-check``, ``make scan-sim xsim`` and ``make checks-test`` on its final
+database passed as on ``n4`` (the floorplan check fails utilization alone, 48.59%). ``signoff run
+signoff/heather_aqm.toml --record`` was stopped after its LVS check, since the grid and IR checks
+had found the database faulty; the figures of the checks that had ended::
+
+   grid        FAIL  9,576 supply pins on no net (2,394 cells, all the round's kept clock cells)
+   ir          ERROR the current of those cells cannot be counted
+   slack       setup -2.965 ns at ss, 12.6 ns, enq_desc[5] to u_enqueue_front.desc_hold_c1[0]/D,
+               49 endpoints, 36.3 ns in all (n4: -0.311 ns, 46 endpoints)
+   clocks      port-register skew 0.526 ns (n4: 0.698 ns), 2 of 687 over;
+               clock-pin slew 282.4 ps at tt on 175 pins (n4: 155.4 ps on 74)
+   electrical  2,718 slew pins at ss, worst 7.09 ns at wire6731/A and the SCE pins of the
+               free list's clock gates (n4: 2,571, worst 3.26 ns)
+   antenna     810 nets (n4: 805)
+   routing     1,865 entries in the sign-off router check's list (n4: 2,040);
+               lvs 27 shorts, 359 wires at the macros' inner met1 (n4: 42 and 427)
+
+The round marks the clock tree's cells do-not-touch for its repairs, the marks are saved with the
+database, and its last ``global_connect`` leaves a kept cell alone: every kept cell's supply pins
+were on no net. eco/finish_round.tcl (flow/flow.mk, after the last round) now clears the marks,
+connects every supply pin and stops on a cell left without one; on ``n5c``'s database it left
+none. Setup, slew and clock-pin slew are worse than ``n4``'s: the delay cells and leaf buffers
+moved the port registers into the window (two left over), but the setup repair at 12.6 ns on the
+flow constraints, which leave ``scan_mode`` and ``scan_en`` free, built long buffered nets on the
+scan-enable paths to the clock gates (7.09 ns of slew at their SCE pins), and the leaf buffers
+did not bring the counters' leaves under 150 ps. These were not traced further.
+
+No closure run is better than ``n4`` as a whole, so the stage is off by default
+(``CLOSURE_ROUNDS`` empty; ``CLOSURE_ROUNDS=1`` turns it on), and ``make`` rebuilds ``n4``.

@@ -444,6 +444,14 @@ Runs
      - not read
      - router 1,862 (206 instances touched)
      - not measured
+   * - n5c, n5b with the delay cells at their gates' loads (commit 1cc6e13)
+     - closure round routed; sign-off stopped after LVS (grid FAIL, IR ERROR: kept clock cells without supply)
+     - -2.965 at 12.6, ss, extracted (49 endpoints)
+     - -36.3 at 12.6
+     - +0.290 at ss, +0.030 at ff on the flow constraints
+     - not read
+     - router 1,937; sign-off router check 1,865
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree

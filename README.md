@@ -40,9 +40,11 @@ of early port registers, buffers slow clock leaves, clocks an SRAM port whose in
 later, and repairs setup and hold at the sign-off period. None of its runs is signed off: with
 slew repair or antenna diodes in the round the router stopped converging (runs `n5`, `n5a`), and
 without them (`n5b`, 1,862 router violations) a delay cell drove a long clock net and hold missed
-by 0.86 ns at ss. Run `n5c`, with that cell moved to its loads, had not ended at the commit that
-states this. `make signoff` from this commit therefore builds a database that differs from `n4`
-and has not been signed off; the figures below are `n4`'s, from the flow without the round.
+by 0.86 ns at ss. Run `n5c`, with that cell moved to its loads, brought port-register skew to
+0.526 ns, but setup (-2.965 ns), slew and clock-pin slew (282 ps) came out worse than `n4`'s, and
+the round had left its kept clock cells without supply connections (now mended by
+eco/finish_round.tcl). The stage is therefore off by default (`CLOSURE_ROUNDS=1` turns it on),
+`make` rebuilds `n4`, and the figures below are `n4`'s.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -104,7 +106,7 @@ port-register skew 0.698 ns at ss); placed utilization (41.8% against 44%); and 
 (runs/stepping_b.rst). Antenna repair after the route is off while the route is bounded, and slew
 is not repaired after detailed routing: the closure rounds that repaired slew or put antenna
 diodes on the routed nets left the router at five times `n4`'s violations (runs/closure_eco.rst).
-The closure round's clock touch-up is not signed off yet (run `n5c`). The clock tree is built of
+The closure round's clock touch-up is not signed off (run `n5c` was worse than `n4` as a whole). The clock tree is built of
 clkbuf_16 for nearly every buffer. The stepping-B rounds now buffer in setup repair; the recorded
 round on `n4` did not, and no round has been run on a database with the closure round.
 
