@@ -190,8 +190,10 @@ had found the database faulty; the figures of the checks that had ended::
 The round marks the clock tree's cells do-not-touch for its repairs, the marks are saved with the
 database, and its last ``global_connect`` leaves a kept cell alone: every kept cell's supply pins
 were on no net. eco/finish_round.tcl (flow/flow.mk, after the last round) now clears the marks,
-connects every supply pin and stops on a cell left without one; on ``n5c``'s database it left
-none. Setup, slew and clock-pin slew are worse than ``n4``'s: the delay cells and leaf buffers
+connects every supply pin and stops on a cell left without one. The same steps in a scratch
+session on ``n5c``'s round database left no cell without supply; the script itself has not run
+on a database, and its stop on a cell left without supply has not been seen to fail on a bad
+input, since no run uses the stage by default. Setup, slew and clock-pin slew are worse than ``n4``'s: the delay cells and leaf buffers
 moved the port registers into the window (two left over), but the setup repair at 12.6 ns on the
 flow constraints, which leave ``scan_mode`` and ``scan_en`` free, built long buffered nets on the
 scan-enable paths to the clock gates (7.09 ns of slew at their SCE pins), and the leaf buffers
