@@ -1,7 +1,8 @@
-# Clock touch-up on a routed database (sourced by eco_round.tcl)
+# Clock touch-up (sourced by flow/post_cts.tcl after the tree, and by
+# eco_round.tcl on a routed database)
 #
-# Two fixes to the built tree, each found from the extracted parasitics that
-# the round has read:
+# Three fixes to the built tree, each found from the parasitics that the
+# caller has estimated or read:
 #
 # - Port registers whose clock branch comes early. Sign-off holds every
 #   register on a port path within ECO_PORT_SKEW_NS of the mean clock
@@ -27,9 +28,11 @@
 #   neither needs repair (hold buffers on SRAM inputs would break their
 #   drivers' distance).
 #
-# Inputs from eco_round.tcl: block, clock_nets (kept nets, dont_touch).
-# Output: clock_changed, a dict of the clock nets whose pins change, which
-# the round routes again; the new cells and nets are kept from the repairs.
+# Inputs: block; ECO_PORT_SKEW_NS, ECO_CLOCK_SLEW_NS and ECO_PORT_PATTERNS
+# in the environment; ::cb_after_insert, if set, runs after each insertion
+# (the flow estimates the new wires there). Output: clock_changed, a dict of
+# the clock nets whose pins change, which a round routes again; the new
+# cells and nets are kept from the repairs (the flow releases them).
 
 set dbu [$block getDbUnitsPerMicron]
 set clock_changed {}
@@ -66,12 +69,23 @@ proc cb_driver {net} {
 }
 
 # Keep a new cell and its nets from the repairs that follow
+# Before routing (::cb_no_keep set) nothing is kept: the repairs leave the
+# clock network alone there, and with kept nets the placement estimate
+# stopped with EST-0104 on the next insertion.
+proc cb_keep_net {net} {
+  if {![info exists ::cb_no_keep]} {
+    $net setDoNotTouch 1
+  }
+}
 proc cb_keep {inst} {
+  if {[info exists ::cb_no_keep]} {
+    return
+  }
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      $net setDoNotTouch 1
+      cb_keep_net $net
     }
   }
 }
@@ -92,6 +106,16 @@ proc cb_insert_buffer {cell loads location buffer_name net_name} {
     -buffer_name $buffer_name -net_name $net_name
   foreach inst $released {
     $inst setDoNotTouch 1
+  }
+  cb_after_change
+}
+
+# Before routing, the caller estimates the new nets' wires here, after each
+# insertion and after the last swap of a trial: an insertion after a swap
+# with no estimate between stopped with EST-0104
+proc cb_after_change {} {
+  if {[info exists ::cb_after_insert]} {
+    uplevel #0 $::cb_after_insert
   }
 }
 
@@ -253,8 +277,9 @@ dict for {gate_name pins} $groups {
     }
   }
   $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  cb_after_change
   cb_keep $buffer
-  $gate_net setDoNotTouch 1
+  cb_keep_net $gate_net
   dict set clock_changed [$gate_net getName] 1
   dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
   set line [format "%s: %d port registers from %+.3f to %+.3f ns of the mean with %s" $gate_name [llength $pins] \
@@ -314,7 +339,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       [list [expr {$x_sum / double($count * $dbu)}] [expr {$y_sum / double($count * $dbu)}]] clkbuf_slew clknet_slew
     set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
     cb_keep $buffer
-    $net setDoNotTouch 1
+    cb_keep_net $net
     dict set clock_changed [$net getName] 1
     dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
     incr near
@@ -391,13 +416,15 @@ foreach macro [$block getInsts] {
       $clock_iterm connect $net
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $new_net
-      $net setDoNotTouch 1
+      cb_after_change
+      cb_keep_net $net
       puts [format "clock_balance: %s/%s misses setup by %.3f ns, no delay cell within %.3f ns" $name $clock $setup_in $room]
       continue
     }
     $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    cb_after_change
     cb_keep $buffer
-    $net setDoNotTouch 1
+    cb_keep_net $net
     dict set clock_changed [$net getName] 1
     dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
     incr skewed

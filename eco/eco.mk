@@ -10,13 +10,15 @@ ECO_ROUNDS ?= 1
 ECO_TOUCH_LIMIT_PCT ?= 3
 # Nets of cells this close to a changed cell are routed again (eco_round.tcl)
 ECO_NEIGHBOUR_UM ?= 3
-# Setup repair resizes, swaps pins, clones and buffers. On run r3's
-# database repair_timing with buffering or buffer removal stopped with
-# RSZ-0074 (a net's global route reached one of its pins), so the rounds on
-# r3, k1, n1 and n4 left both out. On n4's routed database both ran without
-# that error (the base's closure rounds use them too), and buffering is what
-# the long wires into the SRAM pins need.
-ECO_SETUP_ARGS ?=
+# Setup repair resizes, swaps pins and clones, but neither buffers nor
+# removes buffers. On the final databases of runs r3 and n4, repair_timing
+# with either stopped with RSZ-0074 (a net's global route reached one of
+# its pins; on n4 net1169, then deq_flow_c1[2] and chain_tree_net6201 with
+# the scan controls held). A fresh global route of every net before the
+# repair, and keeping the net and then its driver, did not stop it. The
+# closure round on n4's route before fill (5_route.odb) got only warnings
+# (RSZ-0075) on the same nets and buffered elsewhere.
+ECO_SETUP_ARGS ?= -skip_buffering -skip_buffer_removal
 ECO_BASE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/heather_aqm
 
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/heather_aqm/$(ECO_BASE_VARIANT)
@@ -52,7 +54,7 @@ ECO_SETTINGS = $(ECO_VARIANT) $(ECO_BASE_VARIANT) $(ECO_PERIOD) $(ECO_TOUCH_LIMI
 ECO_ROUND_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/corner_timing.tcl \
                    $(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc $(FLOW_ROOT)/constraints/heather_aqm_b_func.sdc \
                    $(FLOW_ROOT)/constraints/heather_aqm_func.sdc $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc \
-                   $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/pre_global_route.tcl \
+                   $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/repair_modes.tcl \
                    $(FLOW_ROOT)/flow/dont_use.tcl $(FLOW_ROOT)/flow/tie_padding.tcl
 
 # One round

@@ -164,8 +164,19 @@ set design_args [expr {[info exists ::env(ECO_DESIGN_ARGS)] ? $::env(ECO_DESIGN_
 if {$design_args ne ""} {
   repair_design {*}$design_args -verbose
 }
+# Setup is repaired with the scan controls at their functional value, as
+# sign-off's functional mode holds them: left free, the shift paths into the
+# scan enables (-0.802 ns at 12.207 ns on run n4's database) came first,
+# though the shift mode runs at 40 ns. Hold is repaired with them free, so
+# that the shift paths keep their hold repair.
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+if {[llength $scan_controls] != 2} {
+  error "eco_round: scan_en and scan_mode not found"
+}
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(ECO_SETUP_ARGS) -verbose
+unset_case_analysis $scan_controls
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $limit_pct -verbose
 
 # Report the repair

@@ -14,6 +14,18 @@ set_global_routing_layer_adjustment met4 0.05
 source [file join $::env(HEATHER_ROOT) flow dont_use.tcl]
 source [file join $::env(HEATHER_ROOT) flow tie_padding.tcl]
 
+# Repair slew and capacitance with a margin
+# The repair after global routing reads the routes' estimate, and detailed
+# routing lengthens the nets: on run n4, 2,571 pins missed the 0.75 ns slew
+# limit at ss after routing, most of them by little (median 0.048 ns over),
+# and 14 their capacitance limit. Slew repair after routing broke the
+# route's convergence (runs n5 and n5a), so the margin goes in here.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 10
+
+# Repair setup with the scan controls held and hold with them free
+source [file join $::env(HEATHER_ROOT) flow repair_modes.tcl]
+
 # Let the flow's incremental routes end in overflow too
 # ORFS passes -allow_congestion only to its first global_route, so an
 # incremental route that follows stops the stage with GRT-0116 on this
