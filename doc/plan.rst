@@ -620,16 +620,19 @@ within 150 or 100 um by cloning gates met the clock slew on all but about 280 pi
 overflow to 8,456 and 22,529 tracks through the clones' enable nets (runs ``x9``, ``x10``), so the
 next change has to place each gate's registers closer to it.
 
-After detailed routing, the closure round's clock touch-up (eco/clock_balance.tcl,
-runs/closure_eco.rst) reads the extracted tree and mends three things that the builder leaves: a delay cell on the
+Right after the tree, flow/post_cts.tcl runs the clock touch-up of eco/clock_balance.tcl on the
+placement's parasitics, ahead of the repairs and the router (runs/pre_route_fixes.rst). It mends
+three things that the builder leaves: a delay cell, at the centre of the gate's loads, on the
 output of each clock gate whose port registers come more than 0.3 ns before the mean arrival (the
-enqueue ring's gates came 0.46 to 0.71 ns early on run ``n4``), a clkbuf_8 near the slowest sinks
-of each leaf over 0.235 ns at ss, and a later clock on an SRAM port whose inputs miss setup while
-its read data and its inputs' hold have slack, by no more than either less 0.3 ns. No database
-with the touch-up has been signed off yet: in run ``n5b`` a delay cell at a gate drove the gate's
-long net and hold missed by 0.86 ns; with the cell at the gate's loads (run ``n5c``) port-register
-skew read 0.526 ns at sign-off, but the round's setup repair made setup and slew worse, and the
-stage is off by default.
+enqueue ring's gates came 0.46 to 0.71 ns early on run ``n4``; in run ``n6`` 16 gates went from
+-0.38 to -0.63 ns to within 0.1 ns of the mean); a clkbuf_8 near the slowest sinks of each leaf
+over 0.17 ns at ss on that estimate, which stands for about 0.235 ns routed (1.05 to 1.37 times
+the estimate on ``n4``) and so for about 143 ps at tt (131 leaves in ``n6``, mostly the CSR
+counters'); and a later clock on an SRAM port whose inputs miss setup while its read data and its
+inputs' hold have slack, by no more than either less 0.3 ns (QS0 and QS1 port 1 by 0.18 ns in
+``n6``). The same script serves the closure round after routing, which stays off by default:
+there, in runs ``n5b`` and ``n5c``, it and the round's repairs made hold, setup or slew worse
+than ``n4``'s (runs/closure_eco.rst).
 
 Floorplan
 ---------

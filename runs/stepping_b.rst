@@ -165,3 +165,60 @@ layout class that the base leaves open stays open. ``make views`` built the view
 revisions on ``n4`` and this round. The rounds on ``r3``, ``k1``, ``n1`` and ``n4`` used the same
 repair (sizing, pin swaps and clones, no buffering); a round with buffering, on this database,
 was not run.
+
+Round 1 on ``n4`` again, with buffering, then with the scan controls held
+-------------------------------------------------------------------------
+
+Two changes to the round were tried on ``n4``'s final database (folder copied from ``n4``'s
+build, ``make eco-b`` at 8 threads):
+
+- Setup repair with buffering (an empty ``ECO_SETUP_ARGS``), which the closure rounds had run on
+  ``n4``'s route before fill with only RSZ-0075 warnings. On the final database it stopped with
+  RSZ-0074 as on ``r3``: net ``net1169`` (an input buffer's net, 1 of 3 pins reached), also with
+  buffer removal left out, and also after a fresh global route of every net. With the scan
+  controls held (below), it stopped on ``deq_flow_c1[2]`` and then on ``chain_tree_net6201``;
+  keeping the net, and then its driver, from the repair did not stop it. Those tries were not
+  kept, and the rounds go on without buffering or buffer removal.
+- Setup repair with ``scan_en`` and ``scan_mode`` held at 0, as sign-off's functional mode holds
+  them, and hold repair with them free (committed). With them free, the round's first endpoint
+  was a shift path into a scan enable at -0.802 ns, and 2,704 endpoints were counted; held, 267
+  were, led by ``u_descriptor_store.find_bits[18]`` (-0.704 ns) and then QS1's ``csb1``
+  (-0.513 ns), where the repair stopped.
+
+The second round touched 193 of 49,051 instances (0.39%: 21 added, 172 resized, 116 moved; 19
+hold buffers), routed 687 changed nets and 3,356 neighbours' nets again, and its bounded route
+ended at 2,281 violations. ``signoff run signoff/heather_aqm_b.toml -j 2`` on it, from a worktree
+without the locked limits beside it (so ``lock`` read N/A, and ``record`` failed on the share of
+touched instances against round 1's recorded 0.70%), gave SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Round 1 on ``n4``
+     - Round 1 on ``n4``, scan controls held
+   * - setup, func, ss, 12.207 ns
+     - -0.460 ns (137 endpoints, 21.1 ns in all)
+     - -0.566 ns (134 endpoints, 20.9 ns in all), ``deq_flow_c1[2]`` to QS1's ``csb1``
+   * - hold
+     - +0.098 ns
+     - +0.101 ns
+   * - routing (sign-off router check), DRC
+     - 1,992, 292
+     - 1,940, 246
+   * - LVS, antennas
+     - 36 shorts and 370 macro-edge wires, 802 nets
+     - 34 shorts and 362 macro-edge wires, 802 nets
+   * - slew pins at ss, clock-pin slew at tt, port skew at ss
+     - 2,464, 156.2 ps, 0.704 ns
+     - 2,560, 155.4 ps, 0.695 ns
+   * - frozen, equiv, IR drop
+     - pass, pass, pass
+     - pass, pass, pass (0.476%, estimate)
+
+Holding the scan controls took the false shift paths out of the repair but did not reach the
+binding path: QS1's ``csb1`` comes from ``deq_flow_c1[2]`` through four ``mux4`` levels that
+are already at their largest size, and resizing cannot shorten it. Its slack came out 0.1 ns
+worse than round 1's after routing and extraction. Stepping B's best figure stays round 1's
+-0.460 ns. What would reach ``csb1`` is a later clock at QS1's port 1, a change of the clock tree
+that stepping B keeps frozen; the base now makes it before routing (runs/pre_route_fixes.rst).
