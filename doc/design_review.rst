@@ -357,6 +357,8 @@ These were found by reading the routed databases and the router's reports, not b
        one 50 um box at this corner and 706 at QS1's south-west corner (runs/fold_and_corners.rst).
        The routed run ``n4`` (RR-6) left 2,040, 654 and 687 of them in those boxes
        (runs/select_trees.rst).
+       Run ``n6``, with the slew margin's buffers at QS1's south-west corner, left 2,637 in all
+       (runs/pre_route_fixes.rst); they were not counted by box.
    * - RR-5
      - The fold's 13-bit saturating additions into FS0 and ``csr``'s counter incrementers were
        chained through maj3 and or4 cells, and set 51 failing endpoints after repair at global
@@ -385,20 +387,25 @@ These were found by reading the routed databases and the router's reports, not b
        ports and 1,690 logic inputs (median -0.048 ns) were over the 0.75 ns slew limit at ss, the
        worst 3.26 ns; the flow repaired slew only on the estimate at global route.
      - high
-     - Open. Slew repair on the extracted parasitics after detailed routing (runs ``n5`` and
-       ``n5a``) touched 1,676 to 5,701 instances, and the router then stopped converging (10,744
-       and 10,850 violations after seven and eight iterations; runs/closure_eco.rst). Placing the
-       port buffers at their pins, and a slew margin in the repairs before routing, are not done.
+     - Fixed in part. flow/port_buffers.tcl moves each port buffer to its pin after the tree,
+       and slew is repaired with a 20% margin after the tree and at global route (run ``n6``,
+       runs/pre_route_fixes.rst): at sign-off 288 pins at ss are over (2 at tt, none at ff), no
+       port, worst a repair buffer's input at 1.40 ns, against ``n4``'s 2,571. The 288 are open
+       in signoff/pending. Slew repair on the extracted parasitics after detailed routing (runs
+       ``n5`` and ``n5a``) had touched 1,676 to 5,701 instances, and the router then stopped
+       converging (runs/closure_eco.rst).
    * - RR-8
      - The enqueue ring's clock gates and the first stages' gates put their port registers 0.46 to
        0.71 ns before the mean clock arrival at ss on ``n4``: their branches are two buffers deep
        and the tree builder did not pad them. Port-register skew 0.698 ns against 0.5 ns.
      - high
-     - Open. The closure round's clock touch-up (eco/clock_balance.tcl) puts a delay cell on each
-       such gate's output. In run ``n5b`` the cell stood at the gate and drove its long net with a
-       1.45 ns slew, and hold missed by 0.86 ns at ss; with the cell at the gate's loads (run
-       ``n5c``) port-register skew read 0.526 ns at sign-off, but setup and slew came out worse
-       than ``n4``'s, so the stage is off by default (runs/closure_eco.rst).
+     - Fixed for the early side. The clock touch-up (eco/clock_balance.tcl) puts a delay cell at the
+       centre of each such gate's loads; run ``n6`` runs it after the tree on the placement's
+       parasitics (16 gates, each to within 0.1 ns of the mean), and its sign-off reads
+       port-register skew 0.588 ns with 10 of 687 port registers over, the worst late, a
+       read-capture flip-flop of DESC0LO's port 1 (``n4``: 0.698 ns, 261 over, the worst early).
+       What is left is open in signoff/pending. After routing (runs ``n5b`` and ``n5c``, runs/closure_eco.rst) the same
+       touch-up made hold or setup worse.
    * - RR-9
      - QS1's ``csb1`` is reached from ``u_dequeue_front.deq_flow_c1`` through four ``mux4`` levels
        (5.7 ns at ss) of the per-flow state selection, and missed the flow period by 0.57 ns
@@ -406,7 +413,9 @@ These were found by reading the routed databases and the router's reports, not b
        constraints also leave ``scan_mode`` free, so the flow repairs a path from it into
        ``u_dequeue_front.u_c4_gate`` that sign-off's modes hold constant.
      - high
-     - Open. The closure round's clock touch-up clocks an SRAM port whose inputs miss setup later,
-       within the slack of its read data and its inputs' hold: at 12.6 ns QS1's clk1 by 0.35 ns in
-       run ``n5b``, which took its inputs from -0.171 to +0.149 ns on the round's estimate. Not
-       signed off; the selection itself is not restructured in the RTL.
+     - Fixed in part. flow/repair_modes.tcl repairs setup with ``scan_en`` and ``scan_mode`` held
+       at 0 and hold with them free, after the tree and after global routing, and the ECO round
+       does the same; the clock touch-up after the tree clocks QS0's and QS1's port 1 later by
+       0.18 ns (run ``n6``, runs/pre_route_fixes.rst). Setup at sign-off went from -0.311 to
+       -0.167 ns at 12.6 ns, and the worst path is now an enqueue port path. The selection itself
+       is not restructured in the RTL; the stepping-B rounds are in runs/stepping_b.rst.

@@ -107,10 +107,12 @@ from the mean clock arrival at the block's registers. Drive the clocks with the 
      - 40%
      - 40%
 
-The block's clock trees start at a root buffer under each clock pin. In the routed run ``n4`` the
-late insertion delay of ``core_clk`` at ss after the tree was 3.85 to 5.00 ns (mean 4.49 ns), and
-the port registers lay within 0.698 ns of their mean at ss (beyond the 0.5 ns target, which is
-still open) and within 0.385 ns at tt. ``hclk``'s port registers lay within 0.341 ns at ss.
+The block's clock trees start at a root buffer under each clock pin. In the routed run ``n6`` the
+mean clock arrival at the ``core_clk`` registers was 4.68 ns at ss, 2.59 ns at tt and 1.69 ns at ff,
+and the port registers lay within 0.588 ns of that mean at ss (beyond the 0.5 ns target, which is
+still open: ten port registers are over it, the worst a read-capture flip-flop of DESC0LO's
+port 1, late), within 0.348 ns at tt and
+0.224 ns at ff. ``hclk``'s port registers lay within 0.337 ns at ss.
 Your clock tree must deliver ``core_clk`` to the pin with the latency that the Liberty view
 gives.
 
@@ -132,7 +134,7 @@ Scan
 ----
 
 Eight chains shift at 25 MHz in mode ``shift``: chains 0 to 6 on ``core_clk`` (1,551 to 1,554
-flip-flops each in run ``n4``) and chain 7 on ``hclk`` (108). While shifting, hold ``scan_mode`` and ``scan_en``
+flip-flops each in runs ``n4`` and ``n6``) and chain 7 on ``hclk`` (108). While shifting, hold ``scan_mode`` and ``scan_en``
 high and both resets released. ``scan_mode`` opens every clock gate, takes each reset directly
 from its pin and deselects every SRAM. In functional use, tie ``scan_en`` and ``scan_mode`` low.
 The chain order is written by the flow to ``scan_chains.txt`` beside the final database.
@@ -146,9 +148,9 @@ edge. Below them are met4 stripes 1.6 um wide outside the macros, each supply ev
 stripe every 27.14 um), and met1 rails. The SRAMs' ``vccd1`` and ``vssd1`` are joined to the straps
 inside the block.
 
-The IR-drop budget is 3% of 1.8 V (54 mV) per rail. The routed run ``n4`` measured 154.3 mW at tt
-on the workload run, 104.6 mW of it in the eight macros, and a static drop of 0.47% (8.5 mV,
-worst at FS0) on each rail with the supplies at the straps' ends. The block therefore uses about a
+The IR-drop budget is 3% of 1.8 V (54 mV) per rail. The routed run ``n6`` measured 155.1 mW at tt
+on the workload run, 104.6 mW of it in the eight macros, and a static drop of 0.471% (8.5 mV) on
+each rail with the supplies at the straps' ends. The block therefore uses about a
 sixth of the 3% budget, and the rest is yours. The SRAMs have only a typical Liberty view, so the
 macro power, the total and the drop are estimates.
 

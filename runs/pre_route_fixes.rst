@@ -4,7 +4,7 @@ Clock, port and slew fixes before routing (run n6)
 The closure rounds on ``n4``'s routed database (runs/closure_eco.rst) showed what the tree and
 the repairs leave, and that the router on this floorplan does not converge again after a change
 of more than a few hundred cells. Run ``n6`` makes the same fixes before routing, where the
-repairs and the router still follow (branch commit 52664dd):
+repairs and the router still follow (commit 52664dd):
 
 - The clock touch-up of eco/clock_balance.tcl runs in flow/post_cts.tcl on the placement's
   parasitics, with the estimate renewed after each insertion and after each trial's last swap
@@ -60,6 +60,11 @@ repair left -0.252 ns at 12.2 ns over 24 endpoints (``n4``: -0.375 over 31), wor
 ``u_drain_rate.fold_last_word[16]``; hold repair ended at +0.051 ns. Cell area rose from
 769,572 to 789,458 um2 (2.6%).
 
+runs/pre_route_congestion.png shows that final congestion report's boxes (red) over the cells
+after global routing (blue), drawn by ``scripts/layout_picture.py`` from the boxes that
+``scripts/layout_dump.tcl`` wrote from 5_1_grt.odb; runs/routed.png is the routed GDS of ``n6``,
+drawn by ``make picture-routed``.
+
 Detailed route
 --------------
 
@@ -70,10 +75,11 @@ on it stayed 10 to 30% above ``n4``'s count.
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` on the branch's head ran the floorplan check, both
-simulations, ``checks-test`` and ``signoff run signoff/heather_aqm.toml --record`` (which renewed
-runs/signoff.csv), then went on to the stepping-B round. The locked limits were compared (lock
-passed). SIGNOFF OPEN, 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical:
+``make signoff SIGNOFF_ARGS=--record`` at commit 52664dd (with the records of this file not yet
+written) ran the floorplan check, both simulations, ``checks-test`` and ``signoff run
+signoff/heather_aqm.toml --record`` (which renewed runs/signoff.csv), then went on to the stepping-B
+round. The locked limits were compared (lock passed). SIGNOFF OPEN, 22 passed; open: routing,
+antenna, drc, lvs, slack, clocks, electrical:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +102,7 @@ passed). SIGNOFF OPEN, 22 passed; open: routing, antenna, drc, lvs, slack, clock
      - 6 (worst DESC1LO ``dout1[27]``, 30.8 fF)
    * - port-register skew, core_clk, ss
      - 0.698 ns, 261 of 687 port registers over 0.5 ns (early enqueue ring)
-     - 0.588 ns, 10 of 687 over (late: DESC0LO's read capture ``p1_rdata[4]``, +0.588 ns)
+     - 0.588 ns, 10 of 687 over (worst late: DESC0LO's read capture ``p1_rdata[4]``, +0.588 ns)
    * - clock-pin slew at tt
      - 155.4 ps on 74 of 10,968 pins
      - 200.5 ps on 323 pins
@@ -120,8 +126,8 @@ What it gained and what it cost:
 - Setup: with the false shift paths out of the repairs, setup at 12.6 ns went from -0.311 to
   -0.167 ns. The worst path is now a port path of the enqueue descriptor.
 - Port-register skew: the delayed branches took the early enqueue ring into the window (0.698 to
-  0.588 ns, 261 to 10 registers over). What is left is late: the read-capture flip-flops of
-  DESC0LO's port 1, 0.588 ns after the mean (review item RR-8).
+  0.588 ns, 261 to 10 registers over). The worst of what is left is late: a read-capture
+  flip-flop of DESC0LO's port 1, 0.588 ns after the mean (review item RR-8).
 - Clock-pin slew got worse, from 155.4 ps on 74 pins to 200.5 ps on 323. The slow pins hang on
   the touch-up's own clkbuf_8 cells, 8 to 15 sinks each: the second pass found the leaves that
   the first pass had made and buffered their slowest sinks again, so a clkbuf_8 with a fanout

@@ -452,6 +452,30 @@ Runs
      - not read
      - router 1,937; sign-off router check 1,865
      - not measured
+   * - n4b2, stepping-B round 1 on n4 again, setup repair with the scan controls held
+     - round routed, extracted, signed off under heather_aqm_b.toml (FAIL)
+     - -0.566 at 12.207, ss, extracted (134 endpoints)
+     - -20.9
+     - +0.101
+     - not read
+     - router check 1,940, DRC 246 (193 instances touched, 0.39%)
+     - not measured
+   * - n6, n4's placement; clock touch-up, port buffers at their pins and slew repair with a 20% margin after the tree; setup repaired with the scan controls held (commit 52664dd)
+     - signed off (OPEN)
+     - -0.252 at 12.2 at global route; -0.167 at 12.6, ss, extracted (35 endpoints)
+     - -1.7 at 12.6
+     - +0.076 at ff
+     - 2,176 after the tree
+     - router check 2,637, DRC 422
+     - 764,466 on the final database
+   * - n6b, stepping-B round 1 on n6, setup repair with the scan controls held
+     - round routed (not converged, 16,072 router violations), extracted, signed off under heather_aqm_b.toml (FAIL)
+     - -0.252 at 12.207 on the round's estimate; -0.744 at 12.207, ss, extracted (115 endpoints)
+     - -20.9
+     - +0.100 on the estimate
+     - not read
+     - router check 2,653, DRC 491 (258 instances touched, 0.51%)
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -473,7 +497,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, run n6 in runs/pre_route_fixes.rst, and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------

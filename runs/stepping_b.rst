@@ -187,7 +187,7 @@ build, ``make eco-b`` at 8 threads):
 
 The second round touched 193 of 49,051 instances (0.39%: 21 added, 172 resized, 116 moved; 19
 hold buffers), routed 687 changed nets and 3,356 neighbours' nets again, and its bounded route
-ended at 2,281 violations. ``signoff run signoff/heather_aqm_b.toml -j 2`` on it, from a worktree
+ended at 2,027 violations. ``signoff run signoff/heather_aqm_b.toml -j 2`` on it, from a worktree
 without the locked limits beside it (so ``lock`` read N/A, and ``record`` failed on the share of
 touched instances against round 1's recorded 0.70%), gave SIGNOFF FAIL:
 
@@ -222,3 +222,35 @@ are already at their largest size, and resizing cannot shorten it. Its slack cam
 worse than round 1's after routing and extraction. Stepping B's best figure stays round 1's
 -0.460 ns. What would reach ``csb1`` is a later clock at QS1's port 1, a change of the clock tree
 that stepping B keeps frozen; the base now makes it before routing (runs/pre_route_fixes.rst).
+
+Round 1 on ``n6``
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` went on from the sign-off of run ``n6``
+(runs/pre_route_fixes.rst) to ``make eco-b``, at 8 threads. With the scan controls held, setup
+repair at 12.207 ns started from -0.560 ns over 174 endpoints on the extracted parasitics
+(``n4``: -0.704 ns over 267), led by ``u_descriptor_store.find_bits[18]``; QS0's ``csb1``
+passed through the list, and the repair ended at -0.252 ns over 11 endpoints on its estimate,
+worst ``u_descriptor_store.find_bits[19]``. The round touched 258 of 50,185 instances (0.51%: 28
+added, 230 resized, 134 moved; 4 hold buffers) and routed 795 changed nets and 3,497 neighbours'
+nets again.
+
+Its bounded route did not converge: 41,591 violations after the first iteration, 16,072 after the
+eleventh (the second round on ``n4``: 26,476 and 2,027). The round starts from ``n6``'s route,
+which itself ended with 2,752, and the nets that it routed again lie where that route had left its
+violations. The sign-off of that database under signoff/heather_aqm_b.toml (lock compared) read
+SIGNOFF FAIL: setup -0.744 ns at ss (115 endpoints, 20.9 ns in all), worst
+``u_descriptor_store.g_free[31].bits_q[5]`` to ``find_bits[4]``, that is the descriptor store's
+free-list search; port skew 0.589 ns, clock-pin slew 199.8 ps on 321 pins, 327 slew pins at ss,
+861 antenna nets, 2,653 violations by the sign-off router check (the router's own count was
+16,072), 491 DRC, and 27 LVS shorts with 399 macro-edge wires; hold +0.098 ns, and frozen, equiv
+and IR drop (0.477%, estimate) pass.
+The estimate after repair was 0.49 ns better than the extracted figure: the neighbours' nets
+were rerouted through the congested corners.
+
+Stepping B has now had three rounds that differ in their repair or base: round 1 on ``n4``
+(sizing, pin swaps and clones with the scan controls free: -0.460 ns), the same with the scan
+controls held (-0.566 ns), and round 1 on ``n6`` (-0.744 ns, route not converged). Each missed.
+The best figure is round 1 on ``n4``'s -0.460 ns, limited by QS1's ``csb1`` path through four
+``mux4`` levels, which no resizing shortens, and by a base whose route does not end clean. It
+stands in signoff/pending.
