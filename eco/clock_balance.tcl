@@ -14,10 +14,8 @@
 #   brings the group's mean arrival nearest the overall mean.
 # - Register clock pins whose slew at ss is over ECO_CLOCK_SLEW_NS. On run
 #   n4's routed tree 155 ps at tt read 0.253 ns at ss, so 0.235 ns at ss
-#   stands for about 143 ps at tt, under the 150 ps limit. The sinks of such
-#   a leaf within 150 um of its slowest pin get a clkbuf_8 at their centre,
-#   as flow/post_cts_clock.tcl does before routing, one leaf at a time in
-#   each of two passes.
+#   stands for about 143 ps at tt, under the 150 ps limit. Such a leaf is
+#   split in two by a copy of its buffer, up to three passes (below).
 #
 # - SRAM ports whose inputs miss setup while their read data has time to
 #   spare. On run n4 the dequeue flow index reached QS1's csb1 through four
@@ -289,7 +287,18 @@ dict for {gate_name pins} $groups {
 }
 puts "clock_balance: $delayed early branches delayed"
 
-# Buffer the far sinks of slow leaves
+# Split slow leaves
+# A leaf whose register clock pins are over ECO_CLOCK_SLEW_NS at ss is
+# split in two along the longer side of its sinks' spread: a copy of its
+# buffer, fed from the same net, takes the far half, and each buffer moves to
+# the centre of its half. Unlike a buffer in front of the sinks, a copy adds
+# no level, so the leaf's delay falls instead of rising, and no later pass
+# stacks one buffer on another. On run n6 two passes of clkbuf_8 in front of
+# the sinks left chains of a clkbuf_8 with one load driving another with 13
+# sinks over about 130 x 130 um, 200 ps at tt after routing. A leaf driven
+# by anything but a clock buffer, or with fewer than four sinks, gets a
+# clkbuf_16 in front of the sinks within 60 um of its slowest pin (the
+# delay chains that the tree builder ends at a lone far register).
 proc cb_pin_slew {pin} {
   set slew 0.0
   foreach edge {rise fall} {
@@ -297,59 +306,166 @@ proc cb_pin_slew {pin} {
   }
   return $slew
 }
-# One buffer a leaf in each pass, at its slowest pin, and the slews are
-# timed again before the next pass
-set near 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  sta::worst_slack_cmd max
-  set far_pins {}
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] && [cb_pin_slew $pin] > $::env(ECO_CLOCK_SLEW_NS)} {
-      lappend far_pins [list [cb_pin_slew $pin] $iterm [$iterm getNet]]
+proc cb_unique_name {prefix kind} {
+  set block [ord::get_db_block]
+  while 1 {
+    incr ::cb_name_index
+    set name $prefix$::cb_name_index
+    if {($kind eq "inst" && [$block findInst $name] eq "NULL") || ($kind eq "net" && [$block findNet $name] eq "NULL")} {
+      return $name
     }
   }
-  # A pin that a buffer of this pass took over waits for the next pass
-  set done_nets {}
-  foreach entry [lsort -real -decreasing -index 0 $far_pins] {
-    lassign $entry slew iterm net
-    if {[$iterm getNet] ne $net || [dict exists $done_nets [$net getId]]} {
+}
+set ::cb_name_index 0
+set split 0
+set near 0
+set done_nets {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::worst_slack_cmd max
+  set slow_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set slew [cb_pin_slew $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || $slew <= $::env(ECO_CLOCK_SLEW_NS)} {
       continue
     }
-    dict set done_nets [$net getId] 1
-    lassign [$iterm getAvgXY] found x0 y0
-    set loads {}
-    set x_sum 0
-    set y_sum 0
+    set net [$iterm getNet]
+    set id [$net getId]
+    if {![dict exists $slow_nets $id] || [lindex [dict get $slow_nets $id] 0] < $slew} {
+      dict set slow_nets $id [list $slew $iterm $net]
+    }
+  }
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  set worst [lsort -real -decreasing -index 0 [dict values $slow_nets]]
+  puts [format "clock_balance: pass %d, %d slow leaves, the slowest %.3f ns at ss" $pass [llength $worst] [lindex $worst 0 0]]
+  set changed 0
+  foreach entry $worst {
+    lassign $entry slew iterm net
+    if {[dict exists $done_nets [$net getId]]} {
+      continue
+    }
+    set driver [cb_driver $net]
+    set sinks {}
     foreach load [$net getITerms] {
-      lassign [$load getAvgXY] found x y
-      # A buffer that this step put on the leaf stays on it
-      if {[string match clkbuf_slew* [[$load getInst] getName]]} {
-        continue
-      }
-      if {[$load isInputSignal] && abs($x - $x0) + abs($y - $y0) <= 150 * $dbu} {
-        lappend loads [cb_timing_pin $load]
-        incr x_sum $x
-        incr y_sum $y
+      if {[$load isInputSignal]} {
+        lappend sinks $load
       }
     }
-    set count [llength $loads]
-    $net setDoNotTouch 0
-    cb_insert_buffer sky130_fd_sc_hd__clkbuf_8 $loads \
-      [list [expr {$x_sum / double($count * $dbu)}] [expr {$y_sum / double($count * $dbu)}]] clkbuf_slew clknet_slew
-    set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
-    cb_keep $buffer
-    cb_keep_net $net
-    dict set clock_changed [$net getName] 1
-    dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
-    incr near
-    set line [format "pass %d, %s: %d sinks near %s (%.3f ns at ss) buffered" $pass [$net getName] $count \
-      [[$iterm getInst] getName] $slew]
+    set driver_inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$driver_inst ne "" && [regexp {__clkbuf_[0-9]+$} [[$driver_inst getMaster] getName]] && [llength $sinks] >= 4} {
+      # Halve the sinks along the longer side of their spread
+      set xs {}
+      set ys {}
+      foreach load $sinks {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set sorted_x [lsort -integer $xs]
+      set sorted_y [lsort -integer $ys]
+      set axis [expr {[lindex $sorted_x end] - [lindex $sorted_x 0] >= [lindex $sorted_y end] - [lindex $sorted_y 0] ? 1 : 2}]
+      set order {}
+      foreach load $sinks {
+        lappend order [list $load {*}[lrange [$load getAvgXY] 1 2]]
+      }
+      set order [lsort -integer -index $axis $order]
+      set half [expr {[llength $order] / 2}]
+      set near_half [lrange $order 0 [expr {$half - 1}]]
+      set far_half [lrange $order $half end]
+      set input NULL
+      foreach other [$driver_inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+          set input $other
+        }
+      }
+      if {$input eq "NULL"} {
+        error "clock_balance: [$driver_inst getName] has no input net"
+      }
+      set copy [odb::dbInst_create $block [$driver_inst getMaster] [cb_unique_name clkbuf_split inst]]
+      set new_net [odb::dbNet_create $block [cb_unique_name clknet_split net]]
+      $new_net setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $new_net setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+      foreach entry $far_half {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $new_net
+      }
+      foreach {inst group} [list $driver_inst $near_half $copy $far_half] {
+        set x_sum 0
+        set y_sum 0
+        foreach entry $group {
+          incr x_sum [lindex $entry 1]
+          incr y_sum [lindex $entry 2]
+        }
+        $inst setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $inst setPlacementStatus PLACED
+      }
+      # The estimate is renewed once a pass, the leaves being apart
+      set changed 1
+      dict set clock_changed [$net getName] 1
+      dict set clock_changed [$new_net getName] 1
+      dict set clock_changed [[$input getNet] getName] 1
+      incr split
+      set line [format "pass %d, %s: %d sinks split %d + %d by a copy of %s (%.3f ns at ss)" $pass [$net getName] \
+        [llength $sinks] [llength $near_half] [llength $far_half] [$driver_inst getName] $slew]
+    } else {
+      # A buffer in front of the sinks near the slowest pin, once a leaf
+      dict set done_nets [$net getId] 1
+      lassign [$iterm getAvgXY] found x0 y0
+      set loads {}
+      set x_sum 0
+      set y_sum 0
+      foreach load $sinks {
+        lassign [$load getAvgXY] found x y
+        if {abs($x - $x0) + abs($y - $y0) <= 60 * $dbu} {
+          lappend loads [cb_timing_pin $load]
+          incr x_sum $x
+          incr y_sum $y
+        }
+      }
+      set count [llength $loads]
+      $net setDoNotTouch 0
+      if {$changed} {
+        cb_after_change
+        set changed 0
+      }
+      cb_insert_buffer sky130_fd_sc_hd__clkbuf_16 $loads \
+        [list [expr {$x_sum / double($count * $dbu)}] [expr {$y_sum / double($count * $dbu)}]] clkbuf_slew clknet_slew
+      set buffer [[cb_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
+      cb_keep $buffer
+      cb_keep_net $net
+      dict set done_nets [[[$buffer findITerm X] getNet] getId] 1
+      dict set clock_changed [$net getName] 1
+      dict set clock_changed [[[$buffer findITerm X] getNet] getName] 1
+      incr near
+      set line [format "pass %d, %s: %d sinks near %s (%.3f ns at ss) buffered" $pass [$net getName] $count \
+        [[$iterm getInst] getName] $slew]
+    }
     lappend balance_log $line
     puts "clock_balance: $line"
   }
+  if {$changed} {
+    cb_after_change
+  }
 }
-puts "clock_balance: $near slow leaves buffered"
+# The copies take the supplies of the cells that they copy
+if {$split > 0} {
+  global_connect
+}
+sta::worst_slack_cmd max
+set left 0
+foreach pin [all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [cb_pin_slew $pin] > $::env(ECO_CLOCK_SLEW_NS)} {
+    incr left
+  }
+}
+puts "clock_balance: $split slow leaves split, $near buffered, $left register clock pins still over $::env(ECO_CLOCK_SLEW_NS) ns"
 
 # Useful skew at SRAM ports
 proc cb_path_slack {args} {
