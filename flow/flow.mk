@@ -203,6 +203,27 @@ $(FLOW_RESULTS)/closure_0/round.done: $(FLOW_KEYS)/closure_0.key | $(FLOW_RESULT
 $(eval $(call CLOSURE_ROUND_RULES,1,$(FLOW_KEYS)/closure_0.key,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/closure_0))
 $(FLOW_RESULTS)/closure_1/round.done: $(FLOW_RESULTS)/closure_0/round.done
 
+# The closure rounds' supply check against its bad input
+# tests/cases/finish_round_no_supply.tcl writes a database with a cell whose
+# supply pins global_connect cannot connect; the stage must stop with its
+# message. A run that passes or a missing line is a miss.
+.PHONY: finish-round-test
+finish-round-test:
+	@mkdir -p $(FLOW_WORK)/cases && cd $(FLOW_WORK)/cases && rm -f no_supply.odb no_supply_out.odb && \
+	FINISH_INPUT_DB=no_supply.odb PDK_ROOT=$(PDK_ROOT) openroad -no_init -no_splash -exit \
+	  $(FLOW_ROOT)/tests/cases/finish_round_no_supply.tcl > no_supply_case.log 2>&1 \
+	  || { tail -n 20 no_supply_case.log; echo "finish-round-test: MISS, the bad input was not written"; exit 1; }; \
+	FINISH_INPUT_DB=no_supply.odb FINISH_OUTPUT_DB=no_supply_out.odb openroad -no_init -no_splash -exit \
+	  $(FLOW_ROOT)/eco/finish_round.tcl > no_supply.log 2>&1; status=$$?; \
+	grep "^finish_round:" no_supply.log | sed 's/^/  /'; \
+	if ! grep -q "finish_round: 1 cells have a supply pin on no net" no_supply.log; then \
+	  echo "finish-round-test: MISS, line not printed"; exit 1; \
+	elif [ $$status -eq 0 ] || [ -e no_supply_out.odb ]; then \
+	  echo "finish-round-test: MISS, the stage passed"; exit 1; \
+	else \
+	  echo "finish-round-test: ok, failed as expected"; \
+	fi
+
 ifeq ($(strip $(CLOSURE_ROUNDS)),)
 # Final database, reports and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb

@@ -192,8 +192,11 @@ database, and its last ``global_connect`` leaves a kept cell alone: every kept c
 were on no net. eco/finish_round.tcl (flow/flow.mk, after the last round) now clears the marks,
 connects every supply pin and stops on a cell left without one. The same steps in a scratch
 session on ``n5c``'s round database left no cell without supply; the script itself has not run
-on a database, and its stop on a cell left without supply has not been seen to fail on a bad
-input, since no run uses the stage by default. Setup, slew and clock-pin slew are worse than ``n4``'s: the delay cells and leaf buffers
+on a round's database, since no run uses the stage by default. Its stop on a cell left without
+supply is seen to fail by ``make finish-round-test`` (in CI), on a database that
+tests/cases/finish_round_no_supply.tcl writes: one inverter and no global connection rule, so
+that the script printed ``finish_round: 0 kept cells released, 1 cells with a supply pin on no
+net`` and stopped without writing its output. Setup, slew and clock-pin slew are worse than ``n4``'s: the delay cells and leaf buffers
 moved the port registers into the window (two left over), but the setup repair at 12.6 ns on the
 flow constraints, which leave ``scan_mode`` and ``scan_en`` free, built long buffered nets on the
 scan-enable paths to the clock gates (7.09 ns of slew at their SCE pins), and the leaf buffers

@@ -82,12 +82,13 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | Command | What it does |
 | --- | --- |
 | `make test` | `signoff run signoff/heather_aqm.toml --only lock,design,bench,coverage,mutants`, the test command that CI runs |
-| `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check and the routing budget, and `signoff --early` |
+| `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check, the routing budget and the closure rounds' supply check, and `signoff --early` |
 | `make flow-place` | synthesis, floorplan and placement under build/flow |
 | `make route-budget` | the routing budget of every gap, side channel, strip, outer channel and the centre block on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-final` | the flow through clock trees, routing and GDS (`CLOSURE_ROUNDS=1` adds the closure ECO round after routing) |
 | `make scan-sim`, `make xsim`, `make checks-test` | the scan shift and four-state reset simulations, and their bad-input cases |
+| `make finish-round-test` | the closure rounds' supply check (eco/finish_round.tcl) on its bad input, a database with a cell whose supply pins cannot be connected |
 | `make eco-b` | the stepping-B timing ECO on the routed base database, into flow variant b |
 | `make views` | the hand-off views of both revisions under build/views |
 | `make signoff` | the flow to GDS, the floorplan check, both simulations, the whole sign-off, the stepping-B ECO and its sign-off, and the views |
