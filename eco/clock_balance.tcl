@@ -455,8 +455,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 # The copies take the supplies of the cells that they copy
+# global_connect leaves the placement estimate out of step with the
+# database (EST-0104 at the next insertion), so it is renewed after it.
 if {$split > 0} {
   global_connect
+  cb_after_change
 }
 sta::worst_slack_cmd max
 set left 0
