@@ -17,15 +17,18 @@ source [file join $::env(HEATHER_ROOT) flow post_cts_clock.tcl]
 # router still follow. Run n4's routed tree left the enqueue ring's port
 # registers 0.46 to 0.71 ns before the mean at ss (port skew 0.698 ns
 # against 0.5), and 74 clock pins over 150 ps at tt, the CSR counters'
-# leaves. Its slew limit here is 0.13 ns at ss on the placement's estimate.
+# leaves. Its slew limit here is 0.17 ns at ss on the placement's estimate.
 # 150 ps at tt reads about 0.245 ns at ss on the routed tree (155 ps and
-# 0.253 ns on n4). The routed slews of n4's clkbuf_16 leaves were 1.05 to
-# 1.37 times their estimate after the tree, but on n6 leaves that the
-# touch-up had left at most 0.17 ns on the estimate routed to 160 to 200 ps
-# at tt, about 0.26 to 0.33 ns at ss by n4's ratio, up to 1.9 times:
-# 0.245 / 1.9 gives 0.13 ns.
+# 0.253 ns on n4), and the routed slews of n4's clkbuf_16 leaves were 1.05
+# to 1.37 times their estimate after the tree: 0.245 / 1.37 gives 0.179 ns.
+# Run n7 split at 0.13 ns, from a ratio of 1.9 read off n6's slow leaves;
+# but those leaves' last buffers had been put in by the touch-up's last pass
+# and never timed again, so their estimate was not 0.17 ns but about the
+# 0.26 to 0.30 ns of the leaves that they copied (n6's log), and the ratio was about
+# 1.0 to 1.1. The 312 splits at 0.13 ns added 244 tracks of overflow at the
+# first global route.
 set ::env(ECO_PORT_SKEW_NS) 0.5
-set ::env(ECO_CLOCK_SLEW_NS) 0.13
+set ::env(ECO_CLOCK_SLEW_NS) 0.17
 set ::env(ECO_PORT_PATTERNS) {enq_* drop_* deq_* ts_count*}
 set ::cb_after_insert {estimate_parasitics -placement}
 set ::cb_no_keep 1
