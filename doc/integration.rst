@@ -3,7 +3,9 @@ Heather-AQM integration notes
 
 ``heather_aqm`` is one flat hard block in sky130hd, 2220 x 1708 um, with eight SRAM macros inside.
 It is delivered as GDS, a LEF abstract, a netlist, Liberty and SPEF for each corner and an SDC for
-each mode (``make views``, written under build/views). These notes give what you need to place it
+each mode (``make views``, written under build/views). Each corner's Liberty and SPEF come from an
+OpenROAD session that loads that corner's cells alone (eco/corner_timing.tcl), so that the fast
+view carries the fast corner's clock-to-output and hold at your top sees it. These notes give what you need to place it
 in the chip. The block is not signed off yet: the open items are listed in the README, and figures
 below name the run that made them.
 

@@ -22,11 +22,11 @@ source [file join $::env(HEATHER_ROOT) flow post_cts_clock.tcl]
 # 0.253 ns on n4), and the routed slews of n4's clkbuf_16 leaves were 1.05
 # to 1.37 times their estimate after the tree: 0.245 / 1.37 gives 0.179 ns.
 # Run n7 split at 0.13 ns, from a ratio of 1.9 read off n6's slow leaves;
-# but those leaves' last buffers had been put in by the touch-up's last pass
-# and never timed again, so their estimate was not 0.17 ns but about the
-# 0.26 to 0.30 ns of the leaves that they copied (n6's log), and the ratio was about
-# 1.0 to 1.1. The 312 splits at 0.13 ns added 244 tracks of overflow at the
-# first global route.
+# but those leaves' buffers had been put in by the touch-up's last pass and
+# never timed again. They took over whole leaves that the pass had read at
+# 0.21 to 0.30 ns (n6's log), and routed to 0.9 to 1.3 times that (at tt,
+# scaled by n4's 1.63 to ss). The 312 splits at 0.13 ns added 244 tracks of
+# overflow at the first global route.
 set ::env(ECO_PORT_SKEW_NS) 0.5
 set ::env(ECO_CLOCK_SLEW_NS) 0.17
 set ::env(ECO_PORT_PATTERNS) {enq_* drop_* deq_* ts_count*}

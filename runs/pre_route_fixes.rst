@@ -140,3 +140,77 @@ What it gained and what it cost:
   1,574, most of the increase at QS1's south-west corner where the slew margin put its buffers.
 
 No single run has since been made to separate these effects.
+
+Slow leaves split (runs n7 and n7b)
+===================================
+
+Run ``n6``'s clock-pin slew misses (200.5 ps at tt on 323 pins) were read on its routed database
+at tt with sign-off's parasitics, in a session of their own: 326 register clock pins read over
+150 ps there. 323 hung on 32 clkbuf_8 cells that the touch-up's second pass had put in, each
+driving 8 to 15 sinks, and each fed by a clkbuf_8 of the
+first pass with a fanout of one (for example
+``clkbuf_1_0__f_u_csr.counter_kind_block[3].counter[6].count_clk``, a clkbuf_16 with a fanout of
+2, then ``clkbuf_slew6938`` with a fanout of 1, then ``clkbuf_slew6975`` with 13 sinks over a
+half-perimeter of 254 um and 200 ps at tt). The first pass had taken every sink within 150 um, that is the whole leaf, and the second
+took the same sinks again. The other three were registers at the ends of the tree builder's
+delay chains (``delaybuf_107_core_clk``, a clkbuf_16 whose two loads span a half-perimeter of
+849 um).
+
+eco/clock_balance.tcl now splits a slow leaf instead: a copy of its buffer, fed from the same
+net, takes the far half of the sinks along the longer side of their spread, and each buffer moves
+to the centre of its half. The copy adds no level, so the leaf's delay falls, and nothing is
+stacked. A leaf driven by anything but a clock buffer, or with fewer than four sinks, gets a
+clkbuf_16 in front of the sinks within 60 um of its slowest pin. The estimate is renewed once a
+pass and after ``global_connect``, which had left it out of step (EST-0104 at the SRAM step's
+next insertion, in ``n7``'s first try).
+
+Both runs start from ``n6``'s placement (the build folder was a copy of ``n6``'s up to the
+placement) and ran the committed tree and global-route stages at their pinned 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree and at global route
+     - ``n6`` (commit 52664dd)
+     - ``n7``, split at 0.13 ns (commit 1ee3e20)
+     - ``n7b``, split at 0.17 ns (commit 0aceba6)
+   * - slow leaves split (buffered)
+     - 131 buffered, in two passes
+     - 312 split in three passes (2 buffered)
+     - 70 split in one pass
+   * - core_clk registers, late arrival at ss (placement estimate)
+     - 3.991 to 5.337 ns, skew 1.346
+     - 4.006 to 5.139 ns, skew 1.133
+     - 4.006 to 5.002 ns, skew 0.996
+   * - gated branch means, spread
+     - 1.093 ns
+     - 0.923 ns
+     - 0.923 ns
+   * - input port registers off the mean, ss
+     - -0.154 to +0.491 ns
+     - -0.106 to +0.496 ns
+     - -0.091 to +0.468 ns
+   * - hold buffers after the tree
+     - 1,137
+     - 937
+     - 905
+   * - first global route overflow (final congestion report)
+     - 2,176 (2,357)
+     - 2,420 (2,525)
+     - 2,114 (2,311)
+   * - setup at 12.2 ns after repair at global route, scan controls held
+     - -0.252 ns over 24 endpoints
+     - -0.350 ns over 44
+     - -0.264 ns over 43
+
+``n7``'s limit of 0.13 ns had come from a ratio of 1.9 between routed and estimated slew, read
+off ``n6``'s slow leaves. That reading was wrong: those leaves' buffers were put in by the
+touch-up's last pass and never timed again. Each took over a whole leaf that the pass had read
+at 0.21 to 0.30 ns at ss (``n6``'s log), and the 32 slow ones routed to 0.9 to 1.3 times that
+(their slew at tt on ``n6``'s routed database, scaled to ss by ``n4``'s factor of 1.63).
+``n4``'s ratio of at most 1.37 on the tree's own clkbuf_16 leaves stands, and 0.245 / 1.37 gives
+the 0.17 ns of ``n7b``. ``n7``'s 312 splits added 244 tracks of overflow, most in the boxes that
+were already over (x 1600 to 1800 um, y 600 to 800 um and x 600 to 800 um, y 1000 to 1200 um),
+where the CSR counters' and the free list's gated leaves run; it was not routed. ``n7b``'s 70
+splits left less overflow than ``n6`` and about the same setup at global route, and it was
+routed.

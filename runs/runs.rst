@@ -476,6 +476,22 @@ Runs
      - not read
      - router check 2,653, DRC 491 (258 instances touched, 0.51%)
      - not measured
+   * - n7, n6 with slow clock leaves split by a copy of their buffer at 0.13 ns on the estimate (commit 1ee3e20)
+     - global route; not routed
+     - -0.350 at 12.2 at global route (44 endpoints)
+     - -6.2 at 12.2
+     - +0.100 at global route; 937 hold buffers after the tree
+     - 2,420 after the tree
+     - not routed
+     - not measured
+   * - n7b, n7 with the split limit back at 0.17 ns (commit 0aceba6)
+     - N7B_STAGE
+     - -0.264 at 12.2 at global route (43 endpoints); N7B_SETUP
+     - -3.1 at 12.2 at global route
+     - +0.100 at global route; 905 hold buffers after the tree; N7B_HOLD
+     - 2,114 after the tree
+     - N7B_DRC
+     - N7B_AREA
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -497,7 +513,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, run n6 in runs/pre_route_fixes.rst, and the stepping-B rounds in runs/stepping_b.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------
