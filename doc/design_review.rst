@@ -357,8 +357,8 @@ These were found by reading the routed databases and the router's reports, not b
        one 50 um box at this corner and 706 at QS1's south-west corner (runs/fold_and_corners.rst).
        The routed run ``n4`` (RR-6) left 2,040, 654 and 687 of them in those boxes
        (runs/select_trees.rst).
-       Run ``n6``, with the slew margin's buffers at QS1's south-west corner, left 2,637 in all
-       (runs/pre_route_fixes.rst); they were not counted by box.
+       Run ``n6``, with the slew margin's buffers at QS1's south-west corner, left 2,637 in all,
+       and ``n7b`` 2,715 (runs/pre_route_fixes.rst); they were not counted by box.
    * - RR-5
      - The fold's 13-bit saturating additions into FS0 and ``csr``'s counter incrementers were
        chained through maj3 and or4 cells, and set 51 failing endpoints after repair at global
@@ -390,8 +390,8 @@ These were found by reading the routed databases and the router's reports, not b
      - Fixed in part. flow/port_buffers.tcl moves each port buffer to its pin after the tree,
        and slew is repaired with a 20% margin after the tree and at global route (run ``n6``,
        runs/pre_route_fixes.rst): at sign-off 288 pins at ss are over (2 at tt, none at ff), no
-       port, worst a repair buffer's input at 1.40 ns, against ``n4``'s 2,571. The 288 are open
-       in signoff/pending. Slew repair on the extracted parasitics after detailed routing (runs
+       port, worst a repair buffer's input at 1.40 ns, against ``n4``'s 2,571; run ``n7b`` has
+       191 at ss (5 at tt, 2 at ff), worst 2.39 ns. What is left is open in signoff/pending. Slew repair on the extracted parasitics after detailed routing (runs
        ``n5`` and ``n5a``) had touched 1,676 to 5,701 instances, and the router then stopped
        converging (runs/closure_eco.rst).
    * - RR-8
@@ -403,7 +403,8 @@ These were found by reading the routed databases and the router's reports, not b
        centre of each such gate's loads; run ``n6`` runs it after the tree on the placement's
        parasitics (16 gates, each to within 0.1 ns of the mean), and its sign-off reads
        port-register skew 0.588 ns with 10 of 687 port registers over, the worst late, a
-       read-capture flip-flop of DESC0LO's port 1 (``n4``: 0.698 ns, 261 over, the worst early).
+       read-capture flip-flop of DESC0LO's port 1 (``n4``: 0.698 ns, 261 over, the worst early);
+       ``n7b`` reads 0.585 ns with 3 over, all late read-capture flip-flops of DESC0LO's port 1.
        What is left is open in signoff/pending. After routing (runs ``n5b`` and ``n5c``, runs/closure_eco.rst) the same
        touch-up made hold or setup worse.
    * - RR-9
@@ -419,3 +420,15 @@ These were found by reading the routed databases and the router's reports, not b
        0.18 ns (run ``n6``, runs/pre_route_fixes.rst). Setup at sign-off went from -0.311 to
        -0.167 ns at 12.6 ns, and the worst path is now an enqueue port path. The selection itself
        is not restructured in the RTL; the stepping-B rounds are in runs/stepping_b.rst.
+   * - RR-10
+     - The clock touch-up after the tree, in run ``n6``, put a clkbuf_8 in front of the sinks
+       within 150 um of each slow leaf's slowest pin, in two passes. The first pass took whole
+       leaves, and the second took the first's new leaves again, so that 323 clock pins hung on a
+       clkbuf_8 with one load feeding a clkbuf_8 with 8 to 15 sinks: 200.5 ps at tt against
+       150 ps (read on ``n6``'s routed database at tt).
+     - high
+     - Closed. eco/clock_balance.tcl splits a slow leaf by a copy of its buffer that takes the far
+       half of its sinks, which adds no level. Run ``n7b`` (70 leaves split at 0.17 ns on the
+       placement's estimate) reads 125.8 ps at tt with no clock pin over the limit in sign-off's
+       clocks check (runs/pre_route_fixes.rst). Run ``n7``, split at 0.13 ns from a misread
+       ratio, made 312 splits and overflowed global routing by 244 more tracks; it was not routed.

@@ -109,12 +109,12 @@ from the mean clock arrival at the block's registers. Drive the clocks with the 
      - 40%
      - 40%
 
-The block's clock trees start at a root buffer under each clock pin. In the routed run ``n6`` the
-mean clock arrival at the ``core_clk`` registers was 4.68 ns at ss, 2.59 ns at tt and 1.69 ns at ff,
-and the port registers lay within 0.588 ns of that mean at ss (beyond the 0.5 ns target, which is
-still open: ten port registers are over it, the worst a read-capture flip-flop of DESC0LO's
-port 1, late), within 0.348 ns at tt and
-0.224 ns at ff. ``hclk``'s port registers lay within 0.337 ns at ss.
+The block's clock trees start at a root buffer under each clock pin. In the routed run ``n7b`` the
+mean clock arrival at the ``core_clk`` registers was 4.64 ns at ss, 2.56 ns at tt and 1.67 ns at ff,
+and the port registers lay within 0.585 ns of that mean at ss (beyond the 0.5 ns target, which is
+still open: three port registers are over it, all read-capture flip-flops of DESC0LO's port 1,
+late), within 0.345 ns at tt and 0.219 ns at ff. ``hclk``'s port registers lay within 0.346 ns at
+ss. No register clock pin is over 150 ps of slew at tt (125.8 ps at the worst).
 Your clock tree must deliver ``core_clk`` to the pin with the latency that the Liberty view
 gives.
 
@@ -150,7 +150,7 @@ edge. Below them are met4 stripes 1.6 um wide outside the macros, each supply ev
 stripe every 27.14 um), and met1 rails. The SRAMs' ``vccd1`` and ``vssd1`` are joined to the straps
 inside the block.
 
-The IR-drop budget is 3% of 1.8 V (54 mV) per rail. The routed run ``n6`` measured 155.1 mW at tt
+The IR-drop budget is 3% of 1.8 V (54 mV) per rail. The routed run ``n7b`` measured 155.1 mW at tt
 on the workload run, 104.6 mW of it in the eight macros, and a static drop of 0.471% (8.5 mV) on
 each rail with the supplies at the straps' ends. The block therefore uses about a
 sixth of the 3% budget, and the rest is yours. The SRAMs have only a typical Liberty view, so the

@@ -625,12 +625,15 @@ placement's parasitics, ahead of the repairs and the router (runs/pre_route_fixe
 three things that the builder leaves: a delay cell, at the centre of the gate's loads, on the
 output of each clock gate whose port registers come more than 0.3 ns before the mean arrival (the
 enqueue ring's gates came 0.46 to 0.71 ns early on run ``n4``; in run ``n6`` 16 gates went from
--0.38 to -0.63 ns to within 0.1 ns of the mean); a clkbuf_8 near the slowest sinks of each leaf
-over 0.17 ns at ss on that estimate, which stands for about 0.235 ns routed (1.05 to 1.37 times
-the estimate on ``n4``) and so for about 143 ps at tt (131 leaves in ``n6``, mostly the CSR
-counters'); and a later clock on an SRAM port whose inputs miss setup while its read data and its
-inputs' hold have slack, by no more than either less 0.3 ns (QS0 and QS1 port 1 by 0.18 ns in
-``n6``). The same script serves the closure round after routing, which stays off by default:
+-0.38 to -0.63 ns to within 0.1 ns of the mean); a split of each leaf whose register clock pins are
+over 0.17 ns at ss on that estimate, by a copy of its buffer that takes the far half of the sinks
+(0.17 ns stands for about 0.235 ns routed, 1.05 to 1.37 times the estimate on ``n4``, and so for
+about 143 ps at tt; 70 leaves in ``n7b``, mostly the CSR counters', which left no clock pin over
+150 ps at tt, 125.8 ps at the worst); and a later clock on an SRAM port whose inputs miss setup
+while its read data and its inputs' hold have slack, by no more than either less 0.3 ns (QS0 and
+QS1 port 1 by 0.18 ns in ``n6`` and ``n7b``). Run ``n6`` had put a clkbuf_8 in front of the
+slowest sinks instead, in two passes, and the second pass stacked a buffer on the first's: 323
+pins over 150 ps (runs/pre_route_fixes.rst). The same script serves the closure round after routing, which stays off by default:
 there, in runs ``n5b`` and ``n5c``, it and the round's repairs made hold, setup or slew worse
 than ``n4``'s (runs/closure_eco.rst).
 

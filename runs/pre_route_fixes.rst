@@ -60,10 +60,8 @@ repair left -0.252 ns at 12.2 ns over 24 endpoints (``n4``: -0.375 over 31), wor
 ``u_drain_rate.fold_last_word[16]``; hold repair ended at +0.051 ns. Cell area rose from
 769,572 to 789,458 um2 (2.6%).
 
-runs/pre_route_congestion.png shows that final congestion report's boxes (red) over the cells
-after global routing (blue), drawn by ``scripts/layout_picture.py`` from the boxes that
-``scripts/layout_dump.tcl`` wrote from 5_1_grt.odb; runs/routed.png is the routed GDS of ``n6``,
-drawn by ``make picture-routed``.
+runs/pre_route_congestion.png and runs/routed.png were drawn from ``n6`` at first and are now
+drawn from ``n7b`` (below).
 
 Detailed route
 --------------
@@ -214,3 +212,74 @@ were already over (x 1600 to 1800 um, y 600 to 800 um and x 600 to 800 um, y 100
 where the CSR counters' and the free list's gated leaves run; it was not routed. ``n7b``'s 70
 splits left less overflow than ``n6`` and about the same setup at global route, and it was
 routed.
+
+``n7b`` routed and signed off
+-----------------------------
+
+The bounded route (eleven iterations, 1 h 13 min at 14 threads) went from 72,106 violations
+after its first iteration to 2,817 after its last, within 5% of ``n6``'s count at every iteration
+from the fourth on (``n6``: 72,348 and 2,752). ``make signoff SIGNOFF_ARGS=--record`` at commit
+0aceba6, in the build folder of the route, ran the floorplan check, both simulations,
+``checks-test`` and ``signoff run signoff/heather_aqm.toml --record`` (which renewed the base's rows
+of runs/signoff.csv); the locked limits were compared (lock passed). SIGNOFF OPEN, 22 passed;
+open: routing, antenna, drc, lvs, slack, clocks, electrical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``n6`` (commit 52664dd)
+     - ``n7b`` (commit 0aceba6)
+   * - clock-pin slew at tt
+     - 200.5 ps on 323 of 10,968 pins
+     - 125.8 ps, no pin over 150 ps (passes in both modes)
+   * - port-register skew, core_clk, ss
+     - 0.588 ns, 10 of 687 over
+     - 0.585 ns, 3 of 687 over (worst late, DESC0LO's read capture ``p1_rdata[7]``); 0.345 ns
+       at tt, 0.219 ns at ff
+   * - setup, func, ss, 12.6 ns
+     - -0.167 ns, 35 endpoints, 1.7 ns in all
+     - -0.213 ns, 60 endpoints, 4.8 ns in all; worst ``ts_count[2]`` to ``u_csr.pi_count[1]``,
+       then the dequeue stage's ``candidate_group_c1`` and the free list's ``find_bits``
+   * - hold, worst (ff)
+     - +0.076 ns
+     - +0.076 ns
+   * - slew pins over 0.75 ns at ss, tt, ff
+     - 288, 2, 0
+     - 191, 5, 2 (worst ``_42284_/B_N``, 2.39 ns at ss, then ``wire2922/A``)
+   * - capacitance pins at ss
+     - 6
+     - 8 (worst DESC1LO ``dout1[13]``, 31.6 fF against 27.56 fF)
+   * - router check, DRC
+     - 2,637, 422
+     - 2,715, 435 (159 m1.2, 133 m2.2, 57 m3.2, 32 m1.7, 24 m4.2, 23 m2.7, 3 ct.2, 2 m1.1,
+       1 m3.7, 1 via.2)
+   * - LVS, antennas
+     - 30 shorts and 415 macro-edge wires, 863 nets
+     - 35 shorts and 457 macro-edge wires, 839 nets
+   * - IR drop, power (estimates, typical-only SRAM power)
+     - 0.471%, 155.1 mW
+     - 0.471% (8.5 mV), 155.1 mW
+   * - cell area on the final database
+     - 764,466 um2
+     - 762,245 um2
+
+What it gained and what it cost:
+
+- Clock-pin slew is met: the split leaves took the worst pin from 200.5 to 125.8 ps at tt, and no
+  clock pin is over the 150 ps limit. At the first global route the 70 copies left 2,114 tracks
+  of overflow against ``n6``'s 2,176 with its 131 buffers; after detailed routing the router
+  check read 2,715 against 2,637.
+- Port-register skew is still over at ss by 0.085 ns, now on three of DESC0LO's read-capture
+  flip-flops, which come late: the touch-up delays early branches only, and these registers are
+  clocked with their macro's read port.
+- Setup and the count of slew pins at tt and ff are somewhat worse, and the router check, DRC and
+  LVS shorts are within 3 to 17% of ``n6``'s. The worst setup paths moved; they were not traced
+  further.
+- ``n7b`` is the committed flow, and the README and signoff/pending give its figures with
+  ``n6``'s beside them.
+
+runs/pre_route_congestion.png shows ``n7b``'s final congestion report's boxes (red) over the cells
+after global routing (blue), drawn by ``scripts/layout_picture.py`` from the boxes that
+``scripts/layout_dump.tcl`` wrote from its 5_1_grt.odb; runs/routed.png is ``n7b``'s routed GDS,
+drawn by scripts/gds_picture.py as ``make picture-routed`` does.

@@ -485,13 +485,13 @@ Runs
      - not routed
      - not measured
    * - n7b, n7 with the split limit back at 0.17 ns (commit 0aceba6)
-     - N7B_STAGE
-     - -0.264 at 12.2 at global route (43 endpoints); N7B_SETUP
-     - -3.1 at 12.2 at global route
-     - +0.100 at global route; 905 hold buffers after the tree; N7B_HOLD
+     - signed off (OPEN)
+     - -0.264 at 12.2 at global route (43 endpoints); -0.213 at 12.6, ss, extracted (60 endpoints)
+     - -3.1 at 12.2 at global route; -4.8 at 12.6
+     - +0.100 at global route; 905 hold buffers after the tree; +0.076 at ff
      - 2,114 after the tree
-     - N7B_DRC
-     - N7B_AREA
+     - router 2,817; router check 2,715, DRC 435
+     - 762,245 on the final database
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
