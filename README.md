@@ -68,8 +68,8 @@ on runs `n4` and `n6` (runs/stepping_b.rst).
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | same |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | same |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | STEPB_VIEWS | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | STEPB_N7B | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | built for `n6` and its stepping-B round (previous column); for `n7b`, `make views` runs in its `make signoff` after the stepping-B round | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b`: running in its `make signoff` when these figures were written; three rounds missed before it, best -0.460 ns (round 1 on `n4`) | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
