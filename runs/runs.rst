@@ -492,6 +492,14 @@ Runs
      - 2,114 after the tree
      - router 2,817; router check 2,715, DRC 435
      - 762,245 on the final database
+   * - n7b-b, stepping-B round 1 on n7b, setup repair with the scan controls held
+     - round repaired; its route stopped (40,274 violations after the fourth iteration of its fourth attempt)
+     - -0.583 at 12.207 extracted before repair; -0.085 on the round's estimate (8 endpoints)
+     - -0.3 on the estimate
+     - +0.100 on the estimate
+     - not read
+     - not signed off (202 instances touched, 0.40%)
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree

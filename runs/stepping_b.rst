@@ -254,3 +254,26 @@ controls held (-0.566 ns), and round 1 on ``n6`` (-0.744 ns, route not converged
 The best figure is round 1 on ``n4``'s -0.460 ns, limited by QS1's ``csb1`` path through four
 ``mux4`` levels, which no resizing shortens, and by a base whose route does not end clean. It
 stands in signoff/pending.
+
+Round 1 on ``n7b``, stopped in its route
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` went on from the sign-off of run ``n7b``
+(runs/pre_route_fixes.rst) to ``make eco-b``, at 8 threads. With the scan controls held, setup
+repair at 12.207 ns started from -0.583 ns over 219 endpoints on the extracted parasitics (``n6``:
+-0.560 ns over 174), led by ``u_descriptor_store.find_bits[18]``, and ended at -0.085 ns over 8
+endpoints on its estimate, worst ``u_drain_rate.fold_last_word[18]``. The round touched 202 of
+49,896 instances (0.40%: 23 added, of them 15 hold buffers and 8 clones, 179 resized, 124 moved)
+and routed 636 changed nets and 3,457 neighbours' nets again.
+
+Its route stopped three times with DRT-1231 (a pin without access point, on nets that the round
+had not touched: a counter's ``RESET_B``, a free-list flip-flop's ``SCE``), and each time the round
+cleared those nets' wires and routed again, as eco/eco_round.tcl does (10, 6 and 6 nets). The
+fourth attempt read 64,654 violations after its first iteration and 40,274 after its fourth
+(round 1 on ``n6``: 41,591 after the first and 16,072 after the eleventh, which did not
+converge). By the rule that a run which does not converge is stopped, it was stopped there, with
+``make signoff``; the round was not signed off under signoff/heather_aqm_b.toml, and the views of
+stepping B were not built for ``n7b``. ``make views-base`` then built the base's views alone.
+The cause is the same as on ``n6``: the neighbours' nets lie where the base's route left its
+violations, and the route of a base that does not end clean does not close again after a change.
+This round counts as a fourth miss; the best figure stays round 1 on ``n4``'s -0.460 ns.

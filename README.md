@@ -40,8 +40,16 @@ tests and CI only, no flow input. The base's sign-off ended in SIGNOFF OPEN: 22 
 every class that failed (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is
 listed in signoff/pending. Against run `n6` (commit 52664dd, the reference before it) `n7b` meets
 the clock-pin slew limit and has fewer slew pins at ss, but less setup slack and a few more
-router and DRC violations; both columns are in the table. Stepping-B figures come from the rounds
-on runs `n4` and `n6` (runs/stepping_b.rst).
+router and DRC violations; both columns are in the table. `make signoff` went on to the
+stepping-B round on `n7b`, whose route did not converge and was stopped (with `make signoff`, so
+the views of the base were built by `make views-base` alone); the signed-off stepping-B figures
+come from the rounds on runs `n4` and `n6` (runs/stepping_b.rst).
+
+Release 1.0 (tag `v1.0`) is the commit that carries this README. It is released with its misses
+listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
+or target that is missed stands in signoff/pending with its best figure and its cause, each after
+three or more attempts (the runs and rounds named there). Signed off are only the classes that
+sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on that commit.
 
 ![Routed layout of run n7b](runs/routed.png)
 
@@ -68,8 +76,8 @@ on runs `n4` and `n6` (runs/stepping_b.rst).
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | same |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | same |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | built for `n6` and its stepping-B round (previous column); for `n7b`, `make views` runs in its `make signoff` after the stepping-B round | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b`: running in its `make signoff` when these figures were written; three rounds missed before it, best -0.460 ns (round 1 on `n4`) | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base views built for `n7b` by `make views-base`, each corner in its own session; stepping B's views not built for `n7b`, since its round was stopped | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b`: stopped in its route (40,274 violations after the fourth iteration of its fourth attempt), not signed off; four rounds missed, best -0.460 ns (round 1 on `n4`) | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
