@@ -47,8 +47,8 @@ come from the rounds on runs `n4` and `n6` (runs/stepping_b.rst).
 
 Release 1.0 (tag `v1.0`) is the commit that carries this README. It is released with its misses
 listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
-or target that is missed stands in signoff/pending with its best figure and its cause, each after
-three or more attempts (the runs and rounds named there). Signed off are only the classes that
+or target that is missed stands in signoff/pending with its best figure, its cause and the runs
+or rounds that attempted it. Signed off are only the classes that
 sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on that commit.
 
 ![Routed layout of run n7b](runs/routed.png)
