@@ -34,8 +34,9 @@ flow-grt` and `make flow-final` (the route at its pinned 14 threads) in a build 
 run `n6`'s synthesis, floorplan and placement (same inputs, so those stages were kept), then `make
 signoff SIGNOFF_ARGS=--record`, which ran the floorplan check, the scan-shift and reset
 simulations, their bad-input cases and `signoff run signoff/heather_aqm.toml --record` (which
-renewed the base's rows of runs/signoff.csv). The commits after 0aceba6 change records, documents,
-tests and CI only, no flow input. The base's sign-off ended in SIGNOFF OPEN: 22 classes passed
+renewed the base's rows of runs/signoff.csv). The commits after 0aceba6 change records and documents,
+and comments in flow/post_cts.tcl: a build from them repeats the tree stage, with the same
+commands. The base's sign-off ended in SIGNOFF OPEN: 22 classes passed
 (equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals and others), and
 every class that failed (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is
 listed in signoff/pending. Against run `n6` (commit 52664dd, the reference before it) `n7b` meets
