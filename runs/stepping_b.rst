@@ -268,7 +268,8 @@ and routed 636 changed nets and 3,457 neighbours' nets again.
 
 Its route stopped three times with DRT-1231 (a pin without access point, on nets that the round
 had not touched: a counter's ``RESET_B``, a free-list flip-flop's ``SCE``), and each time the round
-cleared those nets' wires and routed again, as eco/eco_round.tcl does (10, 6 and 6 nets). The
+cleared the wires of every net on the cells of those pins and routed again, as eco/eco_round.tcl
+does (10, 6 and 6 nets, for 2, 3 and 4 pins in all). The
 fourth attempt read 64,654 violations after its first iteration and 40,274 after its fourth
 (round 1 on ``n6``: 41,591 after the first and 16,072 after the eleventh, which did not
 converge). By the rule that a run which does not converge is stopped, it was stopped there, with
