@@ -108,8 +108,9 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 
 Listed in `signoff/pending` with run `n7b`'s figures: routing (2,715 violations by the sign-off
 router check, at QS0's north-east corner and QS1's south-west corner, where each strip between a
-QS macro and an edge row opens into the centre block; in 100 um squares of `n6`'s globally routed
-database the cells fill mostly 55% to 85% of the free area of the bands, strips and centre; the best was `n4`'s 2,040; review items BE-1, RR-1, RR-4 and RR-6), DRC, LVS and
+QS macro and an edge row opens into the centre block; counted in 100 um squares of `n6`'s
+globally routed database in a scratch session, the cells fill mostly 55% to 85% of the free area
+of the bands, strips and centre; the best was `n4`'s 2,040; review items BE-1, RR-1, RR-4 and RR-6), DRC, LVS and
 antennas, which follow from it; electrical (191 pins over the slew limit at ss, 8 capacitance
 pins); setup slack (-0.213 ns at ss, 12.6 ns; the best was `n6`'s -0.167 ns); clocks
 (port-register skew 0.585 ns at ss, on three late read-capture flip-flops of DESC0LO; the
