@@ -274,8 +274,12 @@ What it gained and what it cost:
   flip-flops, which come late: the touch-up delays early branches only, and these registers are
   clocked with their macro's read port.
 - Setup and the count of slew pins at tt and ff are somewhat worse, and the router check, DRC and
-  LVS shorts are within 3 to 17% of ``n6``'s. The worst setup paths moved; they were not traced
-  further.
+  LVS shorts are within 3 to 17% of ``n6``'s. The worst setup paths moved. Read in sign-off's
+  setup report, the worst starts at the port ``ts_count[2]``, goes through two mux4 (2.33 ns) and
+  seven wire repeaters (2.35 ns) across the die, and ends at ``u_csr.pi_count[1]``; the next
+  starts at ``deq_req_channel[1]`` (input delay 6.93 ns) and reaches
+  ``u_dequeue_front.candidate_group_c1[13]`` through three wire repeaters and a mux4; the third is
+  the free list's search into ``find_bits[18]``. The other failing paths were not read.
 - ``n7b`` is the committed flow, and the README and signoff/pending give its figures with
   ``n6``'s beside them.
 

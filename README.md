@@ -119,7 +119,8 @@ clock-pin slew is met); utilization (41.8% placed against 44%); and stepping B
 is not repaired after detailed routing: the closure rounds that repaired slew or put antenna
 diodes on the routed nets left the router at five times `n4`'s violations
 (runs/closure_eco.rst). The clock touch-up delays early port registers only, so a late one stays
-late. The worst setup paths of `n7b` moved from `n6`'s and were not traced. The stepping-B rounds
+late. The worst setup paths of `n7b` start at ports and cross the die through wire repeaters (2.35 ns
+of them from `ts_count[2]` to the CSR's `pi_count[1]`; runs/pre_route_fixes.rst). The stepping-B rounds
 resize, swap pins and clone, without buffering: on the final databases setup repair with buffering
 stops with RSZ-0074.
 
