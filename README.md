@@ -46,7 +46,7 @@ stepping-B round on `n7b`, whose route did not converge and was stopped (with `m
 the views of the base were built by `make views-base` alone); the signed-off stepping-B figures
 come from the rounds on runs `n4` and `n6` (runs/stepping_b.rst).
 
-Release 1.0 (tag `v1.0`) is the commit that carries this README. It is released with its misses
+Release 1.0 is the commit tagged `v1.0`, whose figures are the ones given here. It is released with its misses
 listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
 or target that is missed stands in signoff/pending with its best figure, its cause and the runs
 or rounds that attempted it. Signed off are only the classes that
