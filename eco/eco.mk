@@ -51,7 +51,7 @@ corner_timing = { $(7) CORNER_NAME=$(1) CORNER_DB=$(2) CORNER_SPEF=$(3) CORNER_S
 # Inputs of each round
 ECO_SETTINGS = $(ECO_VARIANT) $(ECO_BASE_VARIANT) $(ECO_PERIOD) $(ECO_TOUCH_LIMIT_PCT) $(ECO_SETUP_ARGS) $(ECO_NEIGHBOUR_UM) \
                $(FLOW_HOME) $(PDK_ROOT)
-ECO_ROUND_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/corner_timing.tcl \
+ECO_ROUND_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
                    $(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc $(FLOW_ROOT)/constraints/heather_aqm_b_func.sdc \
                    $(FLOW_ROOT)/constraints/heather_aqm_func.sdc $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc \
                    $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/repair_modes.tcl \
@@ -67,12 +67,15 @@ $(ECO_KEYS)/round_$(1).key: $(2) flow-key-force
 $(ECO_RESULTS)/round_$(1)/round.done: $(ECO_KEYS)/round_$(1).key
 	rm -rf $(ECO_RESULTS)/round_$(1)
 	mkdir -p $(ECO_RESULTS)/round_$(1)
-	cp $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(ECO_RESULTS)/round_$(1)/
+	cp $(ECO_ROUND_SCRIPTS) $(ECO_RESULTS)/round_$(1)/
 	$(6)
 	ECO_ROUND=$(1) ECO_INPUT_DB=$(4) ECO_INPUT_PARASITICS=$(5) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) \
 	  ECO_SDC=$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CLOCK_BALANCE=0 \
 	  ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
+	ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) \
+	  $(FLOW_ROOT)/eco/route_attempts.sh $(ECO_RESULTS)/round_$(1) eco_route_$(1) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_route.tcl
 	$(foreach corner,$(ECO_CORNERS),$(call corner_timing,$(corner),$(ECO_RESULTS)/round_$(1)/eco.odb,$(ECO_RESULTS)/round_$(1)/$(corner).spef,$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc,,$(ECO_RESULTS)/round_$(1)/$(corner).log) &&) true
 	touch $$@
 endef

@@ -10,6 +10,7 @@ set round $::env(ECO_ROUND)
 set round_dir $::env(ECO_ROUND_DIR)
 set limit_pct $::env(ECO_TOUCH_LIMIT_PCT)
 puts "eco_round: round $round from $::env(ECO_INPUT_DB)"
+source [file join $round_dir eco_changes.tcl]
 
 # Read both corners and the routed database
 define_corners slow fast
@@ -187,26 +188,6 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Find the instances added, removed and resized
-proc find_changes {block placed_before} {
-  set changes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $placed_before $name]} {
-      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        dict set changes $name [list added $master]
-      }
-    } elseif {[lindex [dict get $placed_before $name] 0] ne $master} {
-      dict set changes $name [list resized [lindex [dict get $placed_before $name] 0] $master]
-    }
-  }
-  dict for {name before} $placed_before {
-    if {[$block findInst $name] eq "NULL"} {
-      dict set changes $name [list removed [lindex $before 0]]
-    }
-  }
-  return $changes
-}
 set changes [find_changes $block $placed_before]
 
 # Legalize the new and resized cells alone
@@ -226,53 +207,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # Add the moved cells
-proc find_moves {block placed_before changes} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  dict for {name before} $placed_before {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lassign $before master x_before y_before
-    if {$x != $x_before || $y != $y_before} {
-      set move [format "%.3f %.3f" [expr {double($x - $x_before) / $dbu}] [expr {double($y - $y_before) / $dbu}]]
-      if {[dict exists $changes $name]} {
-        dict lappend changes $name moved {*}$move
-      } else {
-        dict set changes $name [list moved {*}$move]
-      }
-    }
-  }
-  return $changes
-}
 set changes [find_moves $block $placed_before $changes]
 
 # Write the list of changes and stop above the limit
-proc write_changes {changes counted round round_dir limit_pct} {
-  set counts {added 0 removed 0 resized 0 moved 0}
-  set list [open $round_dir/changes.txt w]
-  foreach name [lsort [dict keys $changes]] {
-    set change [dict get $changes $name]
-    puts $list "$name $change"
-    foreach kind {added removed resized moved} {
-      if {$kind in $change} {
-        dict incr counts $kind
-      }
-    }
-  }
-  set touched [dict size $changes]
-  set share [expr {100.0 * $touched / $counted}]
-  set summary [format "round %s touched %d of %d instances (%.2f%%): %d added, %d removed, %d resized, %d moved" \
-    $round $touched $counted $share [dict get $counts added] [dict get $counts removed] \
-    [dict get $counts resized] [dict get $counts moved]]
-  puts $list $summary
-  close $list
-  puts "eco_round: $summary"
-  if {$share > $limit_pct} {
-    error "eco_round: round $round touched [format %.2f $share]% of the instances, over the limit of $limit_pct%"
-  }
-}
 write_changes $changes $counted $round $round_dir $limit_pct
 
 # Take the wires off every net whose pins changed or moved
@@ -377,81 +314,23 @@ dict for {name change} $changes {
 }
 puts "eco_round: $neighbour_nets nets of neighbouring cells to route again"
 
-# Route the changed nets
+# Write the round's database for its route
+# The changed nets get their global routes here, and the guides of every net
+# go with the database. Detailed routing runs in sessions of its own
+# (eco/eco_route.tcl): on the databases of runs n6 and n7b, a detailed_route
+# that stopped with DRT-1231 and ran again in the same session began its
+# next attempt with the violations of the one before (13,520 at the start of
+# the third attempt on n7b) and ended far above the base's count (16,072 on
+# n6 after eleven iterations, 40,274 on n7b after four), while the rounds
+# that routed at their first attempt ended below their base (2,076 and 2,027
+# against the 2,103 of run n4's own route).
 global_route -end_incremental
-set route_args [list -output_drc $round_dir/route_drc.rpt -verbose 1]
-foreach {variable option} {
-  OR_SEED -or_seed
-  DETAILED_ROUTE_END_ITERATION -droute_end_iter
-  VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-  VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend route_args $option $::env($variable)
-  }
+set handle [open $round_dir/placed_before.txt w]
+puts $handle "counted $counted"
+dict for {name before} $placed_before {
+  puts $handle [list $name {*}$before]
 }
-# Route again after clearing the nets of a pin without access
-# A pin that the round did not touch can lose its access point beside a
-# moved or resized cell, and the router then stops with DRT-1231 (run n1,
-# pin _54316_/SET_B). The pin's name is read back from this stage's log, its
-# instance's signal nets lose their wires, and the route runs again.
-set route_log [file join $::env(LOG_DIR) eco_round_$round.log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  set pins {}
-  if {[file exists $route_log]} {
-    set handle [open $route_log]
-    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
-    close $handle
-  }
-  if {$attempt > 5 || [llength $pins] == 0} {
-    error "eco_round: detailed route failed: $message"
-  }
-  set cleared 0
-  foreach {- pin_path} [regexp -all -inline {Pin (\S+)/\S+ does not} [join $pins]] {
-    set inst [$block findInst $pin_path]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-  }
-  puts "eco_round: route attempt $attempt stopped ($message), $cleared nets of [llength $pins] pins without access cleared"
-  if {$cleared == 0} {
-    error "eco_round: detailed route failed: $message"
-  }
-}
-
-# Repair antennas on the new routes, when the flow does
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]} {
-  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $round_dir/antennas.rpt
-
-# Count the changes again with any diodes
-write_changes [find_moves $block $placed_before [find_changes $block $placed_before]] \
-  $counted $round $round_dir $limit_pct
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Write the round
-write_db $round_dir/eco.odb
+close $handle
+write_db $round_dir/pre_route.odb
 write_sdc -no_timestamp $round_dir/eco.sdc
-puts "eco_round: wrote $round_dir/eco.odb"
+puts "eco_round: wrote $round_dir/pre_route.odb"

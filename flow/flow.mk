@@ -157,13 +157,20 @@ CLOSURE_ROUNDS ?=
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_PERIOD ?= 12.6
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
-# Ports timed against core_clk (doc/interface.rst), the 0.5 ns window of
-# port registers with macros, and 0.235 ns of clock-pin slew at ss for the
-# 150 ps limit at tt (eco/clock_balance.tcl)
-CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_SETUP_ARGS= ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 \
-                  ECO_CLOCK_BALANCE=1 ECO_PORT_SKEW_NS=0.5 ECO_CLOCK_SLEW_NS=0.235 \
-                  ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*"
-CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/corner_timing.tcl \
+# The clock touch-up runs after the tree (flow/post_cts.tcl) since run n7b,
+# and the round leaves the clock alone. It repairs slew and capacitance at a
+# 5% margin on the extracted parasitics (run n7b: 191 pins over the slew
+# limit at ss, 8 over capacitance), then setup at the sign-off period with
+# 0.1 ns of margin for the changed nets, whose global routes stand in for
+# their wires until the next extraction, then hold.
+CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 5 -cap_margin 5" ECO_SETUP_ARGS= \
+                  ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 ECO_CLOCK_BALANCE=0 SETUP_SLACK_MARGIN=0.1
+# Scripts that each ECO round copies into its folder (here and eco/eco.mk):
+# a session reads its script as it goes, and one whose script was edited
+# under it stopped with STA-0341
+ECO_ROUND_SCRIPTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/eco_route.tcl $(FLOW_ROOT)/eco/eco_changes.tcl \
+                    $(FLOW_ROOT)/eco/clock_balance.tcl
+CLOSURE_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
                  $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc \
                  $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
 
@@ -174,17 +181,20 @@ CLOSURE_INPUTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.t
 # of that database's parasitics.
 define CLOSURE_ROUND_RULES
 $(FLOW_KEYS)/closure_$(1).key: $(2) flow-key-force
-	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $$@ --text '$(FLOW_SETTINGS) $(ROUTE_CORES) $(CLOSURE_PERIOD) $(CLOSURE_$(1)_ARGS)' \
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py $$@ --text '$(FLOW_SETTINGS) $(NUM_CORES) $(CLOSURE_PERIOD) $(CLOSURE_$(1)_ARGS)' \
 	  $(2) $(CLOSURE_INPUTS)
 
 $(FLOW_RESULTS)/closure_$(1)/round.done: $(FLOW_KEYS)/closure_$(1).key
 	rm -rf $(FLOW_RESULTS)/closure_$(1)
 	mkdir -p $(FLOW_RESULTS)/closure_$(1)
-	cp $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_RESULTS)/closure_$(1)/
+	cp $(ECO_ROUND_SCRIPTS) $(FLOW_RESULTS)/closure_$(1)/
 	ECO_ROUND=closure_$(1) ECO_INPUT_DB=$(3) ECO_INPUT_PARASITICS=$(4) ECO_ROUND_DIR=$(FLOW_RESULTS)/closure_$(1) \
 	  ECO_SDC=$(CLOSURE_SDC) $(CLOSURE_$(1)_ARGS) \
-	  $(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) CORE_CLK_PERIOD=$(CLOSURE_PERIOD) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_round.tcl \
+	  $(FLOW_ORFS) CORE_CLK_PERIOD=$(CLOSURE_PERIOD) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_round.tcl \
 	  RUN_LOG_NAME_STEM=eco_round_closure_$(1)
+	ECO_ROUND=closure_$(1) ECO_ROUND_DIR=$(FLOW_RESULTS)/closure_$(1) $(CLOSURE_$(1)_ARGS) \
+	  $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_RESULTS)/closure_$(1) eco_route_closure_$(1) \
+	  $(FLOW_ORFS) CORE_CLK_PERIOD=$(CLOSURE_PERIOD) run RUN_SCRIPT=$(FLOW_RESULTS)/closure_$(1)/eco_route.tcl
 	$$(foreach corner,$(CLOSURE_CORNERS),$$(call corner_timing,$$(corner),$(FLOW_RESULTS)/closure_$(1)/eco.odb,$(FLOW_RESULTS)/closure_$(1)/$$(corner).spef,$(CLOSURE_SDC),,$(FLOW_RESULTS)/closure_$(1)/$$(corner).log,CORE_CLK_PERIOD=$(CLOSURE_PERIOD)) &&) true
 	touch $$@
 endef
