@@ -39,8 +39,13 @@ if {$counted eq "" || [dict size $placed_before] == 0} {
 # Clear the nets of the cells whose pins had no access point
 set pins {}
 foreach file [lsort [glob -nocomplain -directory $round_dir no_access_*.txt]] {
+  # One pin a line, read as text: the names carry backslashes
   set handle [open $file]
-  lappend pins {*}[read $handle]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      lappend pins [string trim $line]
+    }
+  }
   close $handle
 }
 set cleared 0
