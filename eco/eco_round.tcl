@@ -156,7 +156,18 @@ if {$antenna_args ne ""} {
 # that repair makes for its changed nets follow the same rule. Only the
 # clock touch-up (eco/clock_balance.tcl) changes clock nets, and only those
 # are routed again.
-global_route -start_incremental -allow_congestion
+# The changed nets get their global routes with unlimited capacity
+# (-infinite_cap): against the grid's capacities the incremental route took
+# them round the crowded strips. On run n7b's closure round (run n8c) net9381,
+# whose three pins lie within 100 um in the south strip, went down to the
+# south outer channel and up the east edge (572 fF), and the extracted setup
+# read -5.07 ns at 12.6 ns against +0.105 ns on the repair's estimate. With
+# unlimited capacity each changed net takes its shortest global route, and
+# the detailed router settles the crowding where it runs; in a scratch
+# session of the same round the worst slack on global-route parasitics after
+# the incremental route was +0.374 ns, against -1.935 ns with the grid's
+# capacities.
+global_route -start_incremental -allow_congestion -infinite_cap
 set clock_changed {}
 if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
   source [file join $round_dir clock_balance.tcl]
@@ -324,7 +335,16 @@ puts "eco_round: $neighbour_nets nets of neighbouring cells to route again"
 # n6 after eleven iterations, 40,274 on n7b after four), while the rounds
 # that routed at their first attempt ended below their base (2,076 and 2,027
 # against the 2,103 of run n4's own route).
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -infinite_cap
+
+# Report the slack on global-route parasitics, with the scan controls held
+estimate_parasitics -global_routing
+set_case_analysis 0 $scan_controls
+puts "eco_round: after the incremental route, functional mode, global-route parasitics"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+unset_case_analysis $scan_controls
+
 set handle [open $round_dir/placed_before.txt w]
 puts $handle "counted $counted"
 dict for {name before} $placed_before {

@@ -129,30 +129,22 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Closure ECO on the routed database
-# Detailed routing ends with port registers whose clock branches come early
-# (0.46 to 0.71 ns before the mean at ss in run n4, against a window of
-# 0.5 ns), clock leaves over the slew limit, and setup paths short of the
-# sign-off period. One scripted round of eco/eco_round.tcl follows the
-# route. It reads the parasitics extracted from the routed database at ss
-# and ff, touches up the clock tree (eco/clock_balance.tcl), repairs setup
-# with buffering and then hold against the flow constraints at the sign-off
-# period, legalizes only what it changed, and routes the changed nets and
-# their neighbours' again. The round runs copies of its scripts in its own
-# folder: the session reads its script as it goes, and a run whose script
-# was edited under it stopped with STA-0341.
-# The round changes as little as it can, since the router converges only
-# on a small change on this floorplan (runs/closure_eco.rst): with antenna
-# diodes, slew repair and setup repair at the flow period (5,701 instances
-# touched) the router read 10,850 violations after eight iterations, and
-# with slew repair and setup repair at the flow period alone (1,676) 10,744
-# after seven, against run n4's 2,040 at the end; both were stopped. At the
-# sign-off period without slew repair the round touched 206 instances.
-# Slew and antennas stay with sign-off, and stepping B carries the step from
-# 12.6 to 12.207 ns on its own.
-# The round is off by default (CLOSURE_ROUNDS empty): no database with it
-# has been signed off yet, and run n5c, the last one, was worse than run n4
-# in setup, slew and clock-pin slew (runs/closure_eco.rst). CLOSURE_ROUNDS=1
-# on make's command line turns it on.
+# One scripted round of eco/eco_round.tcl can follow the route. It reads the
+# parasitics extracted from the routed database at ss and ff, repairs slew
+# and capacitance, then setup with buffering (the scan controls held) and
+# hold against the flow constraints at the sign-off period, legalizes only
+# what it changed, and writes its database with the changed nets and their
+# neighbours' unrouted; eco/eco_route.tcl then routes them in sessions of
+# its own (eco/route_attempts.sh). The round runs copies of its scripts in
+# its own folder: the session reads its script as it goes, and a run whose
+# script was edited under it stopped with STA-0341.
+# The round changes as little as it can (runs/closure_eco.rst): with
+# antenna diodes, slew repair and setup repair at the flow period (5,701
+# instances touched, run n5) the router read 10,850 violations after eight
+# iterations, and with slew repair and setup repair at the flow period alone
+# (1,676, run n5a) 10,744 after seven; both were stopped. Whether those
+# routes had run again after DRT-1231 in the same session is not known, since
+# their logs were not kept.
 CLOSURE_ROUNDS ?=
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_PERIOD ?= 12.6
