@@ -432,3 +432,28 @@ These were found by reading the routed databases and the router's reports, not b
        placement's estimate) reads 125.8 ps at tt with no clock pin over the limit in sign-off's
        clocks check (runs/pre_route_fixes.rst). Run ``n7``, split at 0.13 ns from a misread
        ratio, made 312 splits and overflowed global routing by 244 more tracks; it was not routed.
+   * - RR-11
+     - An ECO round whose detailed route stopped with DRT-1231 (a pin without access point, on
+       a net that the round had not changed) ran ``detailed_route`` again in the same session,
+       and that session began the next attempt with the violations of the one before: the
+       stepping-B rounds on ``n6`` and ``n7b`` did not converge (15,790 router violations after
+       eleven iterations; 40,274 after four), while every round that routed at its first attempt
+       ended at or below its base.
+     - high
+     - Closed. eco/eco_round.tcl writes the round's database before the route, and
+       eco/route_attempts.sh runs each attempt of eco/eco_route.tcl in a fresh session, clearing
+       the nets of the pins without access point found so far. The stepping-B round on ``n7b``
+       routed at its fourth attempt and converged to 2,737 router violations (run ``n8b``), and
+       the closure round at its third to 2,411 (run ``n8c``), against ``n7b``'s own 2,817
+       (runs/eco_route.rst).
+   * - RR-12
+     - The ECO round's incremental global route routed each changed net against the capacity
+       that every other net's guides leave, and in the crowded strips found room only round the
+       macro rows: a net with three pins within 100 um in the south strip went by the south outer
+       channel and the east edge (572 fF). The closure round ``n8c`` read -5.07 ns at 12.6 ns at
+       sign-off against +0.105 ns on its estimate, with 287 slew pins at ss.
+     - high
+     - The round's incremental global routes run with ``-infinite_cap`` (commit 68a855e): a
+       scratch session of the same round read +0.374 ns on global-route parasitics after the
+       incremental route, against -1.935 ns (runs/eco_route.rst). Runs ``n9b`` and ``n9c`` route
+       and sign off the two rounds with it.

@@ -469,7 +469,7 @@ Runs
      - router check 2,637, DRC 422
      - 764,466 on the final database
    * - n6b, stepping-B round 1 on n6, setup repair with the scan controls held
-     - round routed (not converged, 16,072 router violations), extracted, signed off under heather_aqm_b.toml (FAIL)
+     - round routed (not converged, 15,790 router violations), extracted, signed off under heather_aqm_b.toml (FAIL)
      - -0.252 at 12.207 on the round's estimate; -0.744 at 12.207, ss, extracted (115 endpoints)
      - -20.9
      - +0.100 on the estimate
@@ -500,6 +500,22 @@ Runs
      - not read
      - not signed off (202 instances touched, 0.40%)
      - not measured
+   * - n8b, n7b-b with each route attempt in a session of its own (commit 5c3b10b, 7 threads)
+     - signed off under heather_aqm_b.toml (FAIL)
+     - -0.085 at 12.207 on the round's estimate; -0.434 at 12.207, ss, extracted (132 endpoints)
+     - -13.8 at 12.207
+     - +0.098
+     - not read
+     - router 2,737 (fourth attempt); router check 2,654, DRC 384
+     - 763,435 on the final database
+   * - n8c, closure round on n7b's route: slew at 5% margin, setup at 12.6 with 0.1 margin (commit 5c3b10b)
+     - signed off (OPEN)
+     - +0.105 at 12.6 on the round's estimate; -5.072 at 12.6, ss, extracted (363 endpoints)
+     - -625.2 at 12.6
+     - +0.100
+     - not read
+     - router 2,411 (third attempt); router check 2,322, DRC 338
+     - 763,127 on the final database
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -521,7 +537,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, and the stepping-B rounds in runs/stepping_b.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------

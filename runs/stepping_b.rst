@@ -235,15 +235,15 @@ worst ``u_descriptor_store.find_bits[19]``. The round touched 258 of 50,185 inst
 added, 230 resized, 134 moved; 4 hold buffers) and routed 795 changed nets and 3,497 neighbours'
 nets again.
 
-Its bounded route did not converge: 41,591 violations after the first iteration, 16,072 after the
-eleventh (the second round on ``n4``: 26,476 and 2,027). The round starts from ``n6``'s route,
+Its bounded route did not converge: 41,591 violations after the first iteration, 15,790 after the
+eleventh (16,072 in an earlier version of this record, the tenth iteration's count; the second round on ``n4``: 26,476 and 2,027). The round starts from ``n6``'s route,
 which itself ended with 2,752, and the nets that it routed again lie where that route had left its
 violations. The sign-off of that database under signoff/heather_aqm_b.toml (lock compared) read
 SIGNOFF FAIL: setup -0.744 ns at ss (115 endpoints, 20.9 ns in all), worst
 ``u_descriptor_store.g_free[31].bits_q[5]`` to ``find_bits[4]``, that is the descriptor store's
 free-list search; port skew 0.589 ns, clock-pin slew 199.8 ps on 321 pins, 327 slew pins at ss,
 861 antenna nets, 2,653 violations by the sign-off router check (the router's own count was
-16,072), 491 DRC, and 27 LVS shorts with 399 macro-edge wires; hold +0.098 ns, and frozen, equiv
+15,790), 491 DRC, and 27 LVS shorts with 399 macro-edge wires; hold +0.098 ns, and frozen, equiv
 and IR drop (0.477%, estimate) pass.
 The estimate after repair was 0.49 ns better than the extracted figure: the neighbours' nets
 were rerouted through the congested corners.
@@ -271,7 +271,7 @@ had not touched: a counter's ``RESET_B``, a free-list flip-flop's ``SCE``), and 
 cleared the wires of every net on the cells of those pins and routed again, as eco/eco_round.tcl
 does (10, 6 and 6 nets, for 2, 3 and 4 pins in all). The
 fourth attempt read 64,654 violations after its first iteration and 40,274 after its fourth
-(round 1 on ``n6``: 41,591 after the first and 16,072 after the eleventh, which did not
+(round 1 on ``n6``: 41,591 after the first and 15,790 after the eleventh, which did not
 converge). By the rule that a run which does not converge is stopped, it was stopped there, with
 ``make signoff``; the round was not signed off under signoff/heather_aqm_b.toml, and the views of
 stepping B were not built for ``n7b``. ``make views-base`` then built the base's views alone.
