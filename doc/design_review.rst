@@ -453,7 +453,11 @@ These were found by reading the routed databases and the router's reports, not b
        channel and the east edge (572 fF). The closure round ``n8c`` read -5.07 ns at 12.6 ns at
        sign-off against +0.105 ns on its estimate, with 287 slew pins at ss.
      - high
-     - The round's incremental global routes run with ``-infinite_cap`` (commit 68a855e): a
-       scratch session of the same round read +0.374 ns on global-route parasitics after the
-       incremental route, against -1.935 ns (runs/eco_route.rst). Runs ``n9b`` and ``n9c`` route
-       and sign off the two rounds with it.
+     - Fixed for stepping B, open for the closure round. With ``-infinite_cap`` on the
+       incremental global routes a scratch session of the same round read +0.374 ns on
+       global-route parasitics after the incremental route, against -1.935 ns. The stepping-B
+       round on ``n7b`` then read -0.333 ns at 12.207 ns at sign-off (run ``n9b``, against
+       -0.434 ns in ``n8b``), but the closure round's new long nets went over the SRAMs (run
+       ``n9c``: 3,781 wires on the macros' inner met1 against 406, DRC 745 against 338). The
+       round takes unlimited capacity for stepping B only (``ECO_GRT_INFINITE_CAP``), and the
+       closure stage stays off (runs/eco_route.rst).

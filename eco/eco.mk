@@ -10,6 +10,9 @@ ECO_ROUNDS ?= 1
 ECO_TOUCH_LIMIT_PCT ?= 3
 # Nets of cells this close to a changed cell are routed again (eco_round.tcl)
 ECO_NEIGHBOUR_UM ?= 3
+# The changed nets' incremental global routes take unlimited capacity, so
+# that they do not go round the macro rows (eco/eco_round.tcl, run n9b)
+ECO_GRT_INFINITE_CAP ?= 1
 # Setup repair resizes, swaps pins and clones, but neither buffers nor
 # removes buffers. On the final databases of runs r3 and n4, repair_timing
 # with either stopped with RSZ-0074 (a net's global route reached one of
@@ -49,7 +52,7 @@ corner_timing = { $(7) CORNER_NAME=$(1) CORNER_DB=$(2) CORNER_SPEF=$(3) CORNER_S
   grep "^corner_timing:\|^worst slack\|^tns" $(6)
 
 # Inputs of each round
-ECO_SETTINGS = $(ECO_VARIANT) $(ECO_BASE_VARIANT) $(ECO_PERIOD) $(ECO_TOUCH_LIMIT_PCT) $(ECO_SETUP_ARGS) $(ECO_NEIGHBOUR_UM) \
+ECO_SETTINGS = $(ECO_VARIANT) $(ECO_BASE_VARIANT) $(ECO_PERIOD) $(ECO_TOUCH_LIMIT_PCT) $(ECO_SETUP_ARGS) $(ECO_NEIGHBOUR_UM) $(ECO_GRT_INFINITE_CAP) \
                $(FLOW_HOME) $(PDK_ROOT)
 ECO_ROUND_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
                    $(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc $(FLOW_ROOT)/constraints/heather_aqm_b_func.sdc \
@@ -70,7 +73,7 @@ $(ECO_RESULTS)/round_$(1)/round.done: $(ECO_KEYS)/round_$(1).key
 	cp $(ECO_ROUND_SCRIPTS) $(ECO_RESULTS)/round_$(1)/
 	$(6)
 	ECO_ROUND=$(1) ECO_INPUT_DB=$(4) ECO_INPUT_PARASITICS=$(5) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) \
-	  ECO_SDC=$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CLOCK_BALANCE=0 \
+	  ECO_SDC=$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CLOCK_BALANCE=0 ECO_GRT_INFINITE_CAP=$(ECO_GRT_INFINITE_CAP) \
 	  ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
 	ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) \

@@ -156,18 +156,27 @@ if {$antenna_args ne ""} {
 # that repair makes for its changed nets follow the same rule. Only the
 # clock touch-up (eco/clock_balance.tcl) changes clock nets, and only those
 # are routed again.
-# The changed nets get their global routes with unlimited capacity
-# (-infinite_cap): against the grid's capacities the incremental route took
-# them round the crowded strips. On run n7b's closure round (run n8c) net9381,
-# whose three pins lie within 100 um in the south strip, went down to the
-# south outer channel and up the east edge (572 fF), and the extracted setup
-# read -5.07 ns at 12.6 ns against +0.105 ns on the repair's estimate. With
-# unlimited capacity each changed net takes its shortest global route, and
-# the detailed router settles the crowding where it runs; in a scratch
-# session of the same round the worst slack on global-route parasitics after
-# the incremental route was +0.374 ns, against -1.935 ns with the grid's
-# capacities.
-global_route -start_incremental -allow_congestion -infinite_cap
+# The changed nets get their global routes against the grid's capacities,
+# or with unlimited capacity where the caller asks (ECO_GRT_INFINITE_CAP).
+# Against the grid's capacities the crowded strips take some of them round
+# the macro rows: on run n7b's closure round (run n8c) net9381, whose three
+# pins lie within 100 um in the south strip, went down to the south outer
+# channel and up the east edge (572 fF), and the extracted setup read
+# -5.07 ns at 12.6 ns against +0.105 ns on the repair's estimate. With
+# unlimited capacity each changed net takes its shortest route, over the
+# SRAMs too, which block met1 to met4. Stepping B, whose rounds resize and
+# clone near the old cells, gained by it (run n9b against n8b: setup
+# -0.333 against -0.434 ns at 12.207 ns, 440 wires on the macros' inner
+# met1 against 405); the closure round, whose slew repair adds long-wire
+# repeaters, did not (run n9c against n8c: 3,781 such wires against 406,
+# 745 DRC violations against 338; runs/eco_route.rst). The round reports
+# the slack on global-route parasitics after its incremental route, so
+# that a detour shows before the detailed route.
+set grt_args {}
+if {[info exists ::env(ECO_GRT_INFINITE_CAP)] && $::env(ECO_GRT_INFINITE_CAP)} {
+  set grt_args -infinite_cap
+}
+global_route -start_incremental -allow_congestion {*}$grt_args
 set clock_changed {}
 if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
   source [file join $round_dir clock_balance.tcl]
@@ -335,7 +344,7 @@ puts "eco_round: $neighbour_nets nets of neighbouring cells to route again"
 # n6 after eleven iterations, 40,274 on n7b after four), while the rounds
 # that routed at their first attempt ended below their base (2,076 and 2,027
 # against the 2,103 of run n4's own route).
-global_route -end_incremental -allow_congestion -infinite_cap
+global_route -end_incremental -allow_congestion {*}$grt_args
 
 # Report the slack on global-route parasitics, with the scan controls held
 estimate_parasitics -global_routing

@@ -145,6 +145,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # (1,676, run n5a) 10,744 after seven; both were stopped. Whether those
 # routes had run again after DRT-1231 in the same session is not known, since
 # their logs were not kept.
+# The round is off by default (CLOSURE_ROUNDS empty; CLOSURE_ROUNDS=1 on
+# make's command line turns it on): no closure run has been better than the
+# base as a whole. On run n7b's route its route attempts converged, but its
+# changed nets went round the macro rows (run n8c, setup -5.07 ns) or, with
+# unlimited capacity, over the SRAMs (run n9c, 3,781 wires on their inner
+# met1 and setup -0.811 ns through a clkbuf_1 that the slew repair put after
+# a port), against n7b's -0.213 ns (runs/eco_route.rst).
 CLOSURE_ROUNDS ?=
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_PERIOD ?= 12.6
@@ -156,7 +163,8 @@ CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 # 0.1 ns of margin for the changed nets, whose global routes stand in for
 # their wires until the next extraction, then hold.
 CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 5 -cap_margin 5" ECO_SETUP_ARGS= \
-                  ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 ECO_CLOCK_BALANCE=0 SETUP_SLACK_MARGIN=0.1
+                  ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 ECO_CLOCK_BALANCE=0 SETUP_SLACK_MARGIN=0.1 \
+                  ECO_GRT_INFINITE_CAP=0
 # Scripts that each ECO round copies into its folder (here and eco/eco.mk):
 # a session reads its script as it goes, and one whose script was edited
 # under it stopped with STA-0341

@@ -142,8 +142,71 @@ controls held:
      - +0.374 ns
      - two pins at 1.23 ns, the rest under 0.82 ns
 
-More capacity on each layer did not shorten the detours; unlimited capacity did. The round now
-calls ``global_route -start_incremental`` and ``-end_incremental`` with ``-infinite_cap``, so that
+More capacity on each layer did not shorten the detours; unlimited capacity did. Commit 68a855e
+called ``global_route -start_incremental`` and ``-end_incremental`` with ``-infinite_cap``, so that
 each changed net takes its shortest global route and the detailed router settles the crowding
-where it runs, and it prints the slack on global-route parasitics after the incremental route.
-That figure rests on global routes for every net and is not comparable with the extracted one.
+where it runs, and made the round print the slack on global-route parasitics after the
+incremental route. That figure rests on global routes for every net and is not comparable with
+the extracted one.
+
+Runs ``n9b`` and ``n9c``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``n9b`` and ``n9c`` are ``n8b`` and ``n8c`` again at commit 68a855e (on 5c3b10b), with the same
+commands and thread counts. The slack after the incremental route, on global-route parasitics,
+read +0.407 ns at 12.207 ns in ``n9b`` and +0.374 ns at 12.6 ns in ``n9c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``n9b`` (stepping B, 12.207 ns)
+     - ``n9c`` (closure, 12.6 ns)
+   * - instances touched
+     - 185 (0.37%): 22 added, 163 resized, 110 moved
+     - 146 (0.29%): 45 added, 101 resized, 75 moved
+   * - attempts
+     - four (the same pins as ``n8b``)
+     - three (the same pins as ``n8c``)
+   * - router violations, first to last iteration
+     - 30,510, 11,417, 9,851, 5,778, 4,401, 3,777, 3,458, 3,241, 3,130, 2,958, 2,569
+     - 23,663, 9,549, 8,490, 5,531, 4,662, 4,205, 3,860, 3,549, 3,477, 3,381, 2,988
+   * - sign-off router check, DRC
+     - 2,481, 397
+     - 2,921, 745
+   * - LVS, antennas
+     - 26 shorts and 440 macro-edge wires, 834 nets
+     - 28 shorts and 3,781 macro-edge wires (1,631 on the 512x32 macros, 2,150 on the 256x32),
+       825 nets
+   * - setup at ss
+     - -0.333 ns (106 endpoints, 7.9 ns in all), worst ``deq_req_valid`` to the ``GATE`` of
+       ``u_dequeue_front.u_c1_gate``
+     - -0.811 ns (8 endpoints, 3.1 ns in all), worst ``ts_count[2]`` to ``u_csr.pi_count[2]``
+   * - slew pins at ss, capacitance pins at ss
+     - 190, 8
+     - 93, 9
+   * - hold, worst
+     - +0.100 ns
+     - +0.068 ns
+   * - port-register skew at ss
+     - 0.592 ns (3 over)
+     - 0.574 ns (3 over)
+   * - sign-off
+     - SIGNOFF FAIL under signoff/heather_aqm_b.toml
+     - SIGNOFF OPEN, 22 passed
+
+In ``n9b`` the setup repair resized and cloned next to the old cells, and with unlimited capacity
+the changed nets kept short routes: setup -0.333 ns against ``n8b``'s -0.434 ns, the best
+stepping-B figure so far, with fewer router-check violations and LVS shorts and 35 more wires on
+the macros' inner met1. In ``n9c`` the slew repair's long-wire repeaters had their nets routed
+straight over the SRAMs, which block met1 to met4: nine times the macro-edge wires and twice the
+DRC of ``n8c``. Its three worst endpoints (-0.80 to -0.81 ns) go through ``wire9395``, a
+``clkbuf_1`` that the slew repair put after the port ``ts_count[2]``, which drives 100.8 fF with a
+1.12 ns slew at ss (its capacitance limit is 81.5 fF); ``n7b`` read -0.213 ns on the same paths
+without it. Neither closure run is better than ``n7b`` as a whole, so the closure stage stays off
+by default.
+
+The ECO round now takes unlimited capacity where its caller asks (``ECO_GRT_INFINITE_CAP``): on
+for stepping B (eco/eco.mk, as in ``n9b``), off for the closure round (flow/flow.mk, as in
+``n8c``). What the closure round would need is a global route that goes straight but not over the
+macros, and a slew repair that does not put a ``clkbuf_1`` on a long wire; neither was tried.

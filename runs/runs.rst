@@ -516,6 +516,22 @@ Runs
      - not read
      - router 2,411 (third attempt); router check 2,322, DRC 338
      - 763,127 on the final database
+   * - n9b, n8b with unlimited capacity for the changed nets' global routes (commit 68a855e, 7 threads)
+     - signed off under heather_aqm_b.toml (FAIL)
+     - -0.078 at 12.207 on the round's estimate; -0.333 at 12.207, ss, extracted (106 endpoints)
+     - -7.9 at 12.207
+     - +0.100
+     - not read
+     - router 2,569 (fourth attempt); router check 2,481, DRC 397
+     - 763,338 on the final database
+   * - n9c, n8c with unlimited capacity for the changed nets' global routes (commit 68a855e)
+     - signed off (OPEN)
+     - +0.105 at 12.6 on the round's estimate; -0.811 at 12.6, ss, extracted (8 endpoints)
+     - -3.1 at 12.6
+     - +0.068
+     - not read
+     - router 2,988 (third attempt); router check 2,921, DRC 745; 3,781 macro-edge wires
+     - 763,127 on the final database
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree

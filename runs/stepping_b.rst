@@ -278,3 +278,58 @@ stepping B were not built for ``n7b``. ``make views-base`` then built the base's
 The cause is the same as on ``n6``: the neighbours' nets lie where the base's route left its
 violations, and the route of a base that does not end clean does not close again after a change.
 This round counts as a fourth miss; the best figure stays round 1 on ``n4``'s -0.460 ns.
+
+Round 1 on ``n7b`` again: route attempts in sessions of their own (runs ``n8b`` and ``n9b``)
+--------------------------------------------------------------------------------------------
+
+The cause given above was not the one. The logs show that the round's second and later
+``detailed_route`` in the same session began with the violations of the attempt before, and
+every round that routed at its first attempt converged (runs/eco_route.rst). Each attempt now runs
+in a session of its own (eco/route_attempts.sh, eco/eco_route.tcl), and the round was run twice
+more on ``n7b``, each with ``make eco-b NUM_CORES=7`` and ``signoff run signoff/heather_aqm_b.toml
+--record`` (lock compared), from copies of ``n7b``'s build folder; the committed flow runs the
+round at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``n8b`` (commit 5c3b10b)
+     - ``n9b`` (commit 68a855e, unlimited capacity for the changed nets' global routes)
+   * - instances touched
+     - 202 (0.40%): 23 added, 179 resized, 124 moved
+     - 185 (0.37%): 22 added, 163 resized, 110 moved
+   * - slack on the round's estimate
+     - -0.085 ns, 8 endpoints
+     - -0.078 ns, 7 endpoints
+   * - route
+     - fourth attempt, 2,737 router violations after eleven iterations
+     - fourth attempt, 2,569
+   * - setup, func, ss, 12.207 ns
+     - -0.434 ns (132 endpoints, 13.8 ns in all), worst ``ts_count[2]`` to ``u_csr.pi_count[3]``
+     - -0.333 ns (106 endpoints, 7.9 ns in all), worst ``deq_req_valid`` to the ``GATE`` of
+       ``u_dequeue_front.u_c1_gate``
+   * - hold
+     - +0.098 ns
+     - +0.100 ns
+   * - router check, DRC
+     - 2,654, 384
+     - 2,481, 397
+   * - LVS, antennas
+     - 41 shorts and 405 macro-edge wires, 841 nets
+     - 26 shorts and 440 macro-edge wires, 834 nets
+   * - slew and capacitance pins at ss, port skew at ss
+     - 203, 8, 0.594 ns
+     - 190, 8, 0.592 ns
+   * - frozen, equiv, IR drop
+     - pass, pass, pass
+     - pass, pass, pass
+   * - sign-off
+     - SIGNOFF FAIL (routing, antenna, DRC, LVS, slack, clocks, electrical)
+     - SIGNOFF FAIL (the same classes)
+
+``n9b``'s -0.333 ns is the best stepping-B figure, and the committed round takes its settings
+(``ECO_GRT_INFINITE_CAP=1`` in eco/eco.mk). It is limited by the port paths that cross the die
+(``deq_req_valid``, with its 6.93 ns input delay, to the dequeue stage's clock gate, and
+``ts_count[2]`` to the CSR's ``pi_count``), which the round resizes but does not buffer, and by the
+base's open classes. These are the fifth and sixth rounds; none was signed off.

@@ -25,9 +25,11 @@ After the clock tree the flow touches up the tree on the placement's parasitics 
 the clock gates of early port registers; slow leaves split in two by a copy of their buffer;
 later clocks at SRAM ports whose inputs miss setup), moves the port buffers to their pins, repairs
 slew with a 20% margin, and repairs setup with the scan controls held at their functional value
-and hold with them free (runs/pre_route_fixes.rst). The same touch-up after detailed routing, the
-closure ECO stage, stays off by default: its runs `n5` to `n5c` on `n4`'s route made hold, setup
-or slew worse (runs/closure_eco.rst).
+and hold with them free (runs/pre_route_fixes.rst). The closure ECO stage after detailed routing
+stays off by default: its runs `n5` to `n5c` on `n4`'s route made hold, setup or slew worse
+(runs/closure_eco.rst), and its runs `n8c` and `n9c` on `n7b`'s route routed but made setup
+worse, their new nets going round the macro rows or, with unlimited capacity, over the SRAMs
+(runs/eco_route.rst).
 
 Routed and sign-off figures of the base come from run `n7b`: commit 0aceba6, built by `make
 flow-grt` and `make flow-final` (the route at its pinned 14 threads) in a build folder that held
@@ -35,7 +37,8 @@ run `n6`'s synthesis, floorplan and placement (same inputs, so those stages were
 signoff SIGNOFF_ARGS=--record`, which ran the floorplan check, the scan-shift and reset
 simulations, their bad-input cases and `signoff run signoff/heather_aqm.toml --record` (which
 renewed the base's rows of runs/signoff.csv). The commits after 0aceba6 change records and documents,
-and comments in flow/post_cts.tcl: a build from them repeats the tree stage, with the same
+comments in flow/post_cts.tcl, and the ECO rounds' scripts (eco/, the closure round's settings in
+flow/flow.mk, which is off by default): a build from them repeats the tree stage, with the same
 commands. The base's sign-off ended in SIGNOFF OPEN: 22 classes passed
 (equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals and others), and
 every class that failed (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is
@@ -43,11 +46,19 @@ listed in signoff/pending. Against run `n6` (commit 52664dd, the reference befor
 the clock-pin slew limit and has fewer slew pins at ss, but less setup slack and a few more
 router and DRC violations; both columns are in the table. `make signoff` went on to the
 stepping-B round on `n7b`, whose route did not converge and was stopped (with `make signoff`, so
-the views of the base were built by `make views-base` alone); the signed-off stepping-B figures
-come from the rounds on runs `n4` and `n6` (runs/stepping_b.rst).
+the views of the base were built by `make views-base` alone). The round's detailed route had run
+again in the session where it had stopped with DRT-1231, and that session carried the violations
+of one attempt into the next; each attempt now runs in a session of its own
+(runs/eco_route.rst). The stepping-B figures come from run `n9b`: the round on `n7b` at commit
+68a855e, built by `make eco-b NUM_CORES=7` and `make views-b` in a copy of `n7b`'s build folder,
+and signed off by `signoff run signoff/heather_aqm_b.toml --record` (which renewed the stepping-B
+rows of runs/signoff.csv). The committed flow runs the round at 8 threads, and its scripts differ
+from 68a855e only in making the unlimited capacity a setting (`ECO_GRT_INFINITE_CAP`, on for
+stepping B).
 
-Release 1.0 is the commit tagged `v1.0`, whose figures are the ones given here. It is released with its misses
-listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
+Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are the ones given here; its
+stepping-B figure was round 1 on `n4`'s -0.460 ns, which run `n9b` has since bettered. It is
+released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
 or target that is missed stands in signoff/pending with its best figure, its cause and the runs
 or rounds that attempted it. Signed off are only the classes that
 sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on that commit.
@@ -77,8 +88,8 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | same |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | same |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base views built for `n7b` by `make views-base`, each corner in its own session; stepping B's views not built for `n7b`, since its round was stopped | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b`: stopped in its route (40,274 violations after the fourth iteration of its fourth attempt), not signed off; four rounds missed, best -0.460 ns (round 1 on `n4`) | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base views built for `n7b` by `make views-base`, and stepping B's for `n9b` by `make views-b`, each corner in its own session | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b` (run `n9b`, commit 68a855e, 185 instances touched, 0.37%): SIGNOFF FAIL, setup -0.333 ns over 106 endpoints (worst `deq_req_valid` to the dequeue stage's clock gate), hold +0.100 ns, router check 2,481, DRC 397, LVS 26 shorts and 440 macro-edge wires; frozen, equiv and IR pass; six rounds missed, this the best | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -115,14 +126,16 @@ antennas, which follow from it; electrical (191 pins over the slew limit at ss, 
 pins); setup slack (-0.213 ns at ss, 12.6 ns; the best was `n6`'s -0.167 ns); clocks
 (port-register skew 0.585 ns at ss, on three late read-capture flip-flops of DESC0LO; the
 clock-pin slew is met); utilization (41.8% placed against 44%); and stepping B
-(runs/stepping_b.rst). Antenna repair after the route is off while the route is bounded, and slew
-is not repaired after detailed routing: the closure rounds that repaired slew or put antenna
-diodes on the routed nets left the router at five times `n4`'s violations
-(runs/closure_eco.rst). The clock touch-up delays early port registers only, so a late one stays
+(runs/stepping_b.rst, runs/eco_route.rst). Antenna repair after the route is off while the route
+is bounded, and slew is not repaired after detailed routing: the closure rounds that repaired slew
+or put antenna diodes on the routed nets left the router at five times `n4`'s violations
+(runs/closure_eco.rst), and the closure round on `n7b`'s route, whose route converged, routed its
+new nets round the macro rows or over the SRAMs (runs/eco_route.rst). The clock touch-up delays early port registers only, so a late one stays
 late. The worst setup paths of `n7b` start at ports and cross the die through wire repeaters (2.35 ns
 of them from `ts_count[2]` to the CSR's `pi_count[1]`; runs/pre_route_fixes.rst). The stepping-B rounds
 resize, swap pins and clone, without buffering: on the final databases setup repair with buffering
-stops with RSZ-0074.
+stops with RSZ-0074. Their incremental global routes take unlimited capacity, so a changed net may
+be routed over an SRAM (run `n9b`: 440 wires on the macros' inner met1 against `n8b`'s 405).
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
