@@ -6,7 +6,8 @@ The stepping-B rounds on runs ``n6`` and ``n7b`` did not converge in their detai
 gives what the routers' logs showed, the two changes to the ECO rounds that followed, and the
 runs that tried them. Each run started from copies of ``n7b``'s build folder (commit 0aceba6,
 its stages up to the route kept, every key unchanged), with the ECO changes cherry-picked onto
-0aceba6.
+0aceba6: the run commit 5c3b10b (branch run-n8) carries main's b74bf82 and df8ea87, and 68a855e
+(branch run-n9) carries dd6a4f8 as well.
 
 What the logs showed
 --------------------
@@ -118,7 +119,7 @@ and these came from the incremental global route, which routes the changed nets 
 capacity that every other net's guides leave, and in the crowded strips found room only around
 the macro rows.
 
-Change 2: the changed nets' global routes with unlimited capacity (commit 68a855e)
+Change 2: the changed nets' global routes with unlimited capacity (commit dd6a4f8)
 ---------------------------------------------------------------------------------
 
 Scratch sessions of ``n8c``'s round (the same inputs and settings, 4 threads) ended with an
@@ -142,7 +143,7 @@ controls held:
      - +0.374 ns
      - two pins at 1.23 ns, the rest under 0.82 ns
 
-More capacity on each layer did not shorten the detours; unlimited capacity did. Commit 68a855e
+More capacity on each layer did not shorten the detours; unlimited capacity did. Commit dd6a4f8
 called ``global_route -start_incremental`` and ``-end_incremental`` with ``-infinite_cap``, so that
 each changed net takes its shortest global route and the detailed router settles the crowding
 where it runs, and made the round print the slack on global-route parasitics after the

@@ -50,10 +50,10 @@ the views of the base were built by `make views-base` alone). The round's detail
 again in the session where it had stopped with DRT-1231, and that session carried the violations
 of one attempt into the next; each attempt now runs in a session of its own
 (runs/eco_route.rst). The stepping-B figures come from run `n9b`: the round on `n7b` at commit
-68a855e, built by `make eco-b NUM_CORES=7` and `make views-b` in a copy of `n7b`'s build folder,
+68a855e (branch run-n9: 0aceba6 with main's ECO changes up to dd6a4f8 cherry-picked), built by `make eco-b NUM_CORES=7` and `make views-b` in a copy of `n7b`'s build folder,
 and signed off by `signoff run signoff/heather_aqm_b.toml --record` (which renewed the stepping-B
 rows of runs/signoff.csv). The committed flow runs the round at 8 threads, and its scripts differ
-from 68a855e only in making the unlimited capacity a setting (`ECO_GRT_INFINITE_CAP`, on for
+from 68a855e only in comments and in making the unlimited capacity a setting (`ECO_GRT_INFINITE_CAP`, on for
 stepping B).
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are the ones given here; its
