@@ -457,7 +457,7 @@ These were found by reading the routed databases and the router's reports, not b
        incremental global routes a scratch session of the same round read +0.374 ns on
        global-route parasitics after the incremental route, against -1.935 ns. The stepping-B
        round on ``n7b`` then read -0.333 ns at 12.207 ns at sign-off (run ``n9b``, against
-       -0.434 ns in ``n8b``), but the closure round's new long nets went over the SRAMs (run
+       -0.434 ns in ``n8b``), but the closure round's changed nets went over the SRAMs (run
        ``n9c``: 3,781 wires on the macros' inner met1 against 406, DRC 745 against 338). The
        round takes unlimited capacity for stepping B only (``ECO_GRT_INFINITE_CAP``), and the
        closure stage stays off (runs/eco_route.rst).

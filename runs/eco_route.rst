@@ -196,16 +196,17 @@ read +0.407 ns at 12.207 ns in ``n9b`` and +0.374 ns at 12.6 ns in ``n9c``.
      - SIGNOFF FAIL under signoff/heather_aqm_b.toml
      - SIGNOFF OPEN, 22 passed
 
-In ``n9b`` the setup repair resized and cloned next to the old cells, and with unlimited capacity
-the changed nets kept short routes: setup -0.333 ns against ``n8b``'s -0.434 ns, the best
-stepping-B figure so far, with fewer router-check violations and LVS shorts and 35 more wires on
-the macros' inner met1. In ``n9c`` the slew repair's long-wire repeaters had their nets routed
-straight over the SRAMs, which block met1 to met4: nine times the macro-edge wires and twice the
-DRC of ``n8c``. Its three worst endpoints (-0.80 to -0.81 ns) go through ``wire9395``, a
-``clkbuf_1`` that the slew repair put after the port ``ts_count[2]``, which drives 100.8 fF with a
-1.12 ns slew at ss (its capacitance limit is 81.5 fF); ``n7b`` read -0.213 ns on the same paths
-without it. Neither closure run is better than ``n7b`` as a whole, so the closure stage stays off
-by default.
+In ``n9b``, whose setup repair resizes, swaps pins and clones without buffering, the changed nets
+kept short routes: setup -0.333 ns against ``n8b``'s -0.434 ns, the best stepping-B figure so far,
+with fewer router-check violations and LVS shorts and 35 more wires on the macros' inner met1. In
+``n9c``, whose slew repair adds buffers, nine times ``n8c``'s wires touch the macros' inner met1
+and the DRC count doubled: routed straight, changed nets crossed the SRAMs, which block met1 to
+met4 (which nets was not traced). Its worst path goes through ``wire9395``, a ``clkbuf_1`` that the
+slew repair put after the port ``ts_count[2]``, which drives 100.8 fF with a 1.12 ns slew at ss
+(its capacitance limit is 81.5 fF); the next two start at the same port and end at
+``u_csr.pi_count[3]`` and ``[1]`` (-0.804 and -0.801 ns; not read further). ``n7b`` read -0.213 ns
+from the same port without that buffer. Neither closure run is better than ``n7b`` as a whole, so
+the closure stage stays off by default.
 
 The ECO round now takes unlimited capacity where its caller asks (``ECO_GRT_INFINITE_CAP``): on
 for stepping B (eco/eco.mk, as in ``n9b``), off for the closure round (flow/flow.mk, as in
