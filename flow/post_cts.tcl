@@ -8,6 +8,9 @@ source [file join $::env(HEATHER_ROOT) flow heather_aqm_flow.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size the buffers below the clock gates to their loads
+source [file join $::env(HEATHER_ROOT) flow clock_resize.tcl]
+
 # Balance the SRAM read clocks and buffer far clock pins
 source [file join $::env(HEATHER_ROOT) flow post_cts_clock.tcl]
 
