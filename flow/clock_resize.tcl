@@ -220,3 +220,7 @@ if {$cr_n} {
     [lindex $cr_moves 0] [lindex $cr_moves end] [lindex $cr_moves [expr {$cr_n / 2}]]]
 }
 puts [format "clock_resize: worst sink clock slew %.3f ns, %d sinks over %.2f ns" $cr_worst $cr_over $cr_slew_limit]
+
+# The sizes changed the drivers of the branch nets: estimate them again, or
+# the next timing command stops with EST-0104
+estimate_parasitics -placement
