@@ -16,7 +16,15 @@
 # that was higher. A size that misses it goes up one step, pass by pass. The
 # touch-up that follows splits the leaves whose clock pins are over 0.17 ns,
 # so the limit here stays below that. Buffers that are kept (dont_touch) are
-# left as they are. The script reports the cells and area before and after,
+# left as they are. A new size changes the driver of a net, and the timer
+# drops that net's parasitics until they are estimated again (without them
+# the first scratch session read too low a slew, and a tree stage built from
+# it buffered 108 groups of far sinks), so every reading follows
+# estimate_parasitics.
+#
+# With ::cr_shrink set to 0 the script only raises: post_cts.tcl runs it so
+# after the touch-up, whose split copies of a leaf buffer load the leaf's
+# parent, which may now be small. The script reports the cells and area before and after,
 # the clock slew at the gates' sinks, and how far each gate's mean sink
 # arrival moved.
 #
@@ -24,11 +32,11 @@
 # global (::cr_dbu, ::cr_scenes).
 #
 # On n7b's tree database (4_1_cts.odb, after its touch-up and repairs) a
-# scratch session took the 2,080 branch buffers from 49,848 to 25,267 um2
-# (28,607 um2 with a limit of 0.14 ns). The smaller buffers also load the
-# gates less: the gates' mean sink arrival came 0 to 0.164 ns earlier
-# (median 0.066 ns), which the touch-up and the setup and hold repairs that
-# follow see.
+# scratch session took the 2,080 branch buffers from 49,848 to 29,606 um2
+# (430 clkbuf_2, 300 clkbuf_4, 762 clkbuf_8, 588 clkbuf_16), with 198 sinks
+# over 0.16 ns against 211 before (worst 0.166 ns). The gates' mean sink
+# arrival moved by -0.068 to +0.111 ns (median +0.025 ns), which the
+# touch-up and the setup and hold repairs that follow see.
 
 set cr_block [ord::get_db_block]
 set ::cr_dbu [$cr_block getDbUnitsPerMicron]
@@ -121,10 +129,19 @@ proc cr_load_slew {buffer} {
   return $worst
 }
 
+# Parasitics and timing are brought up to date before each reading
+proc cr_update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+set cr_shrink 1
+if {[info exists ::cr_shrink]} {
+  set cr_shrink $::cr_shrink
+}
+
 # Gather the branches
-# Timing is brought up to date before each reading, since slews and arrivals
-# come from the graph.
-sta::worst_slack_cmd max
+cr_update
 set cr_gates {}
 set cr_buffers {}
 set cr_before_cells 0
@@ -149,26 +166,35 @@ foreach inst [$cr_block getInsts] {
       continue
     }
     lappend cr_buffers $buffer
-    dict set cr_slew_before [$buffer getName] [cr_load_slew $buffer]
+    if {$cr_shrink} {
+      dict set cr_slew_before [$buffer getName] [cr_load_slew $buffer]
+    }
     incr cr_before_cells
     set cr_before_area [expr {$cr_before_area + [cr_area [$buffer getMaster]]}]
   }
 }
-puts [format "clock_resize: %d gates, %d buffers in their branches, %.0f um2, %d sinks over %.2f ns" \
-  [llength $cr_gates] $cr_before_cells $cr_before_area $cr_over_before $cr_slew_limit]
+puts [format "clock_resize: %s, %d gates, %d buffers in their branches, %.0f um2, %d sinks over %.2f ns" \
+  [expr {$cr_shrink ? "shrink and raise" : "raise only"}] [llength $cr_gates] $cr_before_cells $cr_before_area $cr_over_before $cr_slew_limit]
 
 # Smallest size first, then one step up where the loads' slew is over
 set cr_size {}
 foreach buffer $cr_buffers {
-  dict set cr_size [$buffer getName] 0
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $cr_cells 0]]
+  set step [lsearch -exact $cr_cells [[$buffer getMaster] getName]]
+  if {$cr_shrink || $step < 0} {
+    set step 0
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $cr_cells 0]]
+  }
+  dict set cr_size [$buffer getName] $step
 }
 for {set pass 1} {$pass <= 8} {incr pass} {
   set raised 0
-  sta::worst_slack_cmd max
+  cr_update
   foreach buffer $cr_buffers {
     set step [dict get $cr_size [$buffer getName]]
-    set limit [expr {max($cr_slew_limit, [dict get $cr_slew_before [$buffer getName]] + 0.005)}]
+    set limit $cr_slew_limit
+    if {$cr_shrink} {
+      set limit [expr {max($limit, [dict get $cr_slew_before [$buffer getName]] + 0.005)}]
+    }
     if {$step + 1 < [llength $cr_cells] && [cr_load_slew $buffer] > $limit} {
       dict set cr_size [$buffer getName] [incr step]
       $buffer swapMaster [[ord::get_db] findMaster [lindex $cr_cells $step]]
@@ -182,7 +208,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 
 # Report
-sta::worst_slack_cmd max
+cr_update
 set cr_after_area 0.0
 set cr_count [dict create]
 foreach buffer $cr_buffers {
@@ -220,7 +246,3 @@ if {$cr_n} {
     [lindex $cr_moves 0] [lindex $cr_moves end] [lindex $cr_moves [expr {$cr_n / 2}]]]
 }
 puts [format "clock_resize: worst sink clock slew %.3f ns, %d sinks over %.2f ns" $cr_worst $cr_over $cr_slew_limit]
-
-# The sizes changed the drivers of the branch nets: estimate them again, or
-# the next timing command stops with EST-0104
-estimate_parasitics -placement

@@ -62,6 +62,11 @@ foreach net [$block getNets] {
 }
 unset ::cb_after_insert ::cb_no_keep
 
+# Raise the branch buffers that the touch-up's split copies overload
+set ::cr_shrink 0
+source [file join $::env(HEATHER_ROOT) flow clock_resize.tcl]
+unset ::cr_shrink
+
 # The touch-up moves the mean arrival that the port budgets count from
 source [file join $::env(HEATHER_ROOT) flow heather_aqm_flow.sdc]
 set_propagated_clock [all_clocks]
