@@ -358,7 +358,10 @@ These were found by reading the routed databases and the router's reports, not b
        The routed run ``n4`` (RR-6) left 2,040, 654 and 687 of them in those boxes
        (runs/select_trees.rst).
        Run ``n6``, with the slew margin's buffers at QS1's south-west corner, left 2,637 in all,
-       and ``n7b`` 2,715 (runs/pre_route_fixes.rst); they were not counted by box.
+       and ``n7b`` 2,715 (runs/pre_route_fixes.rst). Counted by the router's own report in
+       200 um squares, ``n7b`` left 955 at this corner and 1,343 at QS1's south-west corner,
+       and ``n10``, with the clock gates' branch buffers sized to their loads (RR-13), 870 and
+       1,285 of 2,477 (runs/clock_branches.rst).
    * - RR-5
      - The fold's 13-bit saturating additions into FS0 and ``csr``'s counter incrementers were
        chained through maj3 and or4 cells, and set 51 failing endpoints after repair at global
@@ -461,3 +464,16 @@ These were found by reading the routed databases and the router's reports, not b
        ``n9c``: 3,781 wires on the macros' inner met1 against 406, DRC 745 against 338). The
        round takes unlimited capacity for stepping B only (``ECO_GRT_INFINITE_CAP``), and the
        closure stage stays off (runs/eco_route.rst).
+   * - RR-13
+     - The tree builder put clkbuf_16 at every level of every clock gate's branch, however few its
+       sinks: on ``n7b``'s final database 2,489 clkbuf_16 (62,285 um2, 8% of the cell area), and
+       the branches of csr's parameter-set gates were about 6,000 of the 7,800 um2 that the tree
+       and the repairs added after placement in the 200 x 250 um east of QS0's north-east
+       corner, where the route leaves its violations.
+     - medium
+     - Fixed for the area. flow/clock_resize.tcl sizes each branch buffer to the smallest
+       clkbuf whose loads stay within 0.16 ns at ss on the placement's estimate, before the
+       touch-up, and raises what the touch-up's splits overload after it. Run ``n10``: branch
+       buffers 30,213 um2 against 49,967, that window 71.6% full after the tree against 76.2%,
+       the same skew, touch-up counts and hold buffers (909 against 905); global-route overflow
+       2,128 tracks against 2,114, so the route's cause stays open (runs/clock_branches.rst).

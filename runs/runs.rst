@@ -532,6 +532,30 @@ Runs
      - not read
      - router 2,988 (third attempt); router check 2,921, DRC 745; 3,781 macro-edge wires
      - 763,127 on the final database
+   * - n10 (first attempt), n7b with the clock gates' branch buffers sized to their loads, slews read without new parasitics (commit c34736c)
+     - tree; stopped at global route
+     - -3.68 at 12.2 after the tree, scan controls free (flow's report)
+     - not read
+     - +0.067 after the tree
+     - not read
+     - not routed
+     - not measured
+   * - n10, the sizes read after new parasitics and a raise-only pass after the touch-up (commit ae1548e)
+     - signed off (OPEN)
+     - -0.223 at 12.2 at global route (25 endpoints); -0.326 at 12.6, ss, extracted (58 endpoints)
+     - -2.2 at 12.2 at global route; -7.0 at 12.6
+     - +0.089 at global route; 909 hold buffers after the tree
+     - 2,128 after the tree
+     - router 2,581; router check 2,477, DRC 297
+     - 741,867 on the final database (floorplan check)
+   * - n11, n10 with -distance_between_buffers 300 in the tree builder's arguments (scratch checkout, not committed)
+     - tree; not taken further
+     - -3.43 at 12.2 after the tree, scan controls free (flow's report)
+     - not read
+     - +0.091 after the tree; 848 hold buffers
+     - not routed
+     - not routed
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -553,7 +577,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, and the stepping-B rounds in runs/stepping_b.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst, and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------

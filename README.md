@@ -7,7 +7,7 @@ low-latency ramp), and answers the channel schedulers' dequeue requests with one
 dequeue every two cycles. It is one flat block, `heather_aqm`, in sky130hd with eight SRAM macros,
 for 79.36 MHz in the base revision and 81.92 MHz in stepping B.
 
-![Placed layout of runs n4, n6 and n7b (same placement): edge rows, QS0 and QS1 at the centre band's ends, keep-out at the north-east corner](runs/place.png)
+![Placed layout of runs n4, n6, n7b and n10 (same placement): edge rows, QS0 and QS1 at the centre band's ends, keep-out at the north-east corner](runs/place.png)
 
 The design is not signed off. The floorplan has two edge rows with their write ports in outer
 channels, and QS0 and QS1 at the two ends of the centre band between them (doc/plan.rst), in a core
@@ -21,39 +21,36 @@ chained through majority and or4 cells now have parallel-prefix carries, each un
 copy of the slot phase, and the flow rebuilds the buffer chains that synthesis left on high-fanout
 nets as balanced trees after placement (review items RR-2, RR-3 and RR-6).
 
-After the clock tree the flow touches up the tree on the placement's parasitics (delay cells on
-the clock gates of early port registers; slow leaves split in two by a copy of their buffer;
-later clocks at SRAM ports whose inputs miss setup), moves the port buffers to their pins, repairs
-slew with a 20% margin, and repairs setup with the scan controls held at their functional value
-and hold with them free (runs/pre_route_fixes.rst). The closure ECO stage after detailed routing
-stays off by default: its runs `n5` to `n5c` on `n4`'s route made hold, setup or slew worse
-(runs/closure_eco.rst), and its runs `n8c` and `n9c` on `n7b`'s route routed but made setup
-worse, their new nets going round the macro rows or, with unlimited capacity, over the SRAMs
-(runs/eco_route.rst).
+After the clock tree the flow sizes each buffer below a clock gate to its loads (the tree builder
+had put clkbuf_16 everywhere, 8% of the cell area; review item RR-13, runs/clock_branches.rst),
+touches up the tree on the placement's parasitics (delay cells on the clock gates of early port
+registers; slow leaves split in two by a copy of their buffer; later clocks at SRAM ports whose
+inputs miss setup), moves the port buffers to their pins, repairs slew with a 20% margin, and
+repairs setup with the scan controls held at their functional value and hold with them free
+(runs/pre_route_fixes.rst). The closure ECO stage after detailed routing stays off by default:
+its runs `n5` to `n5c` on `n4`'s route made hold, setup or slew worse (runs/closure_eco.rst), and
+its runs `n8c` and `n9c` on `n7b`'s route routed but made setup worse, their new nets going round
+the macro rows or, with unlimited capacity, over the SRAMs (runs/eco_route.rst).
 
-Routed and sign-off figures of the base come from run `n7b`: commit 0aceba6, built by `make
-flow-grt` and `make flow-final` (the route at its pinned 14 threads) in a build folder that held
-run `n6`'s synthesis, floorplan and placement (same inputs, so those stages were kept), then `make
-signoff SIGNOFF_ARGS=--record`, which ran the floorplan check, the scan-shift and reset
-simulations, their bad-input cases and `signoff run signoff/heather_aqm.toml --record` (which
-renewed the base's rows of runs/signoff.csv). The commits after 0aceba6 change records and documents,
-comments in flow/post_cts.tcl, and the ECO rounds' scripts (eco/, the closure round's settings in
-flow/flow.mk, which is off by default): a build from them repeats the tree stage, with the same
-commands. The base's sign-off ended in SIGNOFF OPEN: 22 classes passed
-(equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals and others), and
-every class that failed (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is
-listed in signoff/pending. Against run `n6` (commit 52664dd, the reference before it) `n7b` meets
-the clock-pin slew limit and has fewer slew pins at ss, but less setup slack and a few more
-router and DRC violations; both columns are in the table. `make signoff` went on to the
-stepping-B round on `n7b`, whose route did not converge and was stopped (with `make signoff`, so
-the views of the base were built by `make views-base` alone). The round's detailed route had run
-again in the session where it had stopped with DRT-1231, and that session carried the violations
-of one attempt into the next; each attempt now runs in a session of its own
-(runs/eco_route.rst). The stepping-B figures come from run `n9b`: the round on `n7b` at commit
-68a855e (branch run-n9: 0aceba6 with main's ECO changes up to dd6a4f8 cherry-picked), built by `make eco-b NUM_CORES=7` and `make views-b` in a copy of `n7b`'s build folder,
-and signed off by `signoff run signoff/heather_aqm_b.toml --record` (which renewed the stepping-B
-rows of runs/signoff.csv). The committed flow runs the round at 8 threads, and its scripts differ
-from 68a855e only in comments and in making the unlimited capacity a setting (`ECO_GRT_INFINITE_CAP`, on for
+Routed and sign-off figures of the base come from run `n10`: commit ae1548e, built by `make
+flow-grt` and `make flow-final` (the route at its pinned 14 threads) in a copy of run `n7b`'s build
+folder (synthesis, floorplan and placement have the same inputs as in `n4`, `n6` and `n7b`, so
+those stages were kept), then `make signoff SIGNOFF_ARGS=--record`, which ran the floorplan check,
+the scan-shift and reset simulations, their bad-input cases and `signoff run
+signoff/heather_aqm.toml --record` (which renewed the base's rows of runs/signoff.csv), and then
+the stepping-B round and the views. The commits after ae1548e change records and documents only.
+The base's sign-off ended in SIGNOFF OPEN: 22 classes passed (equivalence, RTL, gate-level
+simulation, crossings, grid, IR drop, power, goals and others), and every class that failed
+(routing, antennas, DRC, LVS, electrical, setup slack and clocks) is listed in signoff/pending.
+Against run `n7b` (commit 0aceba6, the reference before it, same placement) `n10` has 9% fewer
+router-check violations, 32% fewer DRC violations and a third of the wires on the macros' inner
+met1, but 0.11 ns less setup slack and 0.11 ns more port-register skew at ss; both columns are in
+the table. The stepping-B figures come from run `n9b`: the round on `n7b` at commit 68a855e
+(branch run-n9: 0aceba6 with main's ECO changes up to dd6a4f8 cherry-picked), built by `make eco-b
+NUM_CORES=7` and `make views-b` in a copy of `n7b`'s build folder, and signed off by `signoff run
+signoff/heather_aqm_b.toml --record` (which renewed the stepping-B rows of runs/signoff.csv). The
+committed flow runs the round at 8 threads on its own base, and its ECO scripts differ from 68a855e
+only in comments and in making the unlimited capacity a setting (`ECO_GRT_INFINITE_CAP`, on for
 stepping B).
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are the ones given here; its
@@ -63,24 +60,24 @@ or target that is missed stands in signoff/pending with its best figure, its cau
 or rounds that attempted it. Signed off are only the classes that
 sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on that commit.
 
-![Routed layout of run n7b](runs/routed.png)
+![Routed layout of run n10](runs/routed.png)
 
-| Target | Specification | Run `n7b` (commit 0aceba6) | Run `n6` (commit 52664dd) |
+| Target | Specification | Run `n10` (commit ae1548e) | Run `n7b` (commit 0aceba6) |
 | --- | --- | --- | --- |
 | Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each; `test=workload`) | same |
 | Dequeue latency | at most 7 cycles | 6 (`test=workload`) | 6 |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 (floorplan check, goal) | same |
-| Utilization | 44% | 41.8% placed (641,730 um2; same placement as `n4` and `n6`); 49.59% on the final database (762,245 um2); outline derived at 44% from 678,316 um2 | 41.8% placed; 49.73% final |
-| Setup, 12.2 ns, ss, after repair at global route (flow estimate) | no violation (stepping B) | -0.264 ns over 43 endpoints, scan controls held | -0.252 ns over 24 |
-| Port-register skew, core_clk, ss | 0.5 ns (0.6 ns hclk) | 0.585 ns, 3 of 687 over (late, DESC0LO's read capture); met at tt (0.345) and ff (0.219); hclk 0.346 | 0.588 ns, 10 over |
-| Global-route overflow | none | 2,114 after the tree (first route) | 2,176 |
-| Detailed route | no violation | 2,817 router violations after eleven iterations (bounded), 2,715 by the sign-off router check | 2,752 and 2,637 |
-| Setup, 12.6 ns, ss, routed and extracted | no violation | -0.213 ns (60 endpoints, 4.8 ns in all); met at tt (+2.38 ns) and ff (+3.46 ns) | -0.167 ns (35) |
-| Hold, routed | no violation | met at every corner in both modes (worst +0.076 ns at ff) | +0.076 ns |
-| Slew and capacitance | 0.75 ns; the pins' limits | 191 slew pins at ss (5 at tt, 2 at ff), no port; 8 capacitance pins (SRAM read data) | 288 (2, 0); 6 |
-| Routing, DRC, LVS, antennas | clean | 2,715 router-check violations, 435 DRC, 35 shorts and 457 wires at the macros' inner met1, 839 antenna nets | 2,637, 422, 30 and 415, 863 |
-| Clock-pin slew | 150 ps at tt | 125.8 ps, no pin over (met) | 200.5 ps on 323 of 10,968 pins |
-| Static IR drop | 3% per rail | 0.471% (8.5 mV) at 155.1 mW (estimate, typical-only SRAM power) | same |
+| Utilization | 44% | 41.8% placed (641,730 um2; same placement as `n4`, `n6` and `n7b`); 48.26% on the final database (741,867 um2); outline derived at 44% from 678,316 um2 | 41.8% placed; 49.59% final |
+| Setup, 12.2 ns, ss, after repair at global route (flow estimate) | no violation (stepping B) | -0.223 ns over 25 endpoints, scan controls held | -0.264 ns over 43 |
+| Port-register skew, core_clk, ss | 0.5 ns (0.6 ns hclk) | 0.694 ns, 13 of 687 over (late: DESC0LO's read capture, on a leaf of an upper tree net that runs round QS0; runs/clock_branches.rst); met at tt (0.407) and ff (0.262); hclk 0.364 | 0.585 ns, 3 over |
+| Global-route overflow | none | 2,128 after the tree (first route) | 2,114 |
+| Detailed route | no violation | 2,581 router violations after eleven iterations (bounded), 2,477 by the sign-off router check | 2,817 and 2,715 |
+| Setup, 12.6 ns, ss, routed and extracted | no violation | -0.326 ns (58 endpoints, 7.0 ns in all; worst `deq_req_channel[1]` to `u_dequeue_front.candidate_group_c1[23]`); met at tt (+2.38 ns) and ff (+3.48 ns) | -0.213 ns (60) |
+| Hold, routed | no violation | met at every corner in both modes (worst +0.063 ns at ff) | +0.076 ns |
+| Slew and capacitance | 0.75 ns; the pins' limits | 191 slew pins at ss (7 at tt, 4 at ff), worst 3.12 ns, no port; 5 capacitance pins at ss (SRAM read data) | 191 (5, 2), worst 2.39 ns; 8 |
+| Routing, DRC, LVS, antennas | clean | 2,477 router-check violations, 297 DRC, 40 shorts and 162 wires at the macros' inner met1, 878 antenna nets | 2,715, 435, 35 and 457, 839 |
+| Clock-pin slew | 150 ps at tt | 126.9 ps, no pin over (met) | 125.8 ps |
+| Static IR drop | 3% per rail | 0.469% (8.4 mV) at 153.7 mW (estimate, typical-only SRAM power) | 0.471% at 155.1 mW |
 | SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest (floorplan check) | same |
 | Keep-out, pin sides, macro rows, layers | as the plan | pass on the final database (floorplan check) | pass |
 | Scan | eight chains | 8 chains, 10,968 flip-flops shift (`make scan-sim` on the routed netlist) | same |
@@ -88,7 +85,7 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | same |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | same |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base views built for `n7b` by `make views-base`, and stepping B's for `n9b` by `make views-b`, each corner in its own session | both built for `n6` and its stepping-B round by `make signoff` (`make views`), each corner in its own session |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base views built for `n10` by `make signoff` (`make views`), and stepping B's for `n9b` by `make views-b`, each corner in its own session | base views for `n7b` by `make views-base` |
 | Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b` (run `n9b`, commit 68a855e, 185 instances touched, 0.37%): SIGNOFF FAIL, setup -0.333 ns over 106 endpoints (worst `deq_req_valid` to the dequeue stage's clock gate), hold +0.100 ns, router check 2,481, DRC 397, LVS 26 shorts and 440 macro-edge wires; frozen, equiv and IR pass; six rounds missed, this the best | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
@@ -117,25 +114,29 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 
 ## Open
 
-Listed in `signoff/pending` with run `n7b`'s figures: routing (2,715 violations by the sign-off
+Listed in `signoff/pending` with run `n10`'s figures: routing (2,477 violations by the sign-off
 router check, at QS0's north-east corner and QS1's south-west corner, where each strip between a
-QS macro and an edge row opens into the centre block; counted in 100 um squares of `n6`'s
-globally routed database in a scratch session, the cells fill mostly 55% to 85% of the free area
-of the bands, strips and centre; the best was `n4`'s 2,040; review items BE-1, RR-1, RR-4 and RR-6), DRC, LVS and
-antennas, which follow from it; electrical (191 pins over the slew limit at ss, 8 capacitance
-pins); setup slack (-0.213 ns at ss, 12.6 ns; the best was `n6`'s -0.167 ns); clocks
-(port-register skew 0.585 ns at ss, on three late read-capture flip-flops of DESC0LO; the
+QS macro and an edge row opens into the centre block; half of the global route's 2,128 tracks of
+overflow lie in boxes of no capacity, 468 over the SRAMs, most on nets between QS1's south edge or
+the strip under it and the centre block west of QS1 (runs/clock_branches.rst); the best was `n4`'s
+2,040; review items BE-1, RR-1, RR-4, RR-6 and RR-13), DRC, LVS and antennas, which follow from it;
+electrical (191 pins over the slew limit at ss, 5 capacitance pins); setup slack (-0.326 ns at ss,
+12.6 ns; the best was `n6`'s -0.167 ns); clocks (port-register skew 0.694 ns at ss, on late
+read-capture flip-flops of DESC0LO whose leaf hangs on an upper tree net that runs round QS0; the
 clock-pin slew is met); utilization (41.8% placed against 44%); and stepping B
 (runs/stepping_b.rst, runs/eco_route.rst). Antenna repair after the route is off while the route
 is bounded, and slew is not repaired after detailed routing: the closure rounds that repaired slew
 or put antenna diodes on the routed nets left the router at five times `n4`'s violations
 (runs/closure_eco.rst), and the closure round on `n7b`'s route, whose route converged, routed its
-new nets round the macro rows or over the SRAMs (runs/eco_route.rst). The clock touch-up delays early port registers only, so a late one stays
-late. The worst setup paths of `n7b` start at ports and cross the die through wire repeaters (2.35 ns
-of them from `ts_count[2]` to the CSR's `pi_count[1]`; runs/pre_route_fixes.rst). The stepping-B rounds
-resize, swap pins and clone, without buffering: on the final databases setup repair with buffering
-stops with RSZ-0074. Their incremental global routes take unlimited capacity, so a changed net may
-be routed over an SRAM (run `n9b`: 440 wires on the macros' inner met1 against `n8b`'s 405).
+new nets round the macro rows or over the SRAMs (runs/eco_route.rst). The clock touch-up delays
+early port registers only, so a late one stays late, and 14 upper clock nets (0.43 to 0.69 ns at
+ss on the placement's estimate) are not split; the tree builder's `-distance_between_buffers 300`
+left them as they were and added a level (a tree stage in a scratch build, runs/clock_branches.rst).
+The worst setup paths start at ports and cross the die through wire repeaters (runs/pre_route_fixes.rst).
+The stepping-B rounds resize, swap pins and clone, without buffering: on the final databases setup
+repair with buffering stops with RSZ-0074. Their incremental global routes take unlimited
+capacity, so a changed net may be routed over an SRAM (run `n9b`: 440 wires on the macros' inner
+met1 against `n8b`'s 405).
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
