@@ -186,6 +186,16 @@ Run ``n11`` (tree stage only) built the tree of commit ae1548e with ``-distance_
 folder. The builder's trees got one level more (path depth 5 to 6 and 4 to 5, against 4 to 5
 and 3 to 4), 13 upper nets stayed over 0.4 ns (``clknet_3_2_0_core_clk_root_regs`` 0.590 ns),
 and the clock report before repair read the input port registers' skew 0.728 ns (``n10``:
-0.579 ns) and the gated branch means' spread 1.115 ns (0.973 ns). It was not taken further. Not
-tried: splitting such a net by a copy of its driver for each side of the macro, as the touch-up
-splits slow leaves.
+0.579 ns) and the gated branch means' spread 1.115 ns (0.973 ns). It was not taken further.
+
+A split of such nets was tried in a scratch session on ``n10``'s tree database (4_1_cts.odb), on
+the placement's estimate, and not committed: each clock net driven by a clock buffer, with at
+least four clock-cell loads and a load over 0.4 ns at ss, had its loads cut at the widest gap
+along the longer side of their spread, and a copy of the driver, fed from the same net, took the
+group away from the driver, at the corner of that group's box nearest to the driver. It split 13
+nets (``clknet_3_2_0_core_clk_root_regs``: 3 loads stayed, 6 went to a copy at 582, 630 um) and
+left their worst load at 0.524 ns. But it moved 7,562 register clock pins by more than 0.05 ns
+(-0.361 to +0.564 ns, median -0.056 ns), the latest register went from 5.016 to 5.475 ns, DESC0LO's
+``p1_rdata[4]`` stayed at 4.94 ns while the mean fell from 4.522 to 4.460 ns, and hold on the
+estimate went from +0.082 to -0.202 ns. A split of the upper nets needs the tree balanced again
+after it; that is open.

@@ -130,8 +130,10 @@ or put antenna diodes on the routed nets left the router at five times `n4`'s vi
 (runs/closure_eco.rst), and the closure round on `n7b`'s route, whose route converged, routed its
 new nets round the macro rows or over the SRAMs (runs/eco_route.rst). The clock touch-up delays
 early port registers only, so a late one stays late, and 14 upper clock nets (0.43 to 0.69 ns at
-ss on the placement's estimate) are not split; the tree builder's `-distance_between_buffers 300`
-left them as they were and added a level (a tree stage in a scratch build, runs/clock_branches.rst).
+ss on the placement's estimate) are not split: the tree builder's `-distance_between_buffers 300`
+left them as they were and added a level (a tree stage in a scratch build), and splitting them by a
+copy of their driver without balancing the tree again moved most register clock pins and broke
+hold on the estimate (a scratch session; runs/clock_branches.rst).
 The worst setup paths start at ports and cross the die through wire repeaters (runs/pre_route_fixes.rst).
 The stepping-B rounds resize, swap pins and clone, without buffering: on the final databases setup
 repair with buffering stops with RSZ-0074. Their incremental global routes take unlimited
