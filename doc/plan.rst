@@ -620,6 +620,13 @@ within 150 or 100 um by cloning gates met the clock slew on all but about 280 pi
 overflow to 8,456 and 22,529 tracks through the clones' enable nets (runs ``x9``, ``x10``), so the
 next change has to place each gate's registers closer to it.
 
+First, flow/clock_resize.tcl (in flow/post_cts.tcl) takes each buffer below a clock gate down to the
+smallest of clkbuf_2, 4, 8 and 16 whose loads stay within 0.16 ns at ss on the placement's estimate
+(or within 5 ps of their slew before), and after the touch-up raises what the touch-up's splits
+overload. On run ``n10`` the 2,089 branch buffers went from 49,967 to 30,213 um2, the clock report
+before repair read the same skew as ``n7b``'s (0.990 against 0.996 ns over all registers), and
+the router left 2,581 violations against 2,817 (review item RR-13, runs/clock_branches.rst).
+
 Right after the tree, flow/post_cts.tcl runs the clock touch-up of eco/clock_balance.tcl on the
 placement's parasitics, ahead of the repairs and the router (runs/pre_route_fixes.rst). It mends
 three things that the builder leaves: a delay cell, at the centre of the gate's loads, on the
