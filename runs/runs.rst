@@ -548,6 +548,14 @@ Runs
      - 2,128 after the tree
      - router 2,581; router check 2,477, DRC 297
      - 741,867 on the final database (floorplan check)
+   * - n10b, stepping-B round 1 on n10 (commit ae1548e, 8 threads)
+     - signed off under heather_aqm_b.toml (FAIL)
+     - +0.457 at 12.207 on the round's estimate; -0.239 at 12.207, ss, extracted (119 endpoints)
+     - -8.2 at 12.207
+     - +0.096
+     - not read
+     - router 2,679 (second attempt); router check 2,572, DRC 449
+     - 743,205 (sign-off's cell area)
    * - n11, n10 with -distance_between_buffers 300 in the tree builder's arguments (scratch checkout, not committed)
      - tree; not taken further
      - -3.43 at 12.2 after the tree, scan controls free (flow's report)
@@ -577,7 +585,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst, and the stepping-B rounds in runs/stepping_b.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst (n10b in runs/stepping_b.rst), and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------

@@ -333,3 +333,60 @@ round at 8 threads.
 (``deq_req_valid``, with its 6.93 ns input delay, to the dequeue stage's clock gate, and
 ``ts_count[2]`` to the CSR's ``pi_count``), which the round resizes but does not buffer, and by the
 base's open classes. These are the fifth and sixth rounds; none was signed off.
+
+Round 1 on run ``n10`` (run ``n10b``)
+-------------------------------------
+
+``n10b`` is the committed round (8 threads, unlimited capacity for the changed nets' global
+routes) on ``n10``'s route, at commit ae1548e in ``n10``'s build folder. ``make signoff
+SIGNOFF_ARGS=--record`` signed off the base and went on to ``make eco-b``, which was stopped
+during its round; the stepping-B sign-off that followed failed on the missing database, and the
+``make views`` step then ran the round again from the start, routed it and built both revisions'
+views. ``make eco-b`` wrote the round's design.json, and ``signoff run
+signoff/heather_aqm_b.toml --record`` signed it off and renewed the stepping-B rows of
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``n9b`` (on ``n7b``, commit 68a855e)
+     - ``n10b`` (on ``n10``, commit ae1548e)
+   * - instances touched
+     - 185 (0.37%): 22 added, 163 resized, 110 moved
+     - 208 (0.42%): 37 added, 171 resized, 113 moved
+   * - slack on the round's estimate (global-route parasitics after the incremental route)
+     - -0.078 ns, 7 endpoints
+     - +0.457 ns
+   * - route
+     - fourth attempt, 2,569 router violations after eleven iterations
+     - second attempt (the first stopped with DRT-1231 on one pin), 2,679 after eleven
+       iterations in 61 min
+   * - setup, func, ss, 12.207 ns
+     - -0.333 ns (106 endpoints, 7.9 ns in all)
+     - -0.239 ns (119 endpoints, 8.2 ns in all), worst ``u_csr.select_group[12]`` to
+       ``u_csr.counter_kind_block[3].counter[10].count_q[30]``
+   * - hold
+     - +0.100 ns
+     - +0.096 ns (ff)
+   * - router check, DRC
+     - 2,481, 397
+     - 2,572, 449
+   * - LVS, antennas
+     - 26 shorts and 440 macro-edge wires, 834 nets
+     - 39 shorts and 458 macro-edge wires, 851 nets
+   * - slew and capacitance pins at ss, port skew at ss
+     - 190, 8, 0.592 ns
+     - 207, 5, 0.695 ns
+   * - frozen, equiv, IR drop
+     - pass, pass, pass
+     - pass, pass, pass (0.475%)
+   * - sign-off
+     - SIGNOFF FAIL (routing, antenna, DRC, LVS, slack, clocks, electrical)
+     - SIGNOFF FAIL (the same classes; 23 passed)
+
+``n10b``'s -0.239 ns is the best stepping-B figure. Its worst path is no longer a port path but the
+CSR's counter increment from the group select; the port paths that limited ``n9b`` were not read
+one by one here. The round's incremental global routes take unlimited capacity, and 458 wires
+touch the macros' inner met1 against the base's 162. This is the seventh round; none was signed
+off.

@@ -45,16 +45,15 @@ simulation, crossings, grid, IR drop, power, goals and others), and every class 
 Against run `n7b` (commit 0aceba6, the reference before it, same placement) `n10` has 9% fewer
 router-check violations, 32% fewer DRC violations and a third of the wires on the macros' inner
 met1, but 0.11 ns less setup slack and 0.11 ns more port-register skew at ss; both columns are in
-the table. The stepping-B figures come from run `n9b`: the round on `n7b` at commit 68a855e
-(branch run-n9: 0aceba6 with main's ECO changes up to dd6a4f8 cherry-picked), built by `make eco-b
-NUM_CORES=7` and `make views-b` in a copy of `n7b`'s build folder, and signed off by `signoff run
-signoff/heather_aqm_b.toml --record` (which renewed the stepping-B rows of runs/signoff.csv). The
-committed flow runs the round at 8 threads on its own base, and its ECO scripts differ from 68a855e
-only in comments and in making the unlimited capacity a setting (`ECO_GRT_INFINITE_CAP`, on for
-stepping B).
+the table. The stepping-B figures come from run `n10b`: the committed round (8 threads) on `n10`'s
+route at commit ae1548e in the same build folder, whose database and views were built by the `make
+views` step of that `make signoff` (its `make eco-b` step had been stopped during the round, and the
+stepping-B sign-off after it had failed on the missing database), its design.json by `make eco-b`,
+and its sign-off by `signoff run signoff/heather_aqm_b.toml --record` (which renewed the
+stepping-B rows of runs/signoff.csv; runs/stepping_b.rst).
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are the ones given here; its
-stepping-B figure was round 1 on `n4`'s -0.460 ns, which run `n9b` has since bettered. It is
+stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
 released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
 or target that is missed stands in signoff/pending with its best figure, its cause and the runs
 or rounds that attempted it. Signed off are only the classes that
@@ -85,8 +84,8 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | 99.6% and 99.5% | same |
 | Mutants | 85% and 70% | 29 of 30 and 17 of 20 (two others proved equivalent) | same |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | base views built for `n10` by `make signoff` (`make views`), and stepping B's for `n9b` by `make views-b`, each corner in its own session | base views for `n7b` by `make views-base` |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n7b` (run `n9b`, commit 68a855e, 185 instances touched, 0.37%): SIGNOFF FAIL, setup -0.333 ns over 106 endpoints (worst `deq_req_valid` to the dequeue stage's clock gate), hold +0.100 ns, router check 2,481, DRC 397, LVS 26 shorts and 440 macro-edge wires; frozen, equiv and IR pass; six rounds missed, this the best | round 1 on `n6`: SIGNOFF FAIL, setup -0.744 ns over 115 endpoints, its route not converged; three rounds missed, best -0.460 ns (round 1 on `n4`) |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session | base views for `n7b` by `make views-base`, stepping B's for `n9b` by `make views-b` |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints (worst `u_csr.select_group[12]` to a CSR counter), hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best | round 1 on `n7b` (run `n9b`): SIGNOFF FAIL, setup -0.333 ns over 106 endpoints |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -137,8 +136,8 @@ hold on the estimate (a scratch session; runs/clock_branches.rst).
 The worst setup paths start at ports and cross the die through wire repeaters (runs/pre_route_fixes.rst).
 The stepping-B rounds resize, swap pins and clone, without buffering: on the final databases setup
 repair with buffering stops with RSZ-0074. Their incremental global routes take unlimited
-capacity, so a changed net may be routed over an SRAM (run `n9b`: 440 wires on the macros' inner
-met1 against `n8b`'s 405).
+capacity, so a changed net may be routed over an SRAM (run `n10b`: 458 wires on the macros' inner
+met1 against its base's 162).
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
