@@ -52,8 +52,8 @@ stepping-B sign-off after it had failed on the missing database), its design.jso
 and its sign-off by `signoff run signoff/heather_aqm_b.toml --record` (which renewed the
 stepping-B rows of runs/signoff.csv; runs/stepping_b.rst).
 
-Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are the ones given here; its
-stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
+Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (the table's
+right-hand column); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
 released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
 or target that is missed stands in signoff/pending with its best figure, its cause and the runs
 or rounds that attempted it. Signed off are only the classes that
