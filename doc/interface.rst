@@ -97,7 +97,8 @@ Ports
      - both
      - scan; tie ``scan_en`` and ``scan_mode`` low in functional use
 
-Every input bit is read. The ready outputs and every other output come straight from flip-flops.
+Every input bit is read except ``ahb_trans[0]``. The ready outputs and every other output come
+straight from flip-flops.
 
 Descriptor format
 -----------------
@@ -153,7 +154,8 @@ it ends the list.
    ``t + 13``.
 5. Join: the arrival joins the tail of its queue at cycle ``t + 13``.
 
-A dropped arrival's handle enters the drop FIFO at edge ``t + 13``, so handles leave on the drop
+A dropped arrival's handle enters the drop FIFO at edge ``t + 13``; into an empty FIFO it is driven
+on the drop port from that edge, so you sample it at edge ``t + 14``. Handles leave on the drop
 port in the order in which their arrivals were accepted. ``drop_valid`` stays high until
 ``drop_ready`` is high at a rising edge.
 
@@ -166,6 +168,8 @@ The group of an arrival is the bonding group stored for its flow in FS1, as the 
 * a register access borrows the slot (see `SRAM window`_),
 * the drop FIFO (16 entries) has no more free entries than the accepted arrivals not yet decided,
   plus one.
+
+A register access takes its slot whatever the drop FIFO holds.
 
 While ``drop_ready`` stays high, the drop FIFO never holds ``enq_ready`` low, so one arrival is
 accepted in every slot. No handle is ever lost.
@@ -180,7 +184,7 @@ A request names a channel and a flow and is accepted at edge ``u``. It takes eff
 * Both hold descriptors: the L queue when the draw is less than ``W``, the group's ``WEIGHT``,
   else the C queue. The group is the channel's, from ``CHANNEL_MAP``. The draw is bits 7:0 of the
   pick sequence, which then advances by eight steps. A ``W`` of 256 or more always picks L. The
-  sequence advances only on such picks.
+  sequence advances on every pick with both queues non-empty, whatever ``W``.
 * Neither holds descriptors: the response has ``deq_rsp_empty`` set.
 
 The head descriptor of the picked queue is removed and returned. The response is driven from edge
@@ -227,10 +231,14 @@ Drain rate
 Every descriptor response adds its length to its flow's dequeued bytes for the interval of the
 timestamp at the request's acceptance. The block folds these bytes into a per-flow moving average
 once per interval. The rate that an arrival uses is defined in `AQM arithmetic`_. The bytes of a
-response reach the flow's FS0 word at a time that depends on the hot-flow table, so the order
+response reach the flow's FS0 word at a time that depends on the hot-flow table, whose number of
+entries is ``HOT_FLOWS``, a parameter of ``heather_aqm`` (32, accepted from 16 to 64). The order
 between a fold and a later arrival's rate read is free, except that every byte of an interval is
-in FS0 before the next interval plus 64 slots has passed. With ``RATE_SHIFT`` at 0 the FS0 word
-after the traffic stops is exact and independent of the table.
+in FS0 before ``HOT_FLOWS`` + 32 slots have passed, counted from the edge at which the registered
+timestamp enters the next interval. With ``RATE_SHIFT`` at 0 the rate ``R`` of the FS0 word after
+the traffic stops is exact and independent of the table. The word itself can differ: when the sweep
+restamps a word before its flow's bytes of the interval before are folded, the fold adds them to
+``avg`` (``m >= 32``), which gives the same ``R``.
 
 Timestamp and intervals
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +247,10 @@ The block registers ``ts_count`` at every edge. An operation uses the value regi
 acceptance edge. The rate epoch of an operation is bits ``I + 5`` down to ``I`` of that value,
 with ``I`` = ``TIMING.RATE_LOG2``, so an interval is 2\ :sup:`I` ticks. The PI interval number of
 an arrival increases by one whenever bit ``P`` (``TIMING.PI_LOG2``) of the registered timestamp
-changes from one edge to the next, so a PI interval is 2\ :sup:`P` ticks.
+changes from one edge to the next, so a PI interval is 2\ :sup:`P` ticks. A change of
+``PI_LOG2`` is no change of bit ``P``: the next PI interval begins when the new bit ``P`` changes.
+A ``RATE_LOG2`` write leaves every FS0 word as it is, read under the new value. Write it with
+traffic stopped, and wait 512 slots for the sweep before traffic resumes.
 
 AQM arithmetic
 --------------
@@ -276,11 +287,12 @@ table counts ``B`` in 24 bits, so a flow's bytes in one fold saturate at ``2^24 
 * ``m >= 32`` (bytes of an interval before ``stamp``): ``avg = min(8191, avg + v)``
 
 The epoch sweep visits every flow once per 512 slots. Each FS0 window or init write delays it by up
-to two slots, and a flow that a fold holds at its visit is skipped, because the fold writes it anyway.
-A word whose ``(e - stamp) mod 64`` is 24 or more becomes ``stamp = e``, ``avg = cur = 0``. Its ``R``
-was already zero, so the sweep changes no arrival's rate. Keep ``RATE_LOG2`` at 5 or more: a pass then
-takes less than five intervals, so no stamp falls 32 intervals behind, and a fold never takes bytes of
-its own interval for bytes of an interval before the stamp.
+to two slots, and a flow whose word a fold has read and not yet written is skipped at its visit,
+because the fold writes it anyway. A word whose ``(e - stamp) mod 64`` is 24 or more becomes
+``stamp = e``, ``avg = cur = 0``. Its ``R`` was already zero, so the sweep changes no arrival's
+rate. Keep ``RATE_LOG2`` from 5 to 26: above 26 the epoch's bits run past bit 31 of ``ts_count``.
+From 5 on, a pass takes less than five intervals, so no stamp falls 32 intervals behind, and a fold
+never takes bytes of its own interval for bytes of an interval before the stamp.
 
 Delay
 ~~~~~
@@ -314,7 +326,8 @@ An update computes, with ``e`` and ``de`` signed::
    prev  = dc
 
 While the C queue drains with only L arrivals, ``p`` holds its value. Malformed arrivals never
-update. An update happens whatever the arrival's later outcome.
+update. An update happens whatever the arrival's later outcome: an arrival dropped at the queue
+limit still performs its update.
 
 Probabilities and draw
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +364,8 @@ Counters
 --------
 
 Every counter is 32 bits, wraps, and is cleared by ``core_rst_n``. A write sets it to the written
-value, and wins over an event in the same cycle.
+value, and wins over an event in the same cycle. An event during the write's transfer may be
+counted before the write or after it.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +424,8 @@ values.
    * - 0x0014
      - ``FLOW_GROUP``
      - RW
-     - [7:0] flow, [11:8] group (0); a write moves the flow to the group
+     - [7:0] flow, [11:8] group (0); a write moves the flow to the group, and a read returns the
+       last value written
    * - 0x0018
      - ``FORMAT_DROPS``
      - RW
@@ -500,28 +515,32 @@ Address bits 14:12 select a macro and bits 11:2 the word.
 
 A word index past the end of its macro (512 or more for QS and DESC, 256 or more for FS0 and FS1)
 gives ERROR. The queue-state words of an empty queue (the
-block keeps emptiness apart from QS) hold stale values. Unused bits are written as zero.
+block keeps emptiness apart from QS) hold stale values. Unused bits are written as zero, except
+bits 15:10 of a DESC LO word, which keep what a window write gave them until the block writes that
+word's next pointer.
 
-Each window access, and each ``FLOW_GROUP`` write, borrows one enqueue slot: ``enq_ready`` is low in
-that slot, and the access passes down the enqueue pipeline in its place. An FS1 window read returns the
-word as an arrival accepted in that slot would use it, with every update of an earlier slot. A QS
-or FS0 window read returns the stored word after every write that reached the macro by the read's
-second cycle, so on a queue or flow with operations in flight it can miss the last few slots'
-updates, and the order is free: read them when the queue or flow is quiet. A ``FLOW_GROUP`` write or an FS1 window write is ordered with the
-arrivals by slot: arrivals accepted earlier keep the old word for their own decision and never
-write the old group back, and arrivals accepted later see the new word. A window write to QS, DESC
-or FS0 while traffic uses that word leaves the word's final value free: stop the flow first.
-Window accesses wait while the core initializes.
+Each window access, and each ``FLOW_GROUP`` write, borrows one enqueue slot (one that ends with
+ERROR borrows none): ``enq_ready`` is low in that slot, and the access passes down the enqueue
+pipeline in its place. An FS1 window read returns the word as an arrival accepted in that slot would
+use it, with every update of an earlier slot. A QS or FS0 window read returns the stored word after
+every write that reached the macro by the read's second cycle, so on a queue or flow with operations
+in flight it can miss the last few slots' updates, and the order is free: read them when the queue
+or flow is quiet. A ``FLOW_GROUP`` write or an FS1 window write is ordered with the arrivals by
+slot: arrivals accepted earlier keep the old word for their own decision and never write the old
+group back, and arrivals accepted later see the new word. A window write to QS, DESC or FS0 while
+traffic uses that word leaves the word's final value free: stop the flow first. On a quiet queue the
+written QS and DESC words take effect: later arrivals and dequeues use them as written. Window
+accesses wait while the core initializes.
 
 AHB transfer timing
 ~~~~~~~~~~~~~~~~~~~
 
 An IDLE or BUSY transfer gets a zero-wait OKAY. Every other transfer is wait-stated while the
-request crosses to ``core_clk`` and back, so expect 6 to 12 ``hclk`` cycles per transfer, more for a
-window access. A write takes ``ahb_wdata`` in its data phase, which begins in the cycle after the
-address phase, so hold it until ``ahb_readyout`` is high, as AHB requires. An ERROR response
-takes two cycles: ``ahb_resp`` high with ``ahb_readyout`` low, then both high. ``ahb_readyout`` is
-high during and after ``hresetn``.
+request crosses to ``core_clk`` and back, so expect a data phase of 6 to 12 ``hclk`` cycles per
+transfer, more for a window access. A write takes ``ahb_wdata`` in its data phase, which begins in
+the cycle after the address phase, so hold it until ``ahb_readyout`` is high, as AHB requires. An
+ERROR response takes two cycles: ``ahb_resp`` high with ``ahb_readyout`` low, then both high.
+``ahb_readyout`` is high during and after ``hresetn``.
 
 Resets
 ------
@@ -534,9 +553,11 @@ Resets
   the release has passed the AHB side's synchronizer, two to three ``hclk`` cycles after
   ``core_rst_n`` rises. Hold ``core_rst_n`` low for at least two ``hclk`` cycles, so that the AHB
   side sees every core reset. After the release the core initializes every FS0 and FS1 word (FS0 to
-  ``stamp`` = current epoch and zero, FS1 to zero), which takes 256 slots plus a few cycles. Both
-  request ports stay not ready until it ends, and ``STATUS[0]`` is high meanwhile. The first arrival
-  and request are accepted in the first slot after it.
+  ``stamp`` = current epoch and zero, FS1 to zero). Both request ports stay not ready until it
+  ends, and ``STATUS[0]`` is high meanwhile: ``deq_req_ready`` is first high in cycle ``r + 515``,
+  where ``r`` is the first ``core_clk`` edge at which ``core_rst_n`` is high. The first request is
+  accepted in the first slot after it, and so is the first arrival, unless a window access that
+  waited takes that slot.
 
 ``hresetn`` alone
   The core keeps running and every register keeps its value. The AHB side returns to idle with
@@ -544,7 +565,10 @@ Resets
   transfer in progress is discarded. After the release, the AHB side first completes one no-op
   handshake with the core, which consumes the acknowledge of a transfer that the core was still
   finishing, and only then passes on a transfer. A transfer in the first cycle after the release is
-  accepted and wait-stated until then, and completes normally.
+  accepted and wait-stated until then, and completes normally: a register access other than a
+  ``FLOW_GROUP`` write has a data phase of at most 23 ``hclk`` cycles. A window access or
+  ``FLOW_GROUP`` write that the core was still finishing makes it longer by less than that access's
+  own data phase, and one that waits for initialization holds it until initialization ends.
 
 Both resets together act as each alone.
 
@@ -580,7 +604,7 @@ Where requests meet
        the write is performed may use either
    * - Parameter write and traffic
      - arrivals and requests accepted after the write completes use the new value; one in flight may
-       use either
+       use either value of each field, and the new value takes effect in acceptance order
    * - Arrival when every descriptor is in use
      - dropped at step 4 (see `Descriptors in use`_)
    * - Each reset and traffic
