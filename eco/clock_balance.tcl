@@ -1,8 +1,8 @@
 # Clock touch-up (sourced by flow/post_cts.tcl after the tree, and by
 # eco_round.tcl on a routed database)
 #
-# Three fixes to the built tree, each found from the parasitics that the
-# caller has estimated or read:
+# Three fixes to the built tree, and a fourth before routing, each found
+# from the parasitics that the caller has estimated or read:
 #
 # - Port registers whose clock branch comes early. Sign-off holds every
 #   register on a port path within ECO_PORT_SKEW_NS of the mean clock
@@ -12,6 +12,8 @@
 #   gate whose port registers come on average more than 0.6 of the limit
 #   early gets one delay cell on its output, the one from a short list that
 #   brings the group's mean arrival nearest the overall mean.
+# - Port registers whose clock branch comes late, before routing only
+#   (::cb_move_late): the gate's clock pin moves up the tree (below).
 # - Register clock pins whose slew at ss is over ECO_CLOCK_SLEW_NS. On run
 #   n4's routed tree 155 ps at tt read 0.253 ns at ss, so 0.235 ns at ss
 #   stands for about 143 ps at tt, under the 150 ps limit. Such a leaf is
@@ -286,6 +288,72 @@ dict for {gate_name pins} $groups {
   puts "clock_balance: $line"
 }
 puts "clock_balance: $delayed early branches delayed"
+
+# Bring the late branches forward (before routing, where the caller sets
+# ::cb_move_late)
+# The tree builder balances each gate's clock pin with its branch, and the
+# branch sizing after the tree (flow/clock_resize.tcl) leaves some gated
+# port registers late: on the placement of run n10, the dequeue stage's
+# request and response registers came 0.42 to 0.45 ns after the mean at ss
+# on the estimate. A gate whose port registers come on average more than
+# 0.6 of the limit late moves its clock pin up the tree, by up to three
+# clock buffers, to the net whose arrival brings the group's mean nearest
+# the overall mean, if that is nearer by 0.1 ns. Only clock buffers are
+# passed, so the edge keeps its sense; the nets above keep their other
+# loads.
+set advanced 0
+if {[info exists ::cb_move_late]} {
+  dict for {gate_name pins} $groups {
+    sta::worst_slack_cmd max
+    set offset [cb_group_offset $pins $mean_arrival]
+    if {$offset < $trigger} {
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    set clock_iterm [$gate findITerm CLK]
+    set before [cb_late_arrival [cb_timing_pin $clock_iterm]]
+    set target [expr {$before - $offset}]
+    set net [$clock_iterm getNet]
+    set best ""
+    set best_error [expr {abs($before - $target) - 0.1}]
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [cb_driver $net]
+      if {$driver eq "NULL" || ![regexp {__clkbuf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set arrival [cb_late_arrival [cb_timing_pin $input]]
+      if {abs($arrival - $target) < $best_error} {
+        set best [list [$input getNet] $arrival [expr {$level + 1}]]
+        set best_error [expr {abs($arrival - $target)}]
+      }
+      set net [$input getNet]
+    }
+    if {$best eq ""} {
+      puts [format "clock_balance: %s: %d port registers %+.3f ns of the mean, no net above brings them nearer" \
+        $gate_name [llength $pins] $offset]
+      continue
+    }
+    set old_net [$clock_iterm getNet]
+    $old_net setDoNotTouch 0
+    [lindex $best 0] setDoNotTouch 0
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 0]
+    cb_after_change
+    incr advanced
+    dict set clock_changed [$old_net getName] 1
+    dict set clock_changed [[lindex $best 0] getName] 1
+    sta::worst_slack_cmd max
+    set line [format "%s: %d port registers from %+.3f to %+.3f ns of the mean, clock pin moved up %d buffers to %s" \
+      $gate_name [llength $pins] $offset [cb_group_offset $pins $mean_arrival] [lindex $best 2] [[lindex $best 0] getName]]
+    lappend balance_log $line
+    puts "clock_balance: $line"
+  }
+}
+puts "clock_balance: $advanced late branches advanced"
 
 # Split slow leaves
 # A leaf whose register clock pins are over ECO_CLOCK_SLEW_NS at ss is

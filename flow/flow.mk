@@ -52,7 +52,8 @@ FLOW_PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_ROOT)/flow/first_place.tcl
                     $(FLOW_ROOT)/flow/post_place_repair.tcl $(FLOW_ROOT)/flow/buffer_trees.tcl
 FLOW_CTS_INPUTS = $(FLOW_KEYS)/place.key $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/scripts/clock_report.tcl \
                   $(FLOW_ROOT)/flow/pre_cts_clock.tcl $(FLOW_ROOT)/flow/post_cts_clock.tcl $(FLOW_ROOT)/flow/clock_resize.tcl \
-                  $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/flow/port_buffers.tcl $(FLOW_ROOT)/flow/repair_modes.tcl
+                  $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/flow/port_buffers.tcl $(FLOW_ROOT)/flow/repair_modes.tcl \
+                  $(FLOW_ROOT)/flow/clock_heads.tcl
 FLOW_GRT_INPUTS = $(FLOW_KEYS)/cts.key $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/repair_modes.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_KEYS)/grt.key $(FLOW_ROOT)/flow/pre_detail_route.tcl
 

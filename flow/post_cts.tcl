@@ -11,6 +11,9 @@ estimate_parasitics -placement
 # Size the buffers below the clock gates to their loads
 source [file join $::env(HEATHER_ROOT) flow clock_resize.tcl]
 
+# Take delay out above the free registers' tree where it comes late
+source [file join $::env(HEATHER_ROOT) flow clock_heads.tcl]
+
 # Balance the SRAM read clocks and buffer far clock pins
 source [file join $::env(HEATHER_ROOT) flow post_cts_clock.tcl]
 
@@ -35,6 +38,7 @@ set ::env(ECO_CLOCK_SLEW_NS) 0.17
 set ::env(ECO_PORT_PATTERNS) {enq_* drop_* deq_* ts_count*}
 set ::cb_after_insert {estimate_parasitics -placement}
 set ::cb_no_keep 1
+set ::cb_move_late 1
 set block [ord::get_db_block]
 set kept_before {}
 foreach net [$block getNets] {
@@ -60,7 +64,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-unset ::cb_after_insert ::cb_no_keep
+unset ::cb_after_insert ::cb_no_keep ::cb_move_late
 
 # Raise the branch buffers that the touch-up's split copies overload
 set ::cr_shrink 0
