@@ -644,6 +644,18 @@ pins over 150 ps (runs/pre_route_fixes.rst). The same script serves the closure 
 there, in runs ``n5b`` and ``n5c``, it and the round's repairs made hold, setup or slew worse
 than ``n4``'s (runs/closure_eco.rst).
 
+Two steps bring the late port registers to the mean. The tree builder gives the registers behind
+no clock gate a tree of their own and balances it against the gated branches with a chain of
+single-load clock buffers above its head; after the branch sizing those free registers came 0.33 ns
+after the gated ones on the estimate at ss (4.845 against 4.510 ns). flow/clock_heads.tcl, right
+after the sizing, moves the head's input up that chain to the stage that brings the two means
+nearest, and takes the stages below out (one stage in run ``n13``: 4.635 against 4.480 ns). Then,
+before routing only, the touch-up moves the clock pin of each gate whose port registers come more
+than 0.3 ns after the mean up the tree by whole clock buffers (three gates in ``n13``, the dequeue
+stage's request and response registers among them). On the estimate the port registers went from
+-0.273 to +0.440 ns of the mean to -0.253 to +0.260 ns, and hold repair took 713 buffers against 909
+(review item RR-14, runs/clock_heads.rst).
+
 Floorplan
 ---------
 
