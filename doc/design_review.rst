@@ -477,3 +477,17 @@ These were found by reading the routed databases and the router's reports, not b
        buffers 30,213 um2 against 49,967, that window 71.6% full after the tree against 76.2%,
        the same skew, touch-up counts and hold buffers (909 against 905); global-route overflow
        2,128 tracks against 2,114, so the route's cause stays open (runs/clock_branches.rst).
+   * - RR-14
+     - After the branch sizing the free registers (no clock gate above them) came 0.33 ns after the
+       gated ones on the estimate at ss, since the tree builder had balanced their tree with
+       delay buffers against the unsized branches, and the touch-up delayed early port branches
+       only. The late port registers were free ones (DESC0LO's read capture, 0.694 ns after the
+       mean at sign-off on ``n10``) and two gated groups of the dequeue stage.
+     - medium
+     - Changed in the flow (commit db20050): flow/clock_heads.tcl moves the free tree's head up its
+       delay chain to the stage that brings the two means nearest, and the touch-up moves the
+       clock pin of a gate whose port registers come more than 0.3 ns late up the tree, before
+       routing only. On the estimate of run ``n13`` the port registers came within -0.253 to
+       +0.260 ns of the mean against -0.273 to +0.440 ns, hold repair took 713 buffers against
+       909, and the global route's setup (-0.224 ns over 25 endpoints) and overflow (2,114) were
+       those of the base. Open until a routed sign-off reads the port skew (runs/clock_heads.rst).

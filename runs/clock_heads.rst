@@ -105,6 +105,13 @@ ran at 8 threads. ``n12`` has the head step only, ``n13`` both steps.
 
 With the head step alone the free registers came earlier, but the late end of the port
 registers stayed where it was: the gated request and response registers were as late as the
-free ones had been. ``n13`` took both ends in. Its detailed route was started from its global
-route; ``n12``'s detailed route was stopped after 25 minutes, when ``n13`` was chosen, and is
-not recorded.
+free ones had been. ``n13`` took both ends in. ``n12``'s detailed route was stopped after 25 minutes, when ``n13``
+was chosen, and is not recorded.
+
+``n13``'s detailed route (``make flow-final`` at the pinned 14 threads) began by running its
+global route again, since it was started while the global route's own make was still closing
+its stage; the second global route gave the same figures. The router's violation counts after
+its iterations were 71,602, 39,971, 37,511, 13,315, 6,264, 4,360, 3,884 and 3,612 (``n10``:
+2,581 after eleven); from the sixth iteration on the router ran on about one thread for long
+stretches. The route had not ended when this record was written, so ``n13`` has no routed or
+sign-off figure here.

@@ -564,6 +564,22 @@ Runs
      - not routed
      - not routed
      - not measured
+   * - n12, n10's flow with the free registers' tree head moved up its delay chain (scratch checkout: commit 811e03c with flow/clock_heads.tcl of commit db20050 only)
+     - global route; detailed route stopped after 25 minutes
+     - -0.181 at 12.2 at global route (9 endpoints)
+     - -0.7 at 12.2 at global route
+     - +0.039 at global route; 707 hold buffers after the tree
+     - 2,118 after the tree
+     - not routed
+     - not measured
+   * - n13, n12 with the late port branches advanced (commit db20050)
+     - global route; detailed route not ended when recorded (see runs/clock_heads.rst)
+     - -0.224 at 12.2 at global route (25 endpoints)
+     - -1.5 at 12.2 at global route
+     - +0.028 at global route; 713 hold buffers after the tree
+     - 2,114 after the tree
+     - not read
+     - not measured
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -585,7 +601,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst (n10b in runs/stepping_b.rst), and the stepping-B rounds in runs/stepping_b.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst (n10b in runs/stepping_b.rst), runs n12 and n13 in runs/clock_heads.rst, and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------

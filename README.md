@@ -23,8 +23,9 @@ nets as balanced trees after placement (review items RR-2, RR-3 and RR-6).
 
 After the clock tree the flow sizes each buffer below a clock gate to its loads (the tree builder
 had put clkbuf_16 everywhere, 8% of the cell area; review item RR-13, runs/clock_branches.rst),
-touches up the tree on the placement's parasitics (delay cells on the clock gates of early port
-registers; slow leaves split in two by a copy of their buffer; later clocks at SRAM ports whose
+takes delay out above the free registers' tree, which the sizing had left 0.33 ns after the gated
+registers (review item RR-14, runs/clock_heads.rst), touches up the tree on the placement's parasitics (delay cells on the clock gates of early port
+registers; the clock pins of late ones' gates moved up the tree; slow leaves split in two by a copy of their buffer; later clocks at SRAM ports whose
 inputs miss setup), moves the port buffers to their pins, repairs slew with a 20% margin, and
 repairs setup with the scan controls held at their functional value and hold with them free
 (runs/pre_route_fixes.rst). The closure ECO stage after detailed routing stays off by default:
@@ -38,7 +39,14 @@ folder (synthesis, floorplan and placement have the same inputs as in `n4`, `n6`
 those stages were kept), then `make signoff SIGNOFF_ARGS=--record`, which ran the floorplan check,
 the scan-shift and reset simulations, their bad-input cases and `signoff run
 signoff/heather_aqm.toml --record` (which renewed the base's rows of runs/signoff.csv), and then
-the stepping-B round and the views. The commits after ae1548e change records and documents only.
+the stepping-B round and the views. Of the commits after ae1548e, db20050 adds the two clock-tree
+steps of review item RR-14 to the flow, and the others change records and documents only. Run
+`n13` builds db20050 on the same placement (rebuilt from an empty build folder on a new machine,
+whose global route matched `n10`'s): on the placement's estimate its port registers lie within
+-0.253 to +0.260 ns of the mean (`n10`: -0.273 to +0.440 ns), and at global route it reads
+setup -0.224 ns over 25 endpoints, hold +0.028 ns and 2,114 tracks of overflow. Its detailed
+route had not ended when this was written, so the routed and sign-off figures below are still
+`n10`'s, from the flow before those steps (runs/clock_heads.rst).
 The base's sign-off ended in SIGNOFF OPEN: 22 classes passed (equivalence, RTL, gate-level
 simulation, crossings, grid, IR drop, power, goals and others), and every class that failed
 (routing, antennas, DRC, LVS, electrical, setup slack and clocks) is listed in signoff/pending.
@@ -128,7 +136,8 @@ is bounded, and slew is not repaired after detailed routing: the closure rounds 
 or put antenna diodes on the routed nets left the router at five times `n4`'s violations
 (runs/closure_eco.rst), and the closure round on `n7b`'s route, whose route converged, routed its
 new nets round the macro rows or over the SRAMs (runs/eco_route.rst). The clock touch-up delays
-early port registers only, so a late one stays late, and 14 upper clock nets (0.43 to 0.69 ns at
+early port registers and, since commit db20050, brings late ones forward before routing, which no
+routed sign-off has read yet (run `n13`); 14 upper clock nets (0.43 to 0.69 ns at
 ss on the placement's estimate) are not split: the tree builder's `-distance_between_buffers 300`
 left them as they were and added a level (a tree stage in a scratch build), and splitting them by a
 copy of their driver without balancing the tree again moved most register clock pins and broke
