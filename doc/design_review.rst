@@ -490,4 +490,7 @@ These were found by reading the routed databases and the router's reports, not b
        routing only. On the estimate of run ``n13`` the port registers came within -0.253 to
        +0.260 ns of the mean against -0.273 to +0.440 ns, hold repair took 713 buffers against
        909, and the global route's setup (-0.224 ns over 25 endpoints) and overflow (2,114) were
-       those of the base. Open until a routed sign-off reads the port skew (runs/clock_heads.rst).
+       those of the base. Routed and signed off (run ``n13``): port-register skew 0.373 ns at ss
+       against 0.5 ns (``n10``: 0.694 ns), and the clocks class passes. Setup at ss fell to -0.968
+       ns (``n10``: -0.326 ns), on the free list's search into a free register, through one net of
+       201 fF (runs/clock_heads.rst).

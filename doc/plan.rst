@@ -653,8 +653,10 @@ nearest, and takes the stages below out (one stage in run ``n13``: 4.635 against
 before routing only, the touch-up moves the clock pin of each gate whose port registers come more
 than 0.3 ns after the mean up the tree by whole clock buffers (three gates in ``n13``, the dequeue
 stage's request and response registers among them). On the estimate the port registers went from
--0.273 to +0.440 ns of the mean to -0.253 to +0.260 ns, and hold repair took 713 buffers against 909
-(review item RR-14, runs/clock_heads.rst).
+-0.273 to +0.440 ns of the mean to -0.253 to +0.260 ns, and hold repair took 713 buffers against 909;
+routed, ``n13`` read a port-register skew of 0.373 ns at ss against ``n10``'s 0.694 ns, but setup at
+ss fell to -0.968 ns on the free list's search into a free register (review item RR-14,
+runs/clock_heads.rst).
 
 Floorplan
 ---------

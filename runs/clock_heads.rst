@@ -111,7 +111,59 @@ was chosen, and is not recorded.
 ``n13``'s detailed route (``make flow-final`` at the pinned 14 threads) began by running its
 global route again, since it was started while the global route's own make was still closing
 its stage; the second global route gave the same figures. The router's violation counts after
-its iterations were 71,602, 39,971, 37,511, 13,315, 6,264, 4,360, 3,884 and 3,612 (``n10``:
-2,581 after eleven); from the sixth iteration on the router ran on about one thread for long
-stretches. The route had not ended when this record was written, so ``n13`` has no routed or
-sign-off figure here.
+its eleven iterations were 71,602, 39,971, 37,511, 13,315, 6,264, 4,360, 3,884, 3,612, 3,311,
+3,102 and 2,665 (``n10``: 2,581 after eleven). It took 2 h 52 min: CI ran beside it for half an
+hour, and from the sixth iteration on the router worked on about one thread for long stretches.
+
+Sign-off of ``n13``
+-------------------
+
+``signoff run signoff/heather_aqm.toml --record`` on ``n13``'s final database (commit db20050,
+the build folder of the scratch checkout, linked as build/), which renewed the base's rows of
+runs/signoff.csv. The floorplan check, the scan-shift and reset simulations and the stepping-B
+round were not run on ``n13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``n10`` (commit ae1548e)
+     - ``n13`` (commit db20050)
+   * - verdict
+     - OPEN, 22 passed
+     - FAIL, 22 passed: the clocks class failed only because signoff/pending still held its row
+       ("nothing fails under the pending row"); the row is gone since
+   * - port-register skew, core_clk, ss
+     - 0.694 ns, 13 over
+     - 0.373 ns, none over (limit 0.5 ns)
+   * - clock-pin slew at tt
+     - 126.9 ps
+     - 130.1 ps
+   * - setup at 12.6 ns, ss
+     - -0.326 ns, 58 endpoints, 7.0 ns in all
+     - -0.968 ns, 26 endpoints, 4.1 ns in all
+   * - hold
+     - +0.063 ns
+     - +0.071 ns
+   * - router check; DRC
+     - 2,477; 297
+     - 2,584; 362
+   * - LVS shorts; wires on the macros' inner met1
+     - 40; 162
+     - 22; 141
+   * - antenna nets
+     - 878
+     - 841
+   * - slew pins at ss (tt, ff); capacitance pins at ss
+     - 191 (7, 4); 5
+     - 198 (7, 4); 7
+   * - cell area; power; IR drop
+     - 741,867 um2; 153.7 mW; 0.469%
+     - 740,181 um2; 153.6 mW; 0.469% (power and IR are estimates on the SRAMs' typical-only data)
+
+The worst setup path runs from ``u_descriptor_store.g_free[29].bits_q[10]`` (gated) to
+``u_descriptor_store.find_bits[6]``, a free register, through the free list's search. Of its
+11.6 ns of data path, 1.94 ns are one mux2i_4 (``_44552_``) driving 201 fF at 2.31 ns of slew,
+which is also the worst capacitance pin of the electrical class; the capture clock comes 4.23 ns
+after the edge. At global route the same search was the worst path (``find_bits[22]``,
+-0.224 ns at 12.2 ns on the estimate). The routed net was not traced further.

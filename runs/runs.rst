@@ -573,13 +573,13 @@ Runs
      - not routed
      - not measured
    * - n13, n12 with the late port branches advanced (commit db20050)
-     - global route; detailed route not ended when recorded (see runs/clock_heads.rst)
-     - -0.224 at 12.2 at global route (25 endpoints)
-     - -1.5 at 12.2 at global route
-     - +0.028 at global route; 713 hold buffers after the tree
+     - signed off (FAIL: the clocks class failed only on its stale pending row)
+     - -0.224 at 12.2 at global route (25 endpoints); -0.968 at 12.6, ss, extracted (26 endpoints)
+     - -1.5 at 12.2 at global route; -4.1 at 12.6
+     - +0.028 at global route; 713 hold buffers after the tree; +0.071 routed
      - 2,114 after the tree
-     - not read
-     - not measured
+     - router 2,665; router check 2,584, DRC 362
+     - 740,181 (sign-off's cell area)
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
