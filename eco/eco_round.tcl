@@ -181,10 +181,6 @@ set clock_changed {}
 if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
   source [file join $round_dir clock_balance.tcl]
 }
-set design_args [expr {[info exists ::env(ECO_DESIGN_ARGS)] ? $::env(ECO_DESIGN_ARGS) : ""}]
-if {$design_args ne ""} {
-  repair_design {*}$design_args -verbose
-}
 # Setup is repaired with the scan controls at their functional value, as
 # sign-off's functional mode holds them: left free, the shift paths into the
 # scan enables (-0.802 ns at 12.207 ns on run n4's database) came first,
@@ -194,7 +190,26 @@ set scan_controls [get_ports -quiet {scan_en scan_mode}]
 if {[llength $scan_controls] != 2} {
   error "eco_round: scan_en and scan_mode not found"
 }
+# Slew and capacitance: on every net (ECO_DESIGN_ARGS), or where the caller
+# sets ECO_CRITICAL_NS, a buffer on each setup-critical net over a limit
+# (eco/critical_nets.tcl), found with the scan controls held
+set design_args [expr {[info exists ::env(ECO_DESIGN_ARGS)] ? $::env(ECO_DESIGN_ARGS) : ""}]
+set critical_log {}
+set critical_loads {}
+if {[info exists ::env(ECO_CRITICAL_NS)] && $::env(ECO_CRITICAL_NS) ne ""} {
+  set_case_analysis 0 $scan_controls
+  source [file join $round_dir critical_nets.tcl]
+  unset_case_analysis $scan_controls
+} elseif {$design_args ne ""} {
+  repair_design {*}$design_args -verbose
+}
 set_case_analysis 0 $scan_controls
+# Capture clocks of registers that miss setup, where the caller asks
+# (eco/capture_clocks.tcl)
+set capture_log {}
+if {[info exists ::env(ECO_CAPTURE_CLOCKS)] && $::env(ECO_CAPTURE_CLOCKS)} {
+  source [file join $round_dir capture_clocks.tcl]
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   {*}$::env(ECO_SETUP_ARGS) -verbose
 unset_case_analysis $scan_controls
@@ -231,6 +246,13 @@ set changes [find_moves $block $placed_before $changes]
 
 # Write the list of changes and stop above the limit
 write_changes $changes $counted $round $round_dir $limit_pct
+foreach {file lines} [list critical.txt $critical_log capture.txt $capture_log] {
+  if {[llength $lines] > 0} {
+    set handle [open [file join $round_dir $file] w]
+    puts $handle [join $lines \n]
+    close $handle
+  }
+}
 
 # Take the wires off every net whose pins changed or moved
 set reroute {}
@@ -361,5 +383,9 @@ dict for {name before} $placed_before {
 }
 close $handle
 write_db $round_dir/pre_route.odb
+# The lumped loads of the critical nets' new nets end with the round
+foreach net $critical_loads {
+  set_load 0 $net
+}
 write_sdc -no_timestamp $round_dir/eco.sdc
 puts "eco_round: wrote $round_dir/pre_route.odb"

@@ -130,13 +130,13 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 	$(FLOW_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Closure ECO on the routed database
-# One scripted round of eco/eco_round.tcl can follow the route. It reads the
-# parasitics extracted from the routed database at ss and ff, repairs slew
-# and capacitance, then setup with buffering (the scan controls held) and
-# hold against the flow constraints at the sign-off period, legalizes only
-# what it changed, and writes its database with the changed nets and their
+# One scripted round of eco/eco_round.tcl follows the route. It reads the
+# parasitics extracted from the routed database at ss and ff, makes the
+# repairs that CLOSURE_1_ARGS names against the flow constraints at the
+# sign-off period (the scan controls held for setup), legalizes only what it
+# changed, and writes its database with the changed nets and their
 # neighbours' unrouted; eco/eco_route.tcl then routes them in sessions of
-# its own (eco/route_attempts.sh). The round runs copies of its scripts in
+# its own (eco/route_attempts.sh) at the flow's NUM_CORES. The round runs copies of its scripts in
 # its own folder: the session reads its script as it goes, and a run whose
 # script was edited under it stopped with STA-0341.
 # The round changes as little as it can (runs/closure_eco.rst): with
@@ -146,31 +146,41 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # (1,676, run n5a) 10,744 after seven; both were stopped. Whether those
 # routes had run again after DRT-1231 in the same session is not known, since
 # their logs were not kept.
-# The round is off by default (CLOSURE_ROUNDS empty; CLOSURE_ROUNDS=1 on
-# make's command line turns it on): no closure run has been better than the
-# base as a whole. On run n7b's route its route attempts converged, but its
-# changed nets went round the macro rows (run n8c, setup -5.07 ns) or, with
-# unlimited capacity, over the SRAMs (run n9c, 3,781 wires on their inner
-# met1 and setup -0.811 ns through a clkbuf_1 that the slew repair put after
-# a port), against n7b's -0.213 ns (runs/eco_route.rst).
-CLOSURE_ROUNDS ?=
+# The round runs by default since run n14 (CLOSURE_ROUNDS = 1;
+# CLOSURE_ROUNDS= on make's command line leaves it out). Run n13's route
+# lost 0.64 ns of setup against its global-route estimate in one net that
+# the setup repair at global route had stripped of its repeater and the
+# router sent round a crowded channel, and in the free list's captures,
+# which the tree's head step had brought earlier (runs/closure_critical.rst).
+# The round mends both and changes little else:
+# - a buffer after the driver of each net over a slew or capacitance limit
+#   whose driver has under 0.5 ns of setup slack (eco/critical_nets.tcl);
+# - a delay cell before the clock pins of registers that miss setup, where
+#   the paths out of them keep 0.3 ns, their inputs 0.05 ns of hold at the
+#   round's estimate, and port registers the skew window less 0.1 ns
+#   (eco/capture_clocks.tcl);
+# - setup repair at the sign-off period with a 0.1 ns margin, resizing,
+#   swapping pins and cloning, with no buffering and no buffer removal, as
+#   the stepping-B rounds (whose routes converged since run n9b), then hold;
+# - the changed nets' global routes with unlimited capacity and the nets
+#   within 3 um of a changed cell routed again, as stepping B.
+# Earlier closure rounds that repaired slew on every net or repaired setup
+# with buffering (runs n5 to n9c) broke the route or the timing
+# (runs/closure_eco.rst, runs/eco_route.rst).
+CLOSURE_ROUNDS ?= 1
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_PERIOD ?= 12.6
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
-# The clock touch-up runs after the tree (flow/post_cts.tcl) since run n7b,
-# and the round leaves the clock alone. It repairs slew and capacitance at a
-# 5% margin on the extracted parasitics (run n7b: 191 pins over the slew
-# limit at ss, 8 over capacitance), then setup at the sign-off period with
-# 0.1 ns of margin for the changed nets, whose global routes stand in for
-# their wires until the next extraction, then hold.
-CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS="-slew_margin 5 -cap_margin 5" ECO_SETUP_ARGS= \
-                  ECO_NEIGHBOUR_UM=1 ECO_TOUCH_LIMIT_PCT=100 ECO_CLOCK_BALANCE=0 SETUP_SLACK_MARGIN=0.1 \
-                  ECO_GRT_INFINITE_CAP=0
+CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CRITICAL_NS=0.5 \
+                  ECO_CAPTURE_CLOCKS=1 ECO_CAPTURE_OUT_NS=0.3 ECO_CAPTURE_HOLD_NS=0.05 ECO_PORT_SKEW_NS=0.5 \
+                  ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*" \
+                  ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal" SETUP_SLACK_MARGIN=0.1 \
+                  ECO_NEIGHBOUR_UM=3 ECO_TOUCH_LIMIT_PCT=3 ECO_CLOCK_BALANCE=0 ECO_GRT_INFINITE_CAP=1
 # Scripts that each ECO round copies into its folder (here and eco/eco.mk):
 # a session reads its script as it goes, and one whose script was edited
 # under it stopped with STA-0341
 ECO_ROUND_SCRIPTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/eco_route.tcl $(FLOW_ROOT)/eco/eco_changes.tcl \
-                    $(FLOW_ROOT)/eco/clock_balance.tcl
+                    $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/critical_nets.tcl $(FLOW_ROOT)/eco/capture_clocks.tcl
 CLOSURE_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
                  $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc \
                  $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
