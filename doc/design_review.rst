@@ -490,7 +490,26 @@ These were found by reading the routed databases and the router's reports, not b
        routing only. On the estimate of run ``n13`` the port registers came within -0.253 to
        +0.260 ns of the mean against -0.273 to +0.440 ns, hold repair took 713 buffers against
        909, and the global route's setup (-0.224 ns over 25 endpoints) and overflow (2,114) were
-       those of the base. Routed and signed off (run ``n13``): port-register skew 0.373 ns at ss
-       against 0.5 ns (``n10``: 0.694 ns), and the clocks class passes. Setup at ss fell to -0.968
-       ns (``n10``: -0.326 ns), on the free list's search into a free register, through one net of
-       201 fF (runs/clock_heads.rst).
+       those of the base. Routed and signed off: port-register skew 0.372 ns at ss against 0.5 ns
+       (run ``n14``; ``n10``: 0.694 ns). The free registers' earlier clock costs setup on the free
+       list's search into them, which the closure round of RR-15 takes back where the paths out
+       of them allow (runs/clock_heads.rst, runs/closure_critical.rst).
+   * - RR-15
+     - The flow repaired slew, capacitance and setup only on the global-route estimate. Its setup
+       repair there took the repeater out of a 372 um net of the free list's search
+       (``_19382_``), the router sent the bare net round a crowded channel (890 um, 201 fF), and
+       the mux2i_4 driving it gave 1.94 ns of run ``n13``'s worst path (-0.968 ns at 12.6 ns). The
+       same search's captures are free registers, which the head step of RR-14 had brought about
+       0.2 ns earlier, and about 30 of them missed setup by up to 0.295 ns while the paths out of
+       them kept 0.6 ns or more.
+     - high
+     - Changed in the flow (commit bb6c9ec): the closure round after detailed routing runs by
+       default. It buffers each net over a slew or capacitance limit whose driver has under
+       0.5 ns of setup slack, at its driver (eco/critical_nets.tcl), delays the clock pins of
+       registers that miss setup where the paths out of them, their input hold and the port
+       window allow (eco/capture_clocks.tcl), and repairs setup by sizing and hold, as the
+       stepping-B rounds do. Run ``n14`` (72 instances touched) signed off setup -0.105 ns at ss
+       (``n13``: -0.968 ns; ``n10``: -0.326 ns) with the port-register skew at 0.372 ns; its
+       buffers on FS0's write-data nets were routed over the macro (DRC 1,495 against 362, 856
+       wires on FS0's inner met1), and its clkbuf_1 delay cells gave 304 ps of clock-pin slew at tt
+       at six registers (runs/closure_critical.rst).

@@ -640,7 +640,7 @@ about 143 ps at tt; 70 leaves in ``n7b``, mostly the CSR counters', which left n
 while its read data and its inputs' hold have slack, by no more than either less 0.3 ns (QS0 and
 QS1 port 1 by 0.18 ns in ``n6`` and ``n7b``). Run ``n6`` had put a clkbuf_8 in front of the
 slowest sinks instead, in two passes, and the second pass stacked a buffer on the first's: 323
-pins over 150 ps (runs/pre_route_fixes.rst). The same script serves the closure round after routing, which stays off by default:
+pins over 150 ps (runs/pre_route_fixes.rst). The closure round after routing does not run it:
 there, in runs ``n5b`` and ``n5c``, it and the round's repairs made hold, setup or slew worse
 than ``n4``'s (runs/closure_eco.rst).
 
@@ -654,9 +654,24 @@ before routing only, the touch-up moves the clock pin of each gate whose port re
 than 0.3 ns after the mean up the tree by whole clock buffers (three gates in ``n13``, the dequeue
 stage's request and response registers among them). On the estimate the port registers went from
 -0.273 to +0.440 ns of the mean to -0.253 to +0.260 ns, and hold repair took 713 buffers against 909;
-routed, ``n13`` read a port-register skew of 0.373 ns at ss against ``n10``'s 0.694 ns, but setup at
-ss fell to -0.968 ns on the free list's search into a free register (review item RR-14,
+routed, the port-register skew at ss is 0.372 ns (run ``n14``; ``n10``: 0.694 ns; review item RR-14,
 runs/clock_heads.rst).
+
+After detailed routing the closure round (eco/eco_round.tcl) works on the routed database's own
+extraction at ss and ff with the flow constraints at 12.6 ns. The setup repair at global route
+may take out a repeater whose net the router then sends round a crowded channel, and the head
+step takes the free registers' clock earlier than some paths into them allow; both showed only
+on the routed database (run ``n13``: one mux2i_4 driving 201 fF in its worst path, and the free
+list's search into free registers missing by up to 0.295 ns). The round buffers each net over a
+slew or capacitance limit whose driver has under 0.5 ns of setup slack, at its driver
+(eco/critical_nets.tcl), puts a delay cell before the clock pins of registers on one clock net
+that miss setup where the paths out of them keep 0.3 ns, their inputs 0.05 ns of hold and port
+registers the skew window less 0.1 ns (eco/capture_clocks.tcl), then repairs setup by sizing,
+pin swaps and cloning, and hold, as the stepping-B rounds do; only the changed nets and the nets
+within 3 um of a changed cell are routed again. On ``n13``'s route it touched 72 instances, and
+sign-off read setup -0.105 ns at ss against ``n13``'s -0.968 ns; its buffers on FS0's
+write-data nets were routed over the macro (DRC 1,495 against 362) and its clkbuf_1 delay cells
+broke the clock-pin slew limit at six pins (review item RR-15, runs/closure_critical.rst).
 
 Floorplan
 ---------

@@ -28,34 +28,33 @@ registers (review item RR-14, runs/clock_heads.rst), touches up the tree on the 
 registers; the clock pins of late ones' gates moved up the tree; slow leaves split in two by a copy of their buffer; later clocks at SRAM ports whose
 inputs miss setup), moves the port buffers to their pins, repairs slew with a 20% margin, and
 repairs setup with the scan controls held at their functional value and hold with them free
-(runs/pre_route_fixes.rst). The closure ECO stage after detailed routing stays off by default:
-its runs `n5` to `n5c` on `n4`'s route made hold, setup or slew worse (runs/closure_eco.rst), and
-its runs `n8c` and `n9c` on `n7b`'s route routed but made setup worse, their new nets going round
-the macro rows or, with unlimited capacity, over the SRAMs (runs/eco_route.rst).
+(runs/pre_route_fixes.rst). After detailed routing, a closure round on the extracted
+parasitics puts a buffer beside the driver of each net over a slew or capacitance limit whose
+driver has under 0.5 ns of setup slack, delays the clock pins of registers that miss setup where
+the paths out of them, their input hold and the port window allow, and repairs setup by sizing
+and then hold; only its changed nets and their neighbours are routed again (review item RR-15,
+runs/closure_critical.rst). Closure rounds that repaired slew on every net or buffered for setup
+broke the route or the timing (runs/closure_eco.rst, runs/eco_route.rst).
 
-Routed and sign-off figures of the base come from run `n13`: commit db20050, built on a new
-machine from an empty build folder (synthesis, floorplan and placement by `make flow-grt` at
-commit 811e03c, whose inputs db20050 leaves unchanged, so those stages were kept; that build's
-global route matched run `n10`'s), then `make flow-grt` and `make flow-final` (the route at its
-pinned 14 threads), then `signoff run signoff/heather_aqm.toml --record`, which renewed the base's
-rows of runs/signoff.csv (runs/clock_heads.rst). The floorplan check, the scan-shift and reset
-simulations, the stepping-B round and the views were not run on `n13`: their rows in the table
-are `n10`'s (commit ae1548e, the flow before db20050's two clock-tree steps). The commits after
-db20050 change records and documents only. The base's sign-off ended in SIGNOFF FAIL with 22
-classes passed (equivalence, RTL, gate-level simulation, crossings, grid, IR drop, power, goals and
-others): the clocks class met its port-register skew (0.373 ns against 0.5 ns; `n10` 0.694 ns) and
-failed only because signoff/pending still held its row, which is removed since; every class that
-failed otherwise (routing, antennas, DRC, LVS, electrical and setup slack) is listed in
-signoff/pending. Against `n10` (same placement), `n13` meets the port skew and has 22 LVS shorts
-against 40, but its setup at ss fell from -0.326 to -0.968 ns (26 endpoints against 58; the worst
-path is the free list's search, through one net of 201 fF), and the router check and DRC read
-2,584 and 362 against 2,477 and 297; both columns are in the table. The stepping-B figures come
+Routed and sign-off figures of the base come from run `n14`: the committed flow at commit bb6c9ec
+on run `n13`'s route (commit db20050; bb6c9ec leaves the inputs of every stage up to the route
+unchanged, so `make flow-final` kept them and ran the closure round, its route at the flow's 8
+threads, and the final reports and GDS), then `signoff run signoff/heather_aqm.toml --record`,
+which renewed the base's rows of runs/signoff.csv (runs/closure_critical.rst). `make flow-check`,
+`make scan-sim xsim` and `make checks-test` ran on `n14`'s final database. The base's sign-off
+ended in SIGNOFF FAIL with 22 classes passed (equivalence, RTL, gate-level simulation, crossings,
+grid, IR drop, power, goals and others); the classes that failed (routing, antennas, DRC, LVS,
+electrical, setup slack and clocks) are listed in signoff/pending. Against `n10` (the base listed
+before, same placement) `n14` has setup -0.105 ns at ss against -0.326 ns, and a port-register
+skew of 0.372 ns against 0.694 ns. Against `n13`, on the same route, three classes got worse
+from the closure round: DRC (1,495 against 362) and LVS (856 wires on FS0's inner met1, 30
+shorts against 22), where the round's buffers on FS0's write-data nets were routed over the
+macro, and clock-pin slew (304 ps at tt on six `find_bits` clock pins, against the 150 ps limit),
+from the round's clkbuf_1 capture delay cells; both columns are in the table. The stepping-B figures come
 from run `n10b`, the committed round (8 threads) on `n10`'s route at commit ae1548e, whose
-database and views were built by the `make views` step of that run's `make signoff` (its `make
-eco-b` step had been stopped during the round, and the stepping-B sign-off after it had failed on
-the missing database), its design.json by `make eco-b`, and its sign-off by `signoff run
-signoff/heather_aqm_b.toml --record` (which renewed the stepping-B rows of runs/signoff.csv;
-runs/stepping_b.rst). No stepping-B round has been run on `n13`.
+database and views were built by the `make views` step of that run's `make signoff`, its
+design.json by `make eco-b`, and its sign-off by `signoff run signoff/heather_aqm_b.toml --record`
+(runs/stepping_b.rst). No stepping-B round on `n14` has been signed off.
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (the table's
 right-hand column); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
@@ -64,33 +63,33 @@ or target that is missed stands in signoff/pending with its best figure, its cau
 or rounds that attempted it. Signed off are only the classes that
 sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on that commit.
 
-![Routed layout of run n13](runs/routed.png)
+![Routed layout of run n14](runs/routed.png)
 
-| Target | Specification | Run `n13` (commit db20050) | Run `n10` (commit ae1548e) |
+| Target | Specification | Run `n14` (commit bb6c9ec) | Run `n10` (commit ae1548e) |
 | --- | --- | --- | --- |
 | Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each; `test=workload`) | same |
 | Dequeue latency | at most 7 cycles | 6 (`test=workload`) | 6 |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 (goal) | same (floorplan check, goal) |
-| Utilization | 44% | 41.8% placed (641,730 um2; same placement as `n4` to `n10`); 740,181 um2 of cells on the final database (sign-off's cell area); floorplan check not run | 41.8% placed; 48.26% on the final database (741,867 um2; floorplan check) |
-| Setup, 12.2 ns, ss, after repair at global route (flow estimate) | no violation (stepping B) | -0.224 ns over 25 endpoints, scan controls held | -0.223 ns over 25 |
-| Port-register skew, core_clk, ss | 0.5 ns (0.6 ns hclk) | 0.373 ns, none over (met; the clocks class failed only on its stale pending row, since removed) | 0.694 ns, 13 of 687 over (late: DESC0LO's read capture) |
-| Global-route overflow | none | 2,114 after the tree (the router's overflow table; 2,157 in the same table for `n10`'s flow rebuilt) | 2,128 (final congestion report) |
-| Detailed route | no violation | 2,665 router violations after eleven iterations (bounded), 2,584 by the sign-off router check | 2,581 and 2,477 |
-| Setup, 12.6 ns, ss, routed and extracted | no violation | -0.968 ns (26 endpoints, 4.1 ns in all; worst `u_descriptor_store.g_free[29].bits_q[10]` to `u_descriptor_store.find_bits[6]`, through one mux2i_4 driving 201 fF) | -0.326 ns (58 endpoints, 7.0 ns in all) |
-| Hold, routed | no violation | met (worst +0.071 ns) | +0.063 ns at ff |
-| Slew and capacitance | 0.75 ns; the pins' limits | 198 slew pins at ss (7 at tt, 4 at ff), worst 2.34 ns, no port; 7 capacitance pins at ss | 191 (7, 4), worst 3.12 ns; 5 |
-| Routing, DRC, LVS, antennas | clean | 2,584 router-check violations, 362 DRC, 22 shorts and 141 wires at the macros' inner met1, 841 antenna nets | 2,477, 297, 40 and 162, 878 |
-| Clock-pin slew | 150 ps at tt | 130.1 ps, no pin over (met) | 126.9 ps |
-| Static IR drop | 3% per rail | 0.469% (8.4 mV) at 153.6 mW (estimate, typical-only SRAM power) | 0.469% at 153.7 mW |
-| SRAM pin drivers within 10 um | every address and mask pin | floorplan check not run on `n13` | 7.1 um at the farthest (floorplan check) |
-| Keep-out, pin sides, macro rows, layers | as the plan | macros and placement classes pass; floorplan check not run on `n13` | pass on the final database (floorplan check) |
-| Scan | eight chains | not run on `n13` | 8 chains, 10,968 flip-flops shift (`make scan-sim` on the routed netlist) |
-| Reset | no unknown control output | not run on `n13` | 6 of 6 known (`make xsim` on the routed netlist) |
+| Utilization | 44% | 41.8% placed (641,730 um2; same placement as `n4` to `n10`); 48.21% on the final database (740,968 um2; floorplan check) | 41.8% placed; 48.26% on the final database (741,867 um2; floorplan check) |
+| Setup, 12.2 ns, ss, after repair at global route (flow estimate) | no violation (stepping B) | -0.224 ns over 25 endpoints, scan controls held (`n13`'s global route) | -0.223 ns over 25 |
+| Port-register skew, core_clk, ss | 0.5 ns (0.6 ns hclk) | 0.372 ns, none over (met) | 0.694 ns, 13 of 687 over (late: DESC0LO's read capture) |
+| Global-route overflow | none | 2,114 after the tree (`n13`'s global route; the router's overflow table; 2,157 in the same table for `n10`'s flow rebuilt) | 2,128 (final congestion report) |
+| Detailed route | no violation | `n13`'s route with the closure round's: 2,629 router violations after eleven iterations (bounded), 2,556 by the sign-off router check | 2,581 and 2,477 |
+| Setup, 12.6 ns, ss, routed and extracted | no violation | -0.105 ns (11 endpoints, 0.35 ns in all; all `u_descriptor_store.find_bits` registers, worst from `g_free[31].bits_q[8]` to `find_bits[1]`) | -0.326 ns (58 endpoints, 7.0 ns in all) |
+| Hold, routed | no violation | met (worst +0.015 ns at ff) | +0.063 ns at ff |
+| Slew and capacitance | 0.75 ns; the pins' limits | 160 slew pins at ss (6 at tt, 1 at ff), worst 2.33 ns, no port; 7 capacitance pins at ss, all SRAM read-data pins | 191 (7, 4), worst 3.12 ns; 5 |
+| Routing, DRC, LVS, antennas | clean | 2,556 router-check violations, 1,495 DRC (`n13`: 362), 30 shorts and 989 wires at the macros' inner met1 (856 on FS0; `n13`: 22 and 141), 845 antenna nets | 2,477, 297, 40 and 162, 878 |
+| Clock-pin slew | 150 ps at tt | 304.4 ps, 6 pins over (the closure round's capture delay cells; `n13`: 130.1 ps) | 126.9 ps |
+| Static IR drop | 3% per rail | 0.469% at 153.6 mW (estimate, typical-only SRAM power) | 0.469% at 153.7 mW |
+| SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest (floorplan check) | 7.1 um at the farthest (floorplan check) |
+| Keep-out, pin sides, macro rows, layers | as the plan | pass on the final database (floorplan check) | pass on the final database (floorplan check) |
+| Scan | eight chains | 8 chains, 10,968 flip-flops shift (`make scan-sim` on the routed netlist) | 8 chains, 10,968 flip-flops shift (`make scan-sim` on the routed netlist) |
+| Reset | no unknown control output | 6 of 6 known (`make xsim` on the routed netlist) | 6 of 6 known (`make xsim` on the routed netlist) |
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | coverage passes | 99.6% and 99.5% |
 | Mutants | 85% and 70% | mutants pass | 29 of 30 and 17 of 20 (two others proved equivalent) |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n13` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | no round run on `n13` | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n14` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | no round on `n14` signed off | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -109,7 +108,7 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | `make flow-place` | synthesis, floorplan and placement under build/flow |
 | `make route-budget` | the routing budget of every gap, side channel, strip, outer channel and the centre block on the placed database |
 | `make model` | the Murphi models (outside CI) |
-| `make flow-final` | the flow through clock trees, routing and GDS (`CLOSURE_ROUNDS=1` adds the closure ECO round after routing) |
+| `make flow-final` | the flow through clock trees, routing, the closure round and GDS (`CLOSURE_ROUNDS=` leaves the closure round out) |
 | `make scan-sim`, `make xsim`, `make checks-test` | the scan shift and four-state reset simulations, and their bad-input cases |
 | `make finish-round-test` | the closure rounds' supply check (eco/finish_round.tcl) on its bad input, a database with a cell whose supply pins cannot be connected |
 | `make eco-b` | the stepping-B timing ECO on the routed base database, into flow variant b |
@@ -118,29 +117,31 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 
 ## Open
 
-Listed in `signoff/pending` with run `n13`'s figures: routing (2,584 violations by the sign-off
+Listed in `signoff/pending` with run `n14`'s figures: routing (2,556 violations by the sign-off
 router check; on `n10` 2,477, at QS0's north-east corner and QS1's south-west corner, where each
 strip between a QS macro and an edge row opens into the centre block; half of `n10`'s global
 route's 2,128 tracks of overflow lie in boxes of no capacity, 468 over the SRAMs, most on nets
 between QS1's south edge or the strip under it and the centre block west of QS1
 (runs/clock_branches.rst); the best was `n4`'s 2,040; review items BE-1, RR-1, RR-4, RR-6 and
-RR-13), DRC, LVS and antennas, which follow from it; electrical (198 pins over the slew limit at
-ss, 7 capacitance pins); setup slack (-0.968 ns at ss, 12.6 ns, on the free list's search through
-one net of 201 fF; the best was `n6`'s -0.167 ns); utilization (41.8% placed against 44%); and
-stepping B (runs/stepping_b.rst, runs/eco_route.rst). The clocks class is met since `n13`
-(port-register skew 0.373 ns; review item RR-14, runs/clock_heads.rst). Antenna repair after the
-route is off while the route is bounded, and slew is not repaired after detailed routing: the
-closure rounds that repaired slew or put antenna diodes on the routed nets left the router at five
-times `n4`'s violations (runs/closure_eco.rst), and the closure round on `n7b`'s route, whose
-route converged, routed its new nets round the macro rows or over the SRAMs (runs/eco_route.rst).
-14 upper clock nets (0.43 to 0.69 ns at ss on `n10`'s placement estimate) are not split: the tree
-builder's `-distance_between_buffers 300` left them as they were and added a level (a tree stage in
-a scratch build), and splitting them by a copy of their driver without balancing the tree again
-moved most register clock pins and broke hold on the estimate (a scratch session;
-runs/clock_branches.rst). On `n10` the worst setup paths started at ports and crossed the die
-through wire repeaters (runs/pre_route_fixes.rst); on `n13` the worst is internal, and the routed
-201 fF net on it was not traced. No floorplan check, scan or reset simulation, stepping-B round or
-view has been run on `n13`.
+RR-13), DRC, LVS and antennas, which follow from it, and on `n14` also from the closure round's
+buffers on FS0's write-data nets, routed over FS0 (DRC 1,495 against `n13`'s 362, 856 wires on
+FS0's inner met1); electrical (160 pins over the slew limit at ss, 7 capacitance pins, all SRAM
+read-data pins); setup slack (-0.105 ns at ss, 12.6 ns, on the free list's search into `find_bits`
+registers that the closure round's capture step left, since its estimate read them as met; the
+best was `n6`'s -0.167 ns before `n14`); clocks (clock-pin slew 304 ps at tt on six `find_bits`
+clock pins behind the closure round's clkbuf_1 delay cells; the port-register skew, 0.372 ns, is
+met); utilization (41.8% placed against 44%); and stepping B (runs/stepping_b.rst,
+runs/eco_route.rst). Antenna repair after the route is off while the route is bounded: the
+closure rounds that put antenna diodes or repaired slew on every routed net left the router at
+five times `n4`'s violations (runs/closure_eco.rst). 14 upper clock nets (0.43 to 0.69 ns at ss on
+`n10`'s placement estimate) are not split: the tree builder's `-distance_between_buffers 300` left
+them as they were and added a level (a tree stage in a scratch build), and splitting them by a
+copy of their driver without balancing the tree again moved most register clock pins and broke
+hold on the estimate (a scratch session; runs/clock_branches.rst). On `n10` the worst setup paths
+started at ports and crossed the die through wire repeaters (runs/pre_route_fixes.rst); on `n14`
+all 11 failing endpoints are `find_bits` registers. The closure round's estimate read its setup
+about 0.2 ns better than sign-off did on the same paths, and the causes were not separated
+(runs/closure_critical.rst).
 The stepping-B rounds resize, swap pins and clone, without buffering: on the final databases setup
 repair with buffering stops with RSZ-0074. Their incremental global routes take unlimited
 capacity, so a changed net may be routed over an SRAM (run `n10b`: 458 wires on the macros' inner
