@@ -213,3 +213,18 @@ limit. Three classes got worse, each from one of the round's steps:
   the functional ones, the lumped loads, the unwired clock cells, the SRAMs' run-time views
   against their typical data) was not separated.
 
+
+A trial of two mends (not routed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch checkout ran the same round on the same start with two changes: no buffer on a net
+with an SRAM pin (listed instead), and capture delay cells of drive 2 (clkbuf_2 and
+clkdlybuf4s15_2 to s25_2) with the touch-up's 0.17 ns bound on the clock pins' slew at ss on the
+round's estimate. The round left FS0's seven write-data nets over the slew limit (driver slack
+0.143 to 0.499 ns), buffered the other 13, and moved the same 11 ``find_bits`` registers later,
+with clkbuf_2 on four leaves and clkdlybuf4s15_2 on one: their setup went from -0.190 to -0.033 ns
+at worst, the paths out of them kept 0.54 ns or more, and their input hold at ff 0.091 to 0.110 ns.
+It touched 59 instances, and the slack on global-route parasitics after its incremental route
+read +1.163 ns. Its route was stopped in its second attempt, to leave the cores to the stepping-B
+round on ``n14``; the two changes are not in the committed flow, and whether they bring DRC, LVS
+and the clock-pin slew back to ``n13``'s figures is not known.
