@@ -390,3 +390,35 @@ CSR's counter increment from the group select; the port paths that limited ``n9b
 one by one here. The round's incremental global routes take unlimited capacity, and 458 wires
 touch the macros' inner met1 against the base's 162. This is the seventh round; none was signed
 off.
+
+Round on run n14 (run n14b)
+---------------------------
+
+``n14b`` is the committed stepping-B round (``make eco-b``, 8 threads, commit bb6c9ec, whose
+round scripts differ from ``n10b``'s commit only in the closure round's two steps, which the
+stepping-B round does not run) on run ``n14``'s final database. Its parasitics were those of a
+``signoff run signoff/heather_aqm.toml --only parasitics`` on that database, named by
+``ECO_BASE_SIGNOFF`` so that the round could start before the base's whole sign-off had ended;
+eco/check_parasitics.py matched that run's database to the base's final database by content.
+The round's route had not ended when the session had to land, and it was stopped; ``n14b`` was
+not signed off, and the stepping-B figures stay ``n10b``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``n10b`` (on ``n10``, commit ae1548e)
+     - ``n14b`` (on ``n14``, commit bb6c9ec)
+   * - instances touched
+     - 208 (0.42%): 37 added, 171 resized, 113 moved
+     - 79 (0.16%): 20 added, 59 resized, 34 moved
+   * - slack on the round's estimate (global-route parasitics after the incremental route)
+     - +0.457 ns
+     - +0.738 ns
+   * - route
+     - second attempt (the first stopped with DRT-1231 on one pin), 2,679 after eleven
+       iterations in 61 min
+     - first attempt; 17,341, 6,216, 4,051, 3,123, 2,941, 2,832, 2,798, 2,787 and 2,754 after
+       its first nine iterations, in about 1 h 50 min with the base's sign-off and CI beside it; stopped
+       after 35 minutes at half of its tenth (2 h 27 min in all), from its sixth
+       iteration on mostly on one thread

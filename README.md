@@ -54,7 +54,7 @@ from the round's clkbuf_1 capture delay cells; both columns are in the table. Th
 from run `n10b`, the committed round (8 threads) on `n10`'s route at commit ae1548e, whose
 database and views were built by the `make views` step of that run's `make signoff`, its
 design.json by `make eco-b`, and its sign-off by `signoff run signoff/heather_aqm_b.toml --record`
-(runs/stepping_b.rst). No stepping-B round on `n14` has been signed off.
+(runs/stepping_b.rst). The round on `n14` (run `n14b`, 79 instances touched) was stopped in its route, and no stepping-B round on `n14` has been signed off.
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (the table's
 right-hand column); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
@@ -89,7 +89,7 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Coverage | 90% lines and branches | coverage passes | 99.6% and 99.5% |
 | Mutants | 85% and 70% | mutants pass | 29 of 30 and 17 of 20 (two others proved equivalent) |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n14` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | no round on `n14` signed off | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n14` (run `n14b`) stopped in its route; not signed off | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
