@@ -50,14 +50,14 @@ skew of 0.372 ns against 0.694 ns. Against `n13`, on the same route, three class
 from the closure round: DRC (1,495 against 362) and LVS (856 wires on FS0's inner met1, 30
 shorts against 22), where the round's buffers on FS0's write-data nets were routed over the
 macro, and clock-pin slew (304 ps at tt on six `find_bits` clock pins, against the 150 ps limit),
-from the round's clkbuf_1 capture delay cells; both columns are in the table. The stepping-B figures come
+from the round's clkbuf_1 capture delay cells; the table gives `n14` and `n10`, with `n13`'s figures
+beside `n14`'s where they differ. The commits after bb6c9ec change records and documents only. The stepping-B figures come
 from run `n10b`, the committed round (8 threads) on `n10`'s route at commit ae1548e, whose
 database and views were built by the `make views` step of that run's `make signoff`, its
 design.json by `make eco-b`, and its sign-off by `signoff run signoff/heather_aqm_b.toml --record`
 (runs/stepping_b.rst). The round on `n14` (run `n14b`, 79 instances touched) was stopped in its route, and no stepping-B round on `n14` has been signed off.
 
-Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (the table's
-right-hand column); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
+Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (runs/runs.rst); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
 released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
 or target that is missed stands in signoff/pending with its best figure, its cause and the runs
 or rounds that attempted it. Signed off are only the classes that
