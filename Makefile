@@ -25,7 +25,7 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out build/signoff/early
 
 # Everything CI runs (.ci/run also lets a floorplan item fail that signoff/pending lists)
-ci: test flow-place flow-check flow-check-test route-budget-test finish-round-test early
+ci: test flow-place flow-check flow-check-test route-budget-test finish-round-test macro-crossing-test early
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks on the final database, the stepping-B ECO with its

@@ -2,19 +2,14 @@
 # (sourced by eco_round.tcl where the caller sets ECO_CRITICAL_NS)
 #
 # The flow repairs slew and capacitance on the global-route estimate, and
-# its setup repair there may take out a buffer that a long net needed. On
-# run n13 the setup repair at global route removed the repeater between the
-# free list's mux2i_4 _44552_ and its one load, 372 um away in the channel
-# above the south macro row; the detailed route went round the crowded
-# channel (890 um of wire), and the mux drove 201 fF at 2.31 ns of slew,
-# 1.94 ns of the worst setup path at sign-off (runs/closure_critical.rst).
-# Slew repair over the whole routed database added long-wire repeaters
-# whose new routes detoured or crossed the SRAMs (runs n5, n8c and n9c,
-# runs/closure_eco.rst and runs/eco_route.rst), so this repair takes only
-# the nets that matter to setup: a signal net with a pin over its slew or
-# capacitance limit on the extracted parasitics, whose driver's worst setup
-# slack at the round's period is under ECO_CRITICAL_NS. Clock nets are the
-# tree's, which the round keeps, and are only counted.
+# its setup repair there may take out a buffer that a long net needs; the
+# routed net can then be far longer than that estimate. This repair takes
+# only the nets that matter to setup: a signal net with a pin over its slew
+# or capacitance limit on the extracted parasitics, whose driver's worst
+# setup slack at the round's period is under ECO_CRITICAL_NS. Clock nets
+# are the tree's, which the round keeps, and are only counted. A repair of
+# every net over a limit is not used here: its long-wire repeaters bring new
+# routes across the crowded channels (runs/closure_eco.rst).
 #
 # Inputs: block and clock_nets (eco_round.tcl); the round's parasitics and
 # constraints, with the scan controls held by the caller. Outputs:
@@ -121,20 +116,20 @@ dict for {name entry} $critical {
 }
 
 # Buffer each critical net at its driver
-# repair_design judges a net by its own Steiner estimate: on run n13's
-# database it took _19382_, 372 um from pin to pin, for 70 fF and left it
-# (the scratch session of runs/closure_critical.rst). So each critical net
-# driven by a cell gets a buffer beside its driver that takes over all its
-# loads, and the driver keeps a short stub. The new nets have no extracted
-# wires until the route after the round: the buffer's net is given the old
-# net's extracted wire capacitance at ss as a lumped load, and the stub
-# 2 fF, so that the cell chosen and the repairs after it see the load (a
-# lumped load has no resistance: a net whose slew comes from the wire's
-# resistance is not mended by this, and shows so after the route). The
-# buffer is the cell from a short list that gives the best setup slack at
-# the driver with no load pin over 0.9 of the 0.75 ns slew limit, or the
-# best slack if none is under it. Nets driven by a port are left, and
-# listed.
+# repair_design judges a net by its own Steiner estimate, not by its routed
+# length, so each critical net driven by a cell gets a buffer beside its
+# driver that takes over all its loads, and the driver keeps a short stub.
+# The new nets have no extracted wires until the route after the round: the
+# buffer's net is given the old net's extracted wire capacitance at ss as a
+# lumped load, and the stub 2 fF, so that the cell chosen and the repairs
+# after it see the load (a lumped load has no resistance: a net whose slew
+# comes from the wire's resistance is not mended by this, and shows so after
+# the route). The buffer is the cell from a short list that gives the best
+# setup slack at the driver with no load pin over 0.9 of the 0.75 ns slew
+# limit, or the best slack if none is under it.
+# Nets driven by a port are left, and listed. So are nets with an SRAM pin:
+# a buffer at the driver may lie on the far side of the macro from the pin,
+# and the new net would then be routed over the macro.
 set critical_cells {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
                     sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set critical_loads {}
@@ -168,6 +163,19 @@ dict for {name entry} $critical {
   }
   if {$driver eq "NULL"} {
     set line "  $name is driven by a port, left"
+    lappend critical_log $line
+    puts "critical_nets: $line"
+    continue
+  }
+  # A net with an SRAM pin is left (see above)
+  set macro_pin ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$macro_pin ne ""} {
+    set line [format "  %s goes to the SRAM pin %s, left (driver slack %.3f ns)" $name $macro_pin [lindex $entry 1]]
     lappend critical_log $line
     puts "critical_nets: $line"
     continue

@@ -11,7 +11,8 @@ ECO_TOUCH_LIMIT_PCT ?= 3
 # Nets of cells this close to a changed cell are routed again (eco_round.tcl)
 ECO_NEIGHBOUR_UM ?= 3
 # The changed nets' incremental global routes take unlimited capacity, so
-# that they do not go round the macro rows (eco/eco_round.tcl, run n9b)
+# that they do not go round the macro rows, but none over the SRAMs
+# (eco/eco_round.tcl, eco/macro_crossing.tcl)
 ECO_GRT_INFINITE_CAP ?= 1
 # Setup repair resizes, swaps pins and clones, but neither buffers nor
 # removes buffers. On the final databases of runs r3 and n4, repair_timing

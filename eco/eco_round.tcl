@@ -158,24 +158,20 @@ if {$antenna_args ne ""} {
 # are routed again.
 # The changed nets get their global routes against the grid's capacities,
 # or with unlimited capacity where the caller asks (ECO_GRT_INFINITE_CAP).
-# Against the grid's capacities the crowded strips take some of them round
-# the macro rows: on run n7b's closure round (run n8c) net9381, whose three
-# pins lie within 100 um in the south strip, went down to the south outer
-# channel and up the east edge (572 fF), and the extracted setup read
-# -5.07 ns at 12.6 ns against +0.105 ns on the repair's estimate. With
-# unlimited capacity each changed net takes its shortest route, over the
-# SRAMs too, which block met1 to met4. Stepping B, whose rounds resize and
-# clone near the old cells, gained by it (run n9b against n8b: setup
-# -0.333 against -0.434 ns at 12.207 ns, 440 wires on the macros' inner
-# met1 against 405); the closure round, whose slew repair adds long-wire
-# repeaters, did not (run n9c against n8c: 3,781 such wires against 406,
-# 745 DRC violations against 338; runs/eco_route.rst). The round reports
-# the slack on global-route parasitics after its incremental route, so
-# that a detour shows before the detailed route.
+# Against the grid's capacities the crowded strips can send a changed net
+# round a macro row; with unlimited capacity each changed net takes its
+# shortest route (runs/eco_route.rst). Either way no changed net may cross
+# an SRAM: the router's capacity over each macro is set to nothing on li1
+# to met4, and the nets whose new guides still reach into one stop the
+# round (eco/macro_crossing.tcl). The round reports the slack on
+# global-route parasitics after its incremental route, so that a detour
+# shows before the detailed route.
+source [file join $round_dir macro_crossing.tcl]
 set grt_args {}
 if {[info exists ::env(ECO_GRT_INFINITE_CAP)] && $::env(ECO_GRT_INFINITE_CAP)} {
   set grt_args -infinite_cap
 }
+puts "eco_round: global-route capacity over [mc_keep_out $block] macros set to nothing on [join $::mc_layers {, }]"
 global_route -start_incremental -allow_congestion {*}$grt_args
 set clock_changed {}
 if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE)} {
@@ -313,6 +309,7 @@ foreach other [$block getInsts] {
   }
 }
 set neighbour_nets 0
+set crossing_kept {}
 dict for {name change} $changes {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -342,7 +339,15 @@ dict for {name change} $changes {
         continue
       }
       set net_name [$net getName]
-      if {[dict exists $clock_nets $net_name] || [dict exists $reroute $net_name]} {
+      if {[dict exists $clock_nets $net_name] || [dict exists $reroute $net_name]
+          || [dict exists $crossing_kept $net_name]} {
+        continue
+      }
+      # A neighbour's net whose guides cross an SRAM keeps its wires: the
+      # incremental route does not route it again, and the detailed router
+      # would follow those guides over the macro
+      if {[dict size [mc_crossing $block [list $net]]] > 0} {
+        dict set crossing_kept $net_name 1
         continue
       }
       dict set reroute $net_name $net
@@ -354,7 +359,8 @@ dict for {name change} $changes {
     }
   }
 }
-puts "eco_round: $neighbour_nets nets of neighbouring cells to route again"
+puts "eco_round: $neighbour_nets nets of neighbouring cells to route again,\
+  [dict size $crossing_kept] whose guides cross an SRAM kept as routed"
 
 # Write the round's database for its route
 # The changed nets get their global routes here, and the guides of every net
@@ -367,6 +373,19 @@ puts "eco_round: $neighbour_nets nets of neighbouring cells to route again"
 # that routed at their first attempt ended below their base (2,076 and 2,027
 # against the 2,103 of run n4's own route).
 global_route -end_incremental -allow_congestion {*}$grt_args
+
+# No net routed again may cross an SRAM
+set crossing [mc_crossing $block [dict values $reroute]]
+set handle [open $round_dir/crossing.txt w]
+puts $handle "[dict size $crossing] of [dict size $reroute] nets routed again reach into an SRAM"
+dict for {name where} $crossing {
+  puts $handle "  $name over $where"
+}
+close $handle
+puts "eco_round: [dict size $crossing] of [dict size $reroute] nets routed again reach into an SRAM"
+if {[dict size $crossing] > 0} {
+  error "eco_round: nets routed over an SRAM: [dict keys $crossing] ($round_dir/crossing.txt)"
+}
 
 # Report the slack on global-route parasitics, with the scan controls held
 estimate_parasitics -global_routing

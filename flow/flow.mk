@@ -136,43 +136,35 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/route.key | $(FLOW_RESULTS)/5_1_grt.od
 # sign-off period (the scan controls held for setup), legalizes only what it
 # changed, and writes its database with the changed nets and their
 # neighbours' unrouted; eco/eco_route.tcl then routes them in sessions of
-# its own (eco/route_attempts.sh) at the flow's NUM_CORES. The round runs copies of its scripts in
-# its own folder: the session reads its script as it goes, and a run whose
-# script was edited under it stopped with STA-0341.
-# The round changes as little as it can (runs/closure_eco.rst): with
-# antenna diodes, slew repair and setup repair at the flow period (5,701
-# instances touched, run n5) the router read 10,850 violations after eight
-# iterations, and with slew repair and setup repair at the flow period alone
-# (1,676, run n5a) 10,744 after seven; both were stopped. Whether those
-# routes had run again after DRT-1231 in the same session is not known, since
-# their logs were not kept.
-# The round runs by default since run n14 (CLOSURE_ROUNDS = 1;
-# CLOSURE_ROUNDS= on make's command line leaves it out). Run n13's route
-# lost 0.64 ns of setup against its global-route estimate in one net that
-# the setup repair at global route had stripped of its repeater and the
-# router sent round a crowded channel, and in the free list's captures,
-# which the tree's head step had brought earlier (runs/closure_critical.rst).
-# The round mends both and changes little else:
+# its own (eco/route_attempts.sh) at the flow's NUM_CORES. The round runs
+# copies of its scripts in its own folder: a session reads its script as it
+# goes, and one whose script is edited under it stops with STA-0341.
+# The round changes little, since a routed database takes only small
+# changes back into a converging route (runs/closure_eco.rst):
 # - a buffer after the driver of each net over a slew or capacitance limit
-#   whose driver has under 0.5 ns of setup slack (eco/critical_nets.tcl);
-# - a delay cell before the clock pins of registers that miss setup, where
-#   the paths out of them keep 0.3 ns, their inputs 0.05 ns of hold at the
-#   round's estimate, and port registers the skew window less 0.1 ns
-#   (eco/capture_clocks.tcl);
+#   whose driver has under 0.5 ns of setup slack, but for nets driven by a
+#   port or with an SRAM pin (eco/critical_nets.tcl);
+# - a delay cell of drive 2 or more before the clock pins of registers
+#   under 0.25 ns of setup slack on the round's estimate, where the paths
+#   out of them keep 0.3 ns, their inputs 0.03 ns of hold, port registers
+#   the skew window less 0.1 ns and the clock pins 0.2 ns of slew at ss
+#   (sign-off's limit is 0.15 ns at tt, where slews are smaller;
+#   eco/capture_clocks.tcl);
 # - setup repair at the sign-off period with a 0.1 ns margin, resizing,
-#   swapping pins and cloning, with no buffering and no buffer removal, as
-#   the stepping-B rounds (whose routes converged since run n9b), then hold;
-# - the changed nets' global routes with unlimited capacity and the nets
-#   within 3 um of a changed cell routed again, as stepping B.
-# Earlier closure rounds that repaired slew on every net or repaired setup
-# with buffering (runs n5 to n9c) broke the route or the timing
-# (runs/closure_eco.rst, runs/eco_route.rst).
+#   swapping pins and cloning, with no buffering and no buffer removal, then
+#   hold;
+# - the changed nets' global routes with unlimited capacity but none over
+#   the SRAMs (eco/macro_crossing.tcl), and the nets within 3 um of a
+#   changed cell routed again.
+# CLOSURE_ROUNDS= on make's command line leaves the round out.
 CLOSURE_ROUNDS ?= 1
 CLOSURE_SDC = $(FLOW_ROOT)/flow/heather_aqm_flow.sdc
 CLOSURE_PERIOD ?= 12.6
 CLOSURE_CORNERS = ss_100C_1v60 ff_n40C_1v95
 CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CRITICAL_NS=0.5 \
-                  ECO_CAPTURE_CLOCKS=1 ECO_CAPTURE_OUT_NS=0.3 ECO_CAPTURE_HOLD_NS=0.05 ECO_PORT_SKEW_NS=0.5 \
+                  ECO_CAPTURE_CLOCKS=1 ECO_CAPTURE_MARGIN_NS=0.25 ECO_CAPTURE_OUT_NS=0.3 ECO_CAPTURE_HOLD_NS=0.03 \
+                  ECO_CAPTURE_SLEW_NS=0.2 \
+                  ECO_PORT_SKEW_NS=0.5 \
                   ECO_PORT_PATTERNS="enq_* drop_* deq_* ts_count*" \
                   ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal" SETUP_SLACK_MARGIN=0.1 \
                   ECO_NEIGHBOUR_UM=3 ECO_TOUCH_LIMIT_PCT=3 ECO_CLOCK_BALANCE=0 ECO_GRT_INFINITE_CAP=1
@@ -180,7 +172,8 @@ CLOSURE_1_ARGS ?= ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CRITICAL_NS=0.5 \
 # a session reads its script as it goes, and one whose script was edited
 # under it stopped with STA-0341
 ECO_ROUND_SCRIPTS = $(FLOW_ROOT)/eco/eco_round.tcl $(FLOW_ROOT)/eco/eco_route.tcl $(FLOW_ROOT)/eco/eco_changes.tcl \
-                    $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/critical_nets.tcl $(FLOW_ROOT)/eco/capture_clocks.tcl
+                    $(FLOW_ROOT)/eco/clock_balance.tcl $(FLOW_ROOT)/eco/critical_nets.tcl $(FLOW_ROOT)/eco/capture_clocks.tcl \
+                    $(FLOW_ROOT)/eco/macro_crossing.tcl
 CLOSURE_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
                  $(CLOSURE_SDC) $(FLOW_ROOT)/constraints/heather_aqm_func.sdc \
                  $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc
@@ -243,6 +236,23 @@ finish-round-test:
 	  echo "finish-round-test: MISS, the stage passed"; exit 1; \
 	else \
 	  echo "finish-round-test: ok, failed as expected"; \
+	fi
+
+# The ECO rounds' check of routes over the SRAMs against its bad input
+# tests/cases/macro_crossing_case.tcl builds a block with one SRAM and three
+# nets with guides, and stops with an error unless eco/macro_crossing.tcl
+# lists the net across the macro and neither the one on its own pin nor the
+# one in the macro's edge row.
+.PHONY: macro-crossing-test
+macro-crossing-test:
+	@mkdir -p $(FLOW_WORK)/cases && cd $(FLOW_WORK)/cases && \
+	HEATHER_ROOT=$(FLOW_ROOT) PDK_ROOT=$(PDK_ROOT) openroad -no_init -no_splash -exit \
+	  $(FLOW_ROOT)/tests/cases/macro_crossing_case.tcl > macro_crossing_case.log 2>&1; status=$$?; \
+	grep "^macro_crossing_case:" macro_crossing_case.log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] || ! grep -q "^macro_crossing_case: ok" macro_crossing_case.log; then \
+	  tail -n 5 macro_crossing_case.log; echo "macro-crossing-test: MISS"; exit 1; \
+	else \
+	  echo "macro-crossing-test: ok"; \
 	fi
 
 ifeq ($(strip $(CLOSURE_ROUNDS)),)
