@@ -503,13 +503,17 @@ These were found by reading the routed databases and the router's reports, not b
        0.2 ns earlier, and about 30 of them missed setup by up to 0.295 ns while the paths out of
        them kept 0.6 ns or more.
      - high
-     - Changed in the flow (commit bb6c9ec): the closure round after detailed routing runs by
-       default. It buffers each net over a slew or capacitance limit whose driver has under
-       0.5 ns of setup slack, at its driver (eco/critical_nets.tcl), delays the clock pins of
-       registers that miss setup where the paths out of them, their input hold and the port
-       window allow (eco/capture_clocks.tcl), and repairs setup by sizing and hold, as the
-       stepping-B rounds do. Run ``n14`` (72 instances touched) signed off setup -0.105 ns at ss
-       (``n13``: -0.968 ns; ``n10``: -0.326 ns) with the port-register skew at 0.372 ns; its
-       buffers on FS0's write-data nets were routed over the macro (DRC 1,495 against 362, 856
-       wires on FS0's inner met1), and its clkbuf_1 delay cells gave 304 ps of clock-pin slew at tt
-       at six registers (runs/closure_critical.rst).
+     - Changed in the flow (commits bb6c9ec and 109aff8): the closure round after detailed routing
+       runs by default. It buffers each net over a slew or capacitance limit whose driver has
+       under 0.5 ns of setup slack, at its driver, but for nets with an SRAM pin
+       (eco/critical_nets.tcl); delays the clock pins of registers within 0.25 ns of a setup miss
+       on its estimate where the paths out of them, their input hold, the port window and the
+       clock pins' slew allow, with cells of drive 2 or more (eco/capture_clocks.tcl); and
+       repairs setup by sizing and hold, as the stepping-B rounds do. Its incremental global
+       route, and the stepping-B rounds', gets no capacity over the SRAMs, and a net routed again
+       that reaches into one stops the round (eco/macro_crossing.tcl).
+       On run ``n16`` (90 instances touched) sign-off read setup -0.018 ns at ss over two endpoints
+       (``n13``: -0.968 ns; ``n14``, before the macro keep-out and the capture margin: -0.105 ns),
+       clock-pin slew 130.1 ps at tt, port-register skew 0.375 ns, DRC 277, no wire on FS0's
+       inner met1; FS0's seven write-data nets stay over the slew limit, listed
+       (runs/closure_critical.rst, runs/closure_mends.rst).

@@ -660,18 +660,22 @@ runs/clock_heads.rst).
 After detailed routing the closure round (eco/eco_round.tcl) works on the routed database's own
 extraction at ss and ff with the flow constraints at 12.6 ns. The setup repair at global route
 may take out a repeater whose net the router then sends round a crowded channel, and the head
-step takes the free registers' clock earlier than some paths into them allow; both showed only
-on the routed database (run ``n13``: one mux2i_4 driving 201 fF in its worst path, and the free
-list's search into free registers missing by up to 0.295 ns). The round buffers each net over a
-slew or capacitance limit whose driver has under 0.5 ns of setup slack, at its driver
-(eco/critical_nets.tcl), puts a delay cell before the clock pins of registers on one clock net
-that miss setup where the paths out of them keep 0.3 ns, their inputs 0.05 ns of hold and port
-registers the skew window less 0.1 ns (eco/capture_clocks.tcl), then repairs setup by sizing,
-pin swaps and cloning, and hold, as the stepping-B rounds do; only the changed nets and the nets
-within 3 um of a changed cell are routed again. On ``n13``'s route it touched 72 instances, and
-sign-off read setup -0.105 ns at ss against ``n13``'s -0.968 ns; its buffers on FS0's
-write-data nets were routed over the macro (DRC 1,495 against 362) and its clkbuf_1 delay cells
-broke the clock-pin slew limit at six pins (review item RR-15, runs/closure_critical.rst).
+step takes the free registers' clock earlier than some paths into them allow; both show only on
+the routed database. The round buffers each net over a slew or capacitance limit whose driver
+has under 0.5 ns of setup slack, at its driver, but for nets with an SRAM pin, which it lists
+(eco/critical_nets.tcl). It puts a delay cell of drive 2 or more before the clock pins of
+registers on one clock net that are within 0.25 ns of a setup miss on its estimate, where the
+paths out of them keep 0.3 ns, their inputs 0.03 ns of hold, port registers the skew window less
+0.1 ns and the clock pins 0.2 ns of slew at ss with the new net's estimated wire
+(eco/capture_clocks.tcl). Then it repairs setup by sizing, pin swaps and cloning, and hold, as
+the stepping-B rounds do. Only the changed nets and the nets within 3 um of a changed cell are
+routed again; their global routes take unlimited capacity but none over an SRAM, whose LEF leaves
+li1 open, and a net routed again that still reaches into a macro stops the round
+(eco/macro_crossing.tcl; review item RR-15).
+On ``n13``'s route (run ``n16``) it touched 90 instances, moved the clocks of 30 ``find_bits``
+registers on six leaves, and sign-off read setup -0.018 ns at ss over two endpoints, the
+clock-pin slew at 130.1 ps at tt and the port-register skew at 0.375 ns, with no wire on FS0's
+inner met1 (runs/closure_mends.rst).
 
 Floorplan
 ---------

@@ -5,21 +5,21 @@ heather_aqm,bench_sustained_dequeues,4000
 heather_aqm,bench_sustained_end_ns,187747
 heather_aqm,bench_sustained_enqueues,4000
 heather_aqm,bench_sustained_start_ns,86947
-heather_aqm,cell_area_um2,740968
+heather_aqm,cell_area_um2,741107
 heather_aqm,core_area_um2,3.70961e+06
 heather_aqm,cycles_per_dequeue,2
 heather_aqm,cycles_per_enqueue,2
 heather_aqm,die_area_um2,3.79176e+06
 heather_aqm,excepted_endpoints,348
 heather_aqm,exceptions,22
-heather_aqm,hold_slack_ns,0.015176
+heather_aqm,hold_slack_ns,0.089104
 heather_aqm,max_delays_ns,12
 heather_aqm,period_ns,12.6
-heather_aqm,power_mw,153.628
-heather_aqm,setup_slack_ns,-0.10537
+heather_aqm,power_mw,153.674
+heather_aqm,setup_slack_ns,-0.01837
 heather_aqm,synth_cells,38939
 heather_aqm,timed_endpoints,52681
-heather_aqm,wire_length_um,4.1714e+06
+heather_aqm,wire_length_um,4.17531e+06
 heather_aqm_b,bench_dequeue_latency_cycles,6
 heather_aqm_b,bench_sustained_cycles,8000
 heather_aqm_b,bench_sustained_dequeues,4000

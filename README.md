@@ -30,32 +30,36 @@ inputs miss setup), moves the port buffers to their pins, repairs slew with a 20
 repairs setup with the scan controls held at their functional value and hold with them free
 (runs/pre_route_fixes.rst). After detailed routing, a closure round on the extracted
 parasitics puts a buffer beside the driver of each net over a slew or capacitance limit whose
-driver has under 0.5 ns of setup slack, delays the clock pins of registers that miss setup where
-the paths out of them, their input hold and the port window allow, and repairs setup by sizing
-and then hold; only its changed nets and their neighbours are routed again (review item RR-15,
-runs/closure_critical.rst). Closure rounds that repaired slew on every net or buffered for setup
-broke the route or the timing (runs/closure_eco.rst, runs/eco_route.rst).
+driver has under 0.5 ns of setup slack (nets with an SRAM pin are listed instead), delays the
+clock pins of registers within 0.25 ns of a setup miss on its estimate where the paths out of
+them, their input hold, the port window and the clock pins' slew allow, and repairs setup by
+sizing and then hold; only its changed nets and their neighbours are routed again, and none over
+an SRAM (review item RR-15, runs/closure_mends.rst). Closure rounds that repaired slew on every
+net or buffered for setup broke the route or the timing (runs/closure_eco.rst, runs/eco_route.rst).
 
-Routed and sign-off figures of the base come from run `n14`: the committed flow at commit bb6c9ec
-on run `n13`'s route (commit db20050; bb6c9ec leaves the inputs of every stage up to the route
+Routed and sign-off figures of the base come from run `n16`: the committed flow at commit 109aff8
+on run `n13`'s route (commit db20050; 109aff8 leaves the inputs of every stage up to the route
 unchanged, so `make flow-final` kept them and ran the closure round, its route at the flow's 8
 threads, and the final reports and GDS), then `signoff run signoff/heather_aqm.toml --record`,
-which renewed the base's rows of runs/signoff.csv (runs/closure_critical.rst). `make flow-check`,
-`make scan-sim xsim` and `make checks-test` ran on `n14`'s final database. The base's sign-off
+which renewed the base's rows of runs/signoff.csv (runs/closure_mends.rst). `make flow-check`,
+`make scan-sim xsim` and `make checks-test` ran on `n16`'s final database. The base's sign-off
 ended in SIGNOFF FAIL with 22 classes passed (equivalence, RTL, gate-level simulation, crossings,
-grid, IR drop, power, goals and others); the classes that failed (routing, antennas, DRC, LVS,
-electrical, setup slack and clocks) are listed in signoff/pending. Against `n10` (the base listed
-before, same placement) `n14` has setup -0.105 ns at ss against -0.326 ns, and a port-register
-skew of 0.372 ns against 0.694 ns. Against `n13`, on the same route, three classes got worse
-from the closure round: DRC (1,495 against 362) and LVS (856 wires on FS0's inner met1, 30
-shorts against 22), where the round's buffers on FS0's write-data nets were routed over the
-macro, and clock-pin slew (304 ps at tt on six `find_bits` clock pins, against the 150 ps limit),
-from the round's clkbuf_1 capture delay cells; the table gives `n14` and `n10`, with `n13`'s figures
-beside `n14`'s where they differ. The commits after bb6c9ec change records and documents only. The stepping-B figures come
-from run `n10b`, the committed round (8 threads) on `n10`'s route at commit ae1548e, whose
-database and views were built by the `make views` step of that run's `make signoff`, its
-design.json by `make eco-b`, and its sign-off by `signoff run signoff/heather_aqm_b.toml --record`
-(runs/stepping_b.rst). The round on `n14` (run `n14b`, 79 instances touched) was stopped in its route, and no stepping-B round on `n14` has been signed off.
+grid, IR drop, power, goals and others); clocks failed only on its pending row, which this commit
+removes, since the clock-pin slew (130.1 ps at tt) and the port-register skew (0.375 ns) are met;
+the classes left open (routing, antennas, DRC, LVS, electrical and setup slack) are listed in
+signoff/pending. Against `n14` (the base listed before, same route) `n16` has setup -0.018 ns at ss
+over 2 endpoints against -0.105 ns over 11, DRC 277 against 1,495, no wire on FS0's inner met1
+against 856, and 2,359 violations by the sign-off router check against 2,556; it is worse in LVS
+shorts (31 against `n14`'s 30 and `n13`'s 22) and in slew pins at ss (168 against 160), since the
+closure round now leaves FS0's seven write-data nets unbuffered. The table gives `n16` and `n10`.
+The stepping-B figures come from run `n10b`, the committed round (8 threads) on `n10`'s route at
+commit ae1548e, whose database and views were built by the `make views` step of that run's
+`make signoff`, its design.json by `make eco-b`, and its sign-off by
+`signoff run signoff/heather_aqm_b.toml --record` (runs/stepping_b.rst). The round on `n16` (run
+`n16b`, 42 instances touched, no changed net over an SRAM) had not ended its route when these
+figures were written, and no stepping-B round on the base that the committed flow builds has been
+signed off. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 109aff8, whose
+flow these figures come from (ci: 8 passed, 0 failed).
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (runs/runs.rst); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
 released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
@@ -63,24 +67,24 @@ or target that is missed stands in signoff/pending with its best figure, its cau
 or rounds that attempted it. Signed off are only the classes that
 sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on that commit.
 
-![Routed layout of run n14](runs/routed.png)
+![Routed layout of run n16](runs/routed.png)
 
-| Target | Specification | Run `n14` (commit bb6c9ec) | Run `n10` (commit ae1548e) |
+| Target | Specification | Run `n16` (commit 109aff8) | Run `n10` (commit ae1548e) |
 | --- | --- | --- | --- |
 | Throughput | 2.0 cycles per enqueue and per dequeue | 2.0 and 2.0 (8,000 cycles, 4,000 each; `test=workload`) | same |
 | Dequeue latency | at most 7 cycles | 6 (`test=workload`) | 6 |
 | Outline | die at most 3,795,000 um2, 1.25:1 to 1.35:1 | 2220 x 1708 um, 3,791,760 um2, 1.30:1 (goal) | same (floorplan check, goal) |
-| Utilization | 44% | 41.8% placed (641,730 um2; same placement as `n4` to `n10`); 48.21% on the final database (740,968 um2; floorplan check) | 41.8% placed; 48.26% on the final database (741,867 um2; floorplan check) |
+| Utilization | 44% | 41.8% placed (641,730 um2; same placement as `n4` to `n10`); 48.21% on the final database (741,107 um2; floorplan check) | 41.8% placed; 48.26% on the final database (741,867 um2; floorplan check) |
 | Setup, 12.2 ns, ss, after repair at global route (flow estimate) | no violation (stepping B) | -0.224 ns over 25 endpoints, scan controls held (`n13`'s global route) | -0.223 ns over 25 |
-| Port-register skew, core_clk, ss | 0.5 ns (0.6 ns hclk) | 0.372 ns, none over (met) | 0.694 ns, 13 of 687 over (late: DESC0LO's read capture) |
+| Port-register skew, core_clk, ss | 0.5 ns (0.6 ns hclk) | 0.375 ns, none over (met) | 0.694 ns, 13 of 687 over (late: DESC0LO's read capture) |
 | Global-route overflow | none | 2,114 after the tree (`n13`'s global route; the router's overflow table; 2,157 in the same table for `n10`'s flow rebuilt) | 2,128 (final congestion report) |
-| Detailed route | no violation | `n13`'s route with the closure round's: 2,629 router violations after eleven iterations (bounded), 2,556 by the sign-off router check | 2,581 and 2,477 |
-| Setup, 12.6 ns, ss, routed and extracted | no violation | -0.105 ns (11 endpoints, 0.35 ns in all; all `u_descriptor_store.find_bits` registers, worst from `g_free[31].bits_q[8]` to `find_bits[1]`) | -0.326 ns (58 endpoints, 7.0 ns in all) |
-| Hold, routed | no violation | met (worst +0.015 ns at ff) | +0.063 ns at ff |
-| Slew and capacitance | 0.75 ns; the pins' limits | 160 slew pins at ss (6 at tt, 1 at ff), worst 2.33 ns, no port; 7 capacitance pins at ss, all SRAM read-data pins | 191 (7, 4), worst 3.12 ns; 5 |
-| Routing, DRC, LVS, antennas | clean | 2,556 router-check violations, 1,495 DRC (`n13`: 362), 30 shorts and 989 wires at the macros' inner met1 (856 on FS0; `n13`: 22 and 141), 845 antenna nets | 2,477, 297, 40 and 162, 878 |
-| Clock-pin slew | 150 ps at tt | 304.4 ps, 6 pins over (the closure round's capture delay cells; `n13`: 130.1 ps) | 126.9 ps |
-| Static IR drop | 3% per rail | 0.469% at 153.6 mW (estimate, typical-only SRAM power) | 0.469% at 153.7 mW |
+| Detailed route | no violation | `n13`'s route with the closure round's: 2,433 router violations after eleven iterations (bounded), 2,359 by the sign-off router check | 2,581 and 2,477 |
+| Setup, 12.6 ns, ss, routed and extracted | no violation | -0.018 ns (2 endpoints, 0.034 ns in all; `deq_req_valid` to the enable of `u_dequeue_front.u_c1_gate`); no `find_bits` register misses | -0.326 ns (58 endpoints, 7.0 ns in all) |
+| Hold, routed | no violation | met (worst +0.089 ns at ff) | +0.063 ns at ff |
+| Slew and capacitance | 0.75 ns; the pins' limits | 168 slew pins at ss (7 at tt, 2 at ff), worst 2.335 ns, no port, FS0's write data among them (`n14`: 160); 6 capacitance pins at ss, all SRAM read-data pins | 191 (7, 4), worst 3.12 ns; 5 |
+| Routing, DRC, LVS, antennas | clean | 2,359 router-check violations, 277 DRC, 31 shorts and 140 wires at the macros' inner met1, none on FS0 (`n13`: 362, 22 and 141; `n14`: 1,495, 30 and 989), 842 antenna nets | 2,477, 297, 40 and 162, 878 |
+| Clock-pin slew | 150 ps at tt | 130.1 ps, none over (met) | 126.9 ps |
+| Static IR drop | 3% per rail | 0.469% at 153.7 mW (estimate, typical-only SRAM power) | 0.469% at 153.7 mW |
 | SRAM pin drivers within 10 um | every address and mask pin | 7.1 um at the farthest (floorplan check) | 7.1 um at the farthest (floorplan check) |
 | Keep-out, pin sides, macro rows, layers | as the plan | pass on the final database (floorplan check) | pass on the final database (floorplan check) |
 | Scan | eight chains | 8 chains, 10,968 flip-flops shift (`make scan-sim` on the routed netlist) | 8 chains, 10,968 flip-flops shift (`make scan-sim` on the routed netlist) |
@@ -88,8 +92,8 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | coverage passes | 99.6% and 99.5% |
 | Mutants | 85% and 70% | mutants pass | 29 of 30 and 17 of 20 (two others proved equivalent) |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n14` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n14` (run `n14b`) stopped in its route; not signed off | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n16` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n16` (run `n16b`, 42 instances touched) not ended when written; not signed off | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -104,48 +108,50 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | Command | What it does |
 | --- | --- |
 | `make test` | `signoff run signoff/heather_aqm.toml --only lock,design,bench,coverage,mutants`, the test command that CI runs |
-| `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check, the routing budget and the closure rounds' supply check, and `signoff --early` |
+| `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check, the routing budget, the closure rounds' supply check and the ECO rounds' check of routes over the SRAMs, and `signoff --early` |
 | `make flow-place` | synthesis, floorplan and placement under build/flow |
 | `make route-budget` | the routing budget of every gap, side channel, strip, outer channel and the centre block on the placed database |
 | `make model` | the Murphi models (outside CI) |
 | `make flow-final` | the flow through clock trees, routing, the closure round and GDS (`CLOSURE_ROUNDS=` leaves the closure round out) |
 | `make scan-sim`, `make xsim`, `make checks-test` | the scan shift and four-state reset simulations, and their bad-input cases |
 | `make finish-round-test` | the closure rounds' supply check (eco/finish_round.tcl) on its bad input, a database with a cell whose supply pins cannot be connected |
+| `make macro-crossing-test` | the ECO rounds' check of routes over the SRAMs (eco/macro_crossing.tcl) on a built block with one net across the macro, one on its pin and one in its edge row |
 | `make eco-b` | the stepping-B timing ECO on the routed base database, into flow variant b |
 | `make views` | the hand-off views of both revisions under build/views |
 | `make signoff` | the flow to GDS, the floorplan check, both simulations, the whole sign-off, the stepping-B ECO and its sign-off, and the views |
 
 ## Open
 
-Listed in `signoff/pending` with run `n14`'s figures: routing (2,556 violations by the sign-off
+Listed in `signoff/pending` with run `n16`'s figures: routing (2,359 violations by the sign-off
 router check; on `n10` 2,477, at QS0's north-east corner and QS1's south-west corner, where each
 strip between a QS macro and an edge row opens into the centre block; half of `n10`'s global
 route's 2,128 tracks of overflow lie in boxes of no capacity, 468 over the SRAMs, most on nets
 between QS1's south edge or the strip under it and the centre block west of QS1
 (runs/clock_branches.rst); the best was `n4`'s 2,040; review items BE-1, RR-1, RR-4, RR-6 and
-RR-13), DRC, LVS and antennas, which follow from it, and on `n14` also from the closure round's
-buffers on FS0's write-data nets, routed over FS0 (DRC 1,495 against `n13`'s 362, 856 wires on
-FS0's inner met1); electrical (160 pins over the slew limit at ss, 7 capacitance pins, all SRAM
-read-data pins); setup slack (-0.105 ns at ss, 12.6 ns, on the free list's search into `find_bits`
-registers that the closure round's capture step left, since its estimate read them as met; the
-best was `n6`'s -0.167 ns before `n14`); clocks (clock-pin slew 304 ps at tt on six `find_bits`
-clock pins behind the closure round's clkbuf_1 delay cells; the port-register skew, 0.372 ns, is
-met); utilization (41.8% placed against 44%); and stepping B (runs/stepping_b.rst,
-runs/eco_route.rst). Antenna repair after the route is off while the route is bounded: the
-closure rounds that put antenna diodes or repaired slew on every routed net left the router at
-five times `n4`'s violations (runs/closure_eco.rst). 14 upper clock nets (0.43 to 0.69 ns at ss on
-`n10`'s placement estimate) are not split: the tree builder's `-distance_between_buffers 300` left
-them as they were and added a level (a tree stage in a scratch build), and splitting them by a
-copy of their driver without balancing the tree again moved most register clock pins and broke
-hold on the estimate (a scratch session; runs/clock_branches.rst). On `n10` the worst setup paths
-started at ports and crossed the die through wire repeaters (runs/pre_route_fixes.rst); on `n14`
-all 11 failing endpoints are `find_bits` registers. The closure round's estimate read its setup
-about 0.2 ns better than sign-off did on the same paths, and the causes were not separated
-(runs/closure_critical.rst).
+RR-13), DRC (277), LVS (31 shorts, past `n13`'s 22 and `n14`'s 30; 140 wires on the 512x32
+macros' inner met1, none on FS0) and antennas (842), which follow from it; electrical (168 pins
+over the slew limit at ss, past `n14`'s 160, since the closure round leaves FS0's seven
+write-data nets unbuffered rather than route a buffer's net over the macro, and a buffer on the
+pins' own side was not tried; 6 capacitance pins, all SRAM read-data pins); setup slack
+(-0.018 ns at ss, 12.6 ns, over 2 endpoints, the input `deq_req_valid` into the enable of the
+dequeue stage's clock gate; the best before was `n14`'s -0.105 ns); utilization (41.8% placed
+against 44%); and stepping B (runs/stepping_b.rst, runs/eco_route.rst). Antenna repair after the
+route is off while the route is bounded: the closure rounds that put antenna diodes or repaired
+slew on every routed net left the router at five times `n4`'s violations (runs/closure_eco.rst).
+14 upper clock nets (0.43 to 0.69 ns at ss on `n10`'s placement estimate) are not split: the tree
+builder's `-distance_between_buffers 300` left them as they were and added a level (a tree stage
+in a scratch build), and splitting them by a copy of their driver without balancing the tree
+again moved most register clock pins and broke hold on the estimate (a scratch session;
+runs/clock_branches.rst). The closure round's estimate read setup about 0.2 ns better than
+sign-off on the same paths on `n14`; the causes were not separated, and the round keeps a 0.25 ns
+margin for it in its capture step (runs/closure_mends.rst).
 The stepping-B rounds resize, swap pins and clone, without buffering: on the final databases setup
 repair with buffering stops with RSZ-0074. Their incremental global routes take unlimited
-capacity, so a changed net may be routed over an SRAM (run `n10b`: 458 wires on the macros' inner
-met1 against its base's 162).
+capacity, with none over the SRAMs since commit 109aff8 (run `n10b`, before it: 458 wires on the
+macros' inner met1 against its base's 162).
+The incremental global router does not route again a net whose wires were taken off without a
+change to its pins, so a neighbour's net whose old guides cross a macro keeps its wires in the
+rounds (six nets on `n16`).
 
 Four mutants of the sign-off draw survive the bench: the reset synchronizer's first stage stuck at
 1 (it shortens the release by one cycle, and the interface gives no exact count from release to
