@@ -422,3 +422,23 @@ not signed off, and the stepping-B figures stay ``n10b``'s.
        its first nine iterations, in about 1 h 50 min with the base's sign-off and CI beside it; stopped
        after 35 minutes at half of its tenth (2 h 27 min in all), from its sixth
        iteration on mostly on one thread
+
+Round on run n16 (run n16b)
+---------------------------
+
+``n16b`` is the committed stepping-B round (``make eco-b``, 8 threads, commit 109aff8, whose
+round keeps the changed nets' global routes off the SRAMs; eco/macro_crossing.tcl) on run
+``n16``'s final database, with the parasitics of a ``signoff run signoff/heather_aqm.toml --only
+parasitics`` on that database (``ECO_BASE_SIGNOFF``; eco/check_parasitics.py matched the
+databases by content).
+
+- The round touched 42 of 49,777 instances (0.08%): 7 added (6 hold delay cells), 35 resized,
+  22 moved. 206 nets with changed pins and 1,068 neighbours' nets were routed again; 5
+  neighbours' nets whose old guides cross a macro kept their wires; none of the 1,274 nets
+  routed again reaches into an SRAM. On global-route parasitics after its incremental route the
+  slack read +0.770 ns (not comparable with extraction).
+- Its route ran at its first attempt (no DRT-1231). The router's violations after its first ten
+  iterations were 11,738, 4,983, 4,517, 3,341, 2,823, 2,655, 2,516, 2,465, 2,451 and 2,409, in
+  about 2 h 10 min (from 03:20 to 05:30 by the log's clock), the later ones mostly on one thread.
+- The eleventh iteration had not ended when the session had to land. ``n16b`` is not signed off,
+  and the stepping-B figures stay ``n10b``'s.
