@@ -25,21 +25,25 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) --out build/signoff/early
 
 # Everything CI runs (.ci/run also lets a floorplan item fail that signoff/pending lists)
-ci: test flow-place flow-check flow-check-test route-budget-test finish-round-test macro-crossing-test early
+ci: test flow-place flow-check flow-check-test route-budget-test finish-round-test macro-crossing-test macro-drc-test early
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks on the final database, the stepping-B ECO with its
-# own sign-off, and the hand-off views; every step runs, and the target
-# fails if any of them failed
+# own sign-off, the SRAM areas' DRC of both GDS files (make macro-drc), and
+# the hand-off views; every step runs, and the target fails if any of them
+# failed
 FINAL = build/flow/results/sky130hd/heather_aqm/base/6_final.odb
+FINAL_B_GDS = build/flow/results/sky130hd/heather_aqm/b/6_final.gds
 signoff: flow-final
 	@failed=0; \
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DB=$(FINAL) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim xsim CHECKS_STAGE=6_final || failed=1; \
 	$(MAKE) --no-print-directory checks-test CHECKS_STAGE=6_final || failed=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory macro-drc || failed=1; \
 	$(MAKE) --no-print-directory eco-b || failed=1; \
 	$(SIGNOFF) run signoff/heather_aqm_b.toml $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory macro-drc MACRO_DRC_GDS=$(FINAL_B_GDS) || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	[ $$failed -eq 0 ]
 

@@ -442,3 +442,23 @@ databases by content).
   about 2 h 10 min (from 03:20 to 05:30 by the log's clock), the later ones mostly on one thread.
 - The eleventh iteration had not ended when the session had to land. ``n16b`` is not signed off,
   and the stepping-B figures stay ``n10b``'s.
+
+The route of ``n16b`` was completed by ``make signoff`` of commit febc2a6 from a clean checkout on
+another machine; the session that started it had ended first. Only the failing items that its log
+printed were read here, not its report, and the run was not repeated on this machine:
+
+- ``signoff run signoff/heather_aqm_b.toml``: SIGNOFF FAIL. Setup -0.268 ns at ss in func at
+  12.207 ns over 46 of 23,032 endpoints (3.04 ns in all), worst
+  ``u_descriptor_store.g_free[31].bits_q[8]`` to ``find_bits[15]``, against ``n10b``'s -0.239 ns
+  over 119.
+- Routing: 64 met1 and 186 met2 spacing markers and a via cut short by the sign-off router check,
+  and seven more failing items. DRC: 55 m1.2, 120 m2.2 and 30 m1.7 markers, and four more failing
+  rules. LVS: 23 shorts, one of them between VDD and VSS at ``_26339_``'s well pins, and 96 wires
+  touching the 512x32 macros' inner met1. 850 antenna nets. 182 slew pins at ss (worst
+  ``_42284_/B_N`` at 2.335 ns, as on the base) and 6 at tt, 6 capacitance pins at ss.
+- The record check failed on ``eco_touched_pct``: 0.084364 against ``n10b``'s recorded 0.41657,
+  since the B rows of runs/signoff.csv are ``n10b``'s.
+
+Each of these classes is open on the base too; signoff/pending lists them under
+``heather_aqm_b``. ``n16b``'s setup miss is larger than ``n10b``'s, so the README keeps
+``n10b``'s figures as stepping B's best.

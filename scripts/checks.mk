@@ -110,3 +110,48 @@ route-budget-test:
 	  fi; \
 	done < tests/cases/route_budget_cases.txt; \
 	echo "route-budget-test: $$missed missed"; [ $$missed -eq 0 ]
+
+# The kit's DRC deck on the SRAMs' areas, with the macros' own shapes
+# signoff's drc takes the kit's SRAMs as black boxes, so a fault between
+# the layout's shapes and a macro's own vias is not in its report;
+# scripts/macro_drc.py cuts each SRAM's area with a 5 um margin out of the
+# GDS, counts pin and fill shapes as metal and runs sky130A_mr.drc on it.
+# The GDS is no prerequisite, so a missing one fails the check rather than
+# starting the flow.
+MACRO_DRC_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+MACRO_DRC_OUT ?= $(CHECKS_WORK)/macro_drc_$(notdir $(patsubst %/,%,$(dir $(MACRO_DRC_GDS))))
+MACRO_DRC_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: macro-drc macro-drc-test
+
+macro-drc:
+	$(MACRO_DRC_PYTHON) $(CHECKS_ROOT)/scripts/macro_drc.py --gds $(MACRO_DRC_GDS) --out $(MACRO_DRC_OUT) \
+	  --threads 4 --jobs 2
+
+# The check against its bad inputs
+# tests/cases/macro_drc_case.py places the kit's 32x256 SRAM alone, with a
+# via3 too near one of its own, and with a met3 pin shape too near its
+# ring; the check runs on the macro's south-west corner (--box). The first
+# must pass, the others fail with their rule.
+macro-drc-test:
+	@mkdir -p $(CHECKS_WORK)/cases/macro_drc && cd $(CHECKS_WORK)/cases/macro_drc && missed=0 && \
+	$(MACRO_DRC_PYTHON) $(CHECKS_ROOT)/tests/cases/macro_drc_case.py . > case.log 2>&1 \
+	  || { cat case.log; echo "macro-drc-test: MISS, the cases were not written"; exit 1; }; \
+	for entry in good:PASS bad_via:via3.2 bad_pin:m3.2; do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  echo "macro-drc-test: $$name.gds, expecting '$$expected'"; \
+	  $(MACRO_DRC_PYTHON) $(CHECKS_ROOT)/scripts/macro_drc.py --gds $$name.gds --out $$name --box 0,0,40,40 \
+	    --threads 2 --jobs 1 < /dev/null > $$name.log 2>&1; status=$$?; \
+	  grep "^macro_drc: \(PASS\|FAIL\)" $$name.log | sed 's/^/  /'; \
+	  if [ $$expected = PASS ]; then \
+	    if [ $$status -ne 0 ] || ! grep -q "^macro_drc: PASS" $$name.log; then \
+	      echo "  MISS: the check failed"; missed=$$((missed + 1)); else echo "  ok"; fi; \
+	  elif ! grep -q "^macro_drc: $$expected in " $$name.log; then \
+	    echo "  MISS: no $$expected marker"; missed=$$((missed + 1)); \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "  MISS: the check passed"; missed=$$((missed + 1)); \
+	  else \
+	    echo "  ok, failed as expected"; \
+	  fi; \
+	done; \
+	echo "macro-drc-test: $$missed missed"; [ $$missed -eq 0 ]

@@ -56,9 +56,11 @@ The stepping-B figures come from run `n10b`, the committed round (8 threads) on 
 commit ae1548e, whose database and views were built by the `make views` step of that run's
 `make signoff`, its design.json by `make eco-b`, and its sign-off by
 `signoff run signoff/heather_aqm_b.toml --record` (runs/stepping_b.rst). The round on `n16` (run
-`n16b`, 42 instances touched, no changed net over an SRAM) had not ended its route when these
-figures were written, and no stepping-B round on the base that the committed flow builds has been
-signed off. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 109aff8, whose
+`n16b`, 42 instances touched, no changed net over an SRAM) was completed by `make signoff` of
+commit febc2a6 from a clean checkout on another machine: SIGNOFF FAIL with setup -0.268 ns at ss
+over 46 endpoints, worse than `n10b`; only the failing items that its log printed were read here
+(runs/stepping_b.rst), and signoff/pending lists them under `heather_aqm_b`. No stepping-B round on
+the base that the committed flow builds has been signed off. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 109aff8, whose
 flow these figures come from (ci: 8 passed, 0 failed).
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (runs/runs.rst); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
@@ -93,7 +95,7 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Coverage | 90% lines and branches | coverage passes | 99.6% and 99.5% |
 | Mutants | 85% and 70% | mutants pass | 29 of 30 and 17 of 20 (two others proved equivalent) |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n16` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n16` (run `n16b`, 42 instances touched) not ended when written; not signed off | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n16` (run `n16b`, 42 instances touched, completed on another machine): SIGNOFF FAIL, setup -0.268 ns over 46 endpoints, 850 antenna nets, 23 LVS shorts, 182 slew pins at ss | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -108,7 +110,7 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | Command | What it does |
 | --- | --- |
 | `make test` | `signoff run signoff/heather_aqm.toml --only lock,design,bench,coverage,mutants`, the test command that CI runs |
-| `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check, the routing budget, the closure rounds' supply check and the ECO rounds' check of routes over the SRAMs, and `signoff --early` |
+| `bash .ci/run` | CI: the test command, the flow through placement, the floorplan check, the bad-input cases of the floorplan check, the routing budget, the closure rounds' supply check, the ECO rounds' check of routes over the SRAMs and the SRAM areas' DRC, and `signoff --early` |
 | `make flow-place` | synthesis, floorplan and placement under build/flow |
 | `make route-budget` | the routing budget of every gap, side channel, strip, outer channel and the centre block on the placed database |
 | `make model` | the Murphi models (outside CI) |
@@ -116,9 +118,11 @@ the sky130A PDK with its SRAM macros, and rumur (Debian) for `make model`.
 | `make scan-sim`, `make xsim`, `make checks-test` | the scan shift and four-state reset simulations, and their bad-input cases |
 | `make finish-round-test` | the closure rounds' supply check (eco/finish_round.tcl) on its bad input, a database with a cell whose supply pins cannot be connected |
 | `make macro-crossing-test` | the ECO rounds' check of routes over the SRAMs (eco/macro_crossing.tcl) on a built block with one net across the macro, one on its pin and one in its edge row |
+| `make macro-drc` | the kit's DRC deck (sky130A_mr.drc) on each SRAM's area of a GDS (`MACRO_DRC_GDS`, default the base's 6_final.gds), cut out flat with the macro's own shapes, pin and fill shapes counted as metal (scripts/macro_drc.py); it stands in where signoff's drc takes the SRAMs as black boxes |
+| `make macro-drc-test` | that check on the kit's 32x256 SRAM alone (must pass), with a via3 too near one of its own and with a met3 pin shape too near its ring (each must fail with its rule) |
 | `make eco-b` | the stepping-B timing ECO on the routed base database, into flow variant b |
 | `make views` | the hand-off views of both revisions under build/views |
-| `make signoff` | the flow to GDS, the floorplan check, both simulations, the whole sign-off, the stepping-B ECO and its sign-off, and the views |
+| `make signoff` | the flow to GDS, the floorplan check, both simulations, the whole sign-off, `make macro-drc`, the stepping-B ECO, its sign-off and `make macro-drc` on its GDS, and the views |
 
 ## Open
 
@@ -135,7 +139,16 @@ write-data nets unbuffered rather than route a buffer's net over the macro, and 
 pins' own side was not tried; 6 capacitance pins, all SRAM read-data pins); setup slack
 (-0.018 ns at ss, 12.6 ns, over 2 endpoints, the input `deq_req_valid` into the enable of the
 dequeue stage's clock gate; the best before was `n14`'s -0.105 ns); utilization (41.8% placed
-against 44%); and stepping B (runs/stepping_b.rst, runs/eco_route.rst). Antenna repair after the
+against 44%); and stepping B (runs/stepping_b.rst, runs/eco_route.rst), whose round on `n16` fails
+in the same classes and in the record check, since runs/signoff.csv holds `n10b`'s stepping-B figures
+(the `heather_aqm_b` rows).
+
+The DRC of the SRAMs' areas is open with a `tool:` row (`macro_drc` in signoff/pending): signoff's
+drc takes the kit's SRAMs as black boxes, so a via of the layout too near a macro's own via is not
+in its report. The kit's deck on the cut-out area found a via.2 fault inside QS1, 102 um north of its
+south edge, where its LEF obstructs met1 and met2, and a via3.2 fault at QS1's south-west ring corner
+in the base GDS of a clean build of commit febc2a6 on another machine. `make macro-drc` stands in for
+sign-off there; `make signoff` runs it on both GDS files. Antenna repair after the
 route is off while the route is bounded: the closure rounds that put antenna diodes or repaired
 slew on every routed net left the router at five times `n4`'s violations (runs/closure_eco.rst).
 14 upper clock nets (0.43 to 0.69 ns at ss on `n10`'s placement estimate) are not split: the tree
