@@ -131,8 +131,7 @@ macro-drc:
 # The check against its bad inputs
 # tests/cases/macro_drc_case.py places the kit's 32x256 SRAM alone, with a
 # via3 too near one of its own, and with a met3 pin shape too near its
-# ring; the check runs on the macro's south-west corner (--box). The first
-# must pass, the others fail with their rule.
+# ring. The first must pass, the others fail with their rule.
 macro-drc-test:
 	@mkdir -p $(CHECKS_WORK)/cases/macro_drc && cd $(CHECKS_WORK)/cases/macro_drc && missed=0 && \
 	$(MACRO_DRC_PYTHON) $(CHECKS_ROOT)/tests/cases/macro_drc_case.py . > case.log 2>&1 \
@@ -140,8 +139,8 @@ macro-drc-test:
 	for entry in good:PASS bad_via:via3.2 bad_pin:m3.2; do \
 	  name=$${entry%%:*}; expected=$${entry#*:}; \
 	  echo "macro-drc-test: $$name.gds, expecting '$$expected'"; \
-	  $(MACRO_DRC_PYTHON) $(CHECKS_ROOT)/scripts/macro_drc.py --gds $$name.gds --out $$name --box 0,0,40,40 \
-	    --threads 2 --jobs 1 < /dev/null > $$name.log 2>&1; status=$$?; \
+	  $(MACRO_DRC_PYTHON) $(CHECKS_ROOT)/scripts/macro_drc.py --gds $$name.gds --out $$name \
+	    --threads 4 --jobs 1 < /dev/null > $$name.log 2>&1; status=$$?; \
 	  grep "^macro_drc: \(PASS\|FAIL\)" $$name.log | sed 's/^/  /'; \
 	  if [ $$expected = PASS ]; then \
 	    if [ $$status -ne 0 ] || ! grep -q "^macro_drc: PASS" $$name.log; then \

@@ -4,22 +4,26 @@ signoff's drc takes the kit's SRAMs as black boxes (their pins and metal),
 so a fault between the layout's shapes and a shape inside a macro that is
 not in its black box, such as a via next to one of the macro's own vias, is
 not in its report. This check cuts each SRAM's area out of the GDS, with a
-margin, as flat shapes of every layer: the macro's own, the cells' and the
-wiring. Pin (datatype 16) and fill (datatype 28) shapes on poly, li1 and
-met1 to met5 are counted as drawn metal. It runs the kit's sky130A_mr.drc
-(front and back end) on each cut, and lists every marker but those within
-BAND um of the cut's edge, where the cut itself makes shapes narrow.
+margin of MARGIN um: the macro whole, as a copy of its own cell tree, and
+every other shape in the area (cells and wiring) flat and clipped. Pin
+(datatype 16) and fill (datatype 28) shapes on poly, li1 and met1 to met5,
+the macro's own too, are counted as drawn. It runs the kit's
+sky130A_mr.drc (front and back end) on each cut, and lists every marker
+but those within BAND um of the cut's edge, where the cut itself makes
+the clipped shapes narrow.
 
-The kit's 32x512 macro cut alone with a margin of 3 um gives no marker, so
-a marker here comes from what the layout adds; the cases of make
-macro-drc-test show a fault on the kit's 32x256 macro.
+The macro keeps its cell names, so the deck's exclusions for the kit's
+SRAMs (nwell.6, nsd and psd rules in cells named *sky130_sram_*kbyte_*)
+hold as in a full run: the kit's 32x512 macro alone gives no marker here,
+and 14 front-end markers of those rules when flattened. Gaps between the
+nwells of cells in a row next to a macro read as nwell.2a until fill cells
+close them, so the check is for a filled layout.
 
 Usage: macro_drc.py --gds GDS --out DIR [--deck DECK] [--threads N] [--jobs N]
-                    [--margin UM] [--band UM] [--box X1,Y1,X2,Y2]
+                    [--margin UM] [--band UM]
 
---box limits the cuts to one area (the test's small cases). The check
-fails on any marker, on a GDS with no SRAM, on a deck run that fails or
-leaves no report, and on a report it can't read.
+The check fails on any marker, on a GDS with no SRAM, on a deck run that
+fails or leaves no report, and on a report it can't read.
 """
 
 import argparse
@@ -45,31 +49,41 @@ def macro_instances(layout, top):
     for inst in top.each_inst():
         cell = layout.cell(inst.cell_index)
         if cell.name.startswith("sky130_sram_"):
-            for index, trans in enumerate(inst.cell_inst.each_cplx_trans()):
+            for trans in inst.cell_inst.each_cplx_trans():
                 box = cell.bbox().transformed(trans).to_dtype(layout.dbu)
-                found.append(("%s#%d" % (cell.name, len(found)), cell.name, box))
+                found.append((cell, trans, box))
     return found
 
 
-def cut(layout, top, window, path):
+def cut(layout, top, macro, trans, window, path):
+    """Writes the cut: the macro as a copy of its own cell tree, so that the
+    deck's exclusions by cell name (nwell.6, nsd and psd in *sky130_sram_*)
+    hold as they do in the kit's layout, and every other shape in the window
+    flat and clipped."""
     dbu = layout.dbu
     out = db.Layout()
     out.dbu = dbu
     name = "macro_cut"
     cell = out.create_cell(name)
+    copy = out.create_cell(macro.name)
+    copy.copy_tree(macro)
+    cell.insert(db.CellInstArray(copy.cell_index(), trans))
     box = window.to_itype(dbu)
     clip = db.Region(box)
     shapes = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        datatype = info.datatype
-        if info.layer in METAL_LAYERS and datatype in COUNTED_AS_DRAWN:
-            datatype = 20
-        region = db.Region(top.begin_shapes_rec_touching(index, box)) & clip
+        shapes_in = top.begin_shapes_rec_touching(index, box)
+        shapes_in.unselect_cells([macro.cell_index()])
+        region = db.Region(shapes_in) & clip
         if region.is_empty():
             continue
-        cell.shapes(out.layer(info.layer, datatype)).insert(region)
+        cell.shapes(out.layer(info.layer, info.datatype)).insert(region)
         shapes += region.count()
+    for index in list(out.layer_indexes()):
+        info = out.get_info(index)
+        if info.layer in METAL_LAYERS and info.datatype in COUNTED_AS_DRAWN:
+            out.move_layer(index, out.layer(info.layer, 20))
     out.write(path)
     return name, shapes
 
@@ -83,12 +97,31 @@ def run_deck(args, gds, top_name, report, log):
     return status
 
 
+def to_top(database, cell_id, seen=()):
+    """Every transformation from a report cell into the cut's top cell. In
+    deep mode the deck reports a marker in the cell where it finds it, in
+    that cell's coordinates, with the cell's references to its parents."""
+    cell = database.cell_by_id(cell_id)
+    if cell.name() == database.top_cell_name:
+        return [db.DCplxTrans()]
+    if cell_id in seen:
+        fail("the report's cell %s references itself" % cell.qname())
+    found = []
+    for reference in cell.each_reference():
+        for upper in to_top(database, reference.parent_cell_id, seen + (cell_id,)):
+            found.append(upper * reference.trans)
+    if not found:
+        fail("the report's cell %s has no path to %s" % (cell.qname(), database.top_cell_name))
+    return found
+
+
 def markers(report):
     database = rdb.ReportDatabase()
     database.load(report)
     found = []
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name().strip("'")
+        placements = to_top(database, item.cell_id())
         for value in item.each_value():
             if value.is_polygon():
                 box = value.polygon().bbox()
@@ -101,7 +134,8 @@ def markers(report):
             else:
                 fail("%s: a marker of %s that is no polygon, edge pair, edge or box: %s"
                      % (report, rule, value.to_s()))
-            found.append((rule, box))
+            for trans in placements:
+                found.append((rule, box.transformed(trans)))
     return found
 
 
@@ -115,7 +149,6 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--margin", type=float, default=5.0)
     parser.add_argument("--band", type=float, default=1.5)
-    parser.add_argument("--box")
     args = parser.parse_args()
 
     for path in (args.gds, args.deck):
@@ -134,27 +167,16 @@ def main():
     macros = macro_instances(layout, top)
     if not macros:
         fail("%s places no sky130_sram_ cell in %s" % (args.gds, top.name))
-    limit = None
-    if args.box:
-        x1, y1, x2, y2 = (float(value) for value in args.box.split(","))
-        limit = db.DBox(x1, y1, x2, y2)
-
     cuts = []
-    for label, master, box in macros:
+    for macro, trans, box in macros:
+        master = macro.name
         window = box.enlarged(args.margin, args.margin)
-        if limit is not None:
-            window = window & limit
-            if window.empty():
-                continue
         index = len(cuts)
         gds = os.path.join(args.out, "cut_%d.gds" % index)
-        top_name, shapes = cut(layout, top, window, gds)
-        print("macro_drc: cut %d, %s at (%.3f, %.3f) to (%.3f, %.3f) um, %d shapes"
+        top_name, shapes = cut(layout, top, macro, trans, window, gds)
+        print("macro_drc: cut %d, %s at (%.3f, %.3f) to (%.3f, %.3f) um, %d flat shapes beside it"
               % (index, master, window.left, window.bottom, window.right, window.top, shapes))
         cuts.append((index, master, window, gds, top_name))
-    if not cuts:
-        fail("no macro lies in the box %s" % args.box)
-
     def one(entry):
         index, master, window, gds, top_name = entry
         report = os.path.join(args.out, "cut_%d.lyrdb" % index)
