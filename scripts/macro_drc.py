@@ -136,7 +136,12 @@ def markers(report):
                      % (report, rule, value.to_s()))
             for trans in placements:
                 found.append((rule, box.transformed(trans)))
-    return found
+    # The same marker can come once from a cell and once from its variant:
+    # each place counts once
+    unique = {}
+    for rule, box in found:
+        unique[(rule, round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))] = (rule, box)
+    return list(unique.values())
 
 
 def main():
