@@ -596,6 +596,14 @@ Runs
      - 2,114 after the tree (n13's)
      - router 2,433; router check 2,359, DRC 277
      - 741,107 (sign-off's cell area)
+   * - n17, the committed flow rebuilt in a clean build folder (commits febc2a6 and 2f5b6cd)
+     - route equal to n13's (router 2,665 after eleven iterations); closure round as n16's (90 instances), its route not ended when written
+     - 
+     - 
+     - 
+     - 
+     - macro-drc on the route: 161 markers (143 at QS1), one via3.2
+     - 
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree
@@ -617,7 +625,7 @@ Slack is at ss 1.60 V 100 C with 5% derates, ideal clocks, placement parasitics,
 functional mode with the scan controls held low. The SRAM figures rest on the macros' typical-only
 Liberty and are estimates. The first two runs are at commit cbf3888. Runs A to c0 are recorded in
 runs/outline_44.rst, runs d1 to d6 (d2 and d5 included) in runs/floorplan_revision.rst, runs e1 to e13, base, x1, x3 to x10, y1 and y2 in
-runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst (n10b in runs/stepping_b.rst), runs n12 and n13 in runs/clock_heads.rst, run n14 in runs/closure_critical.rst, run n16 in runs/closure_mends.rst, and the stepping-B rounds in runs/stepping_b.rst.
+runs/floorplan_ends.rst, and the routed runs c0, d6 and r2 in runs/routed.rst, and runs t1, g4 and r3 in runs/grid_tracks.rst, runs r3c, p1, s1, k1 and k3 in runs/phase_and_adder.rst, runs n1 and n2 in runs/fold_and_corners.rst, and runs n3, n3b, n3c and n4 in runs/select_trees.rst, and the closure rounds n5, n5a, n5b and n5c in runs/closure_eco.rst, runs n6, n7 and n7b in runs/pre_route_fixes.rst, the ECO route runs n8b, n8c, n9b and n9c in runs/eco_route.rst, runs n10 and n11 in runs/clock_branches.rst (n10b in runs/stepping_b.rst), runs n12 and n13 in runs/clock_heads.rst, run n14 in runs/closure_critical.rst, run n16 in runs/closure_mends.rst, run n17 in runs/macro_drc.rst, and the stepping-B rounds in runs/stepping_b.rst.
 
 First placement
 ---------------

@@ -148,7 +148,12 @@ drc takes the kit's SRAMs as black boxes, so a via of the layout too near a macr
 in its report. The kit's deck on the cut-out area found a via.2 fault inside QS1, 102 um north of its
 south edge, where its LEF obstructs met1 and met2, and a via3.2 fault at QS1's south-west ring corner
 in the base GDS of a clean build of commit febc2a6 on another machine. `make macro-drc` stands in for
-sign-off there; `make signoff` runs it on both GDS files. Antenna repair after the
+sign-off there; `make signoff` runs it on both GDS files. On the route of run `n17` (the committed
+flow rebuilt from a clean checkout; its route equals `n13`'s, before the closure round) it finds 161
+markers, 143 at QS1, among them the via3.2 fault, which is the via of a net whose met4 wire the
+route left on QS1's vccd1 ring; 85 lie over 2 um inside a macro, where the route's leftover wires
+run through the obstructions (runs/macro_drc.rst). The faults are not mended, and the check has not
+run on a 6_final.gds of the committed flow here. Antenna repair after the
 route is off while the route is bounded: the closure rounds that put antenna diodes or repaired
 slew on every routed net left the router at five times `n4`'s violations (runs/closure_eco.rst).
 14 upper clock nets (0.43 to 0.69 ns at ss on `n10`'s placement estimate) are not split: the tree
