@@ -91,10 +91,23 @@ DESC0HI          1      0      0      0      2      0      0        0
 - The via.2 fault of febc2a6's base GDS is not on this route; the closure round's route, which
   comes after it, was not checked here.
 
+Nets inside the macros
+----------------------
+
+A scan of the route's DEF (each wire segment's ends and middle, each via) finds 10 nets with a
+wire or via more than 2 um inside an SRAM's box: 8 in QS1 (on met1 to met4), one in QS0 and one
+in DESC0HI: ``_15654_``, ``chain_tree_net6189``, ``chain_tree_net6197``, ``fanout_tree_net896``,
+``net1391``, ``net1747``, ``net2049``, ``net2465``, ``net8570`` and
+``u_queue_state.qs_p1_addr[7]``. Within 0.3 um of the boxes' edges 575 nets have wires, nearly all
+on met4 at the macros' pins. Whether these 10 nets' global routes cross the macros was not read.
+
 What is not done
 ----------------
 
 The faults are not mended: they are the route's leftovers at QS1's south-west corner and QS0's
 north-east corner, which the routing row of signoff/pending describes, and no run has routed
-those corners clean. ``make macro-drc`` has not run on a 6_final.gds of the committed flow in this
+those corners clean. Routing the 10 nets again with no capacity over the SRAMs, as the ECO rounds
+do for the nets that they change (eco/macro_crossing.tcl), was not tried: the incremental global
+router does not route again a net whose pins did not change, and a detailed route of a round
+takes two to three hours here. ``make macro-drc`` has not run on a 6_final.gds of the committed flow in this
 checkout, nor on a stepping-B GDS.
