@@ -60,8 +60,8 @@ commit ae1548e, whose database and views were built by the `make views` step of 
 commit febc2a6 from a clean checkout on another machine: SIGNOFF FAIL with setup -0.268 ns at ss
 over 46 endpoints, worse than `n10b`; only the failing items that its log printed were read here
 (runs/stepping_b.rst), and signoff/pending lists them under `heather_aqm_b`. No stepping-B round on
-the base that the committed flow builds has been signed off. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 109aff8, whose
-flow these figures come from (ci: 8 passed, 0 failed).
+the base that the committed flow builds has been signed off. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 83c9f59 (ci: 9 passed,
+0 failed), whose flow stages have the inputs of commit 109aff8, which these figures come from.
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (runs/runs.rst); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
 released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
