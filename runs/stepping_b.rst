@@ -453,7 +453,7 @@ printed were read here, not its report, and the run was not repeated on this mac
   over 119.
 - Routing: 64 met1 and 186 met2 spacing markers and a via cut short by the sign-off router check,
   and seven more failing items. DRC: 55 m1.2, 120 m2.2 and 30 m1.7 markers, and four more failing
-  rules. LVS: 23 shorts, one of them between VDD and VSS at ``_26339_``'s well pins, and 96 wires
+  rules. LVS: 23 shorts, one of which joins VDD, VSS and ``net6733`` (given at ``_26339_``'s well pins), and 96 wires
   touching the 512x32 macros' inner met1. 850 antenna nets. 182 slew pins at ss (worst
   ``_42284_/B_N`` at 2.335 ns, as on the base) and 6 at tt, 6 capacitance pins at ss.
 - The record check failed on ``eco_touched_pct``: 0.084364 against ``n10b``'s recorded 0.41657,
