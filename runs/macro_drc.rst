@@ -61,8 +61,9 @@ the commits between change no stage's input) in a clean build folder; its stages
 have the inputs of run ``n13``'s. The detailed route at 14
 threads gave the same eleven counts as ``n13``'s (71,602, 39,971, ... 3,102 and 2,665), in 2 h
 10 min. The closure round then touched 90 of 49,690 instances (87 added, 3 resized), as on
-``n16``, with none of its 1,893 rerouted nets reaching into an SRAM; its route was running when
-these figures were written, so ``n17`` has no 6_final.gds yet.
+``n16``, with none of its 1,893 rerouted nets reaching into an SRAM, and its route ended, at its
+second attempt after DRT-1231 as on ``n16``, with ``n16``'s 2,433 router violations (its second attempt 1 h 44 min at
+8 threads). Its final reports and GDS were being written when these figures were taken.
 
 The route's database (5_route.odb, with fill cells) was written as DEF and streamed with the
 flow's def2stream.py and LEFs in a scratch folder, and ``make macro-drc`` with that GDS found 161
@@ -88,8 +89,27 @@ DESC0HI          1      0      0      0      2      0      0        0
   653.07) um. The net's met4 wire from there to y = 668.1 um lies on QS1's vccd1 ring on met4,
   and its met3 wire east along y = 653.48 um overlaps the ring's met3 by 0.03 um: a short to
   the supply that the bounded route left, of the kind that the LVS row lists.
-- The via.2 fault of febc2a6's base GDS is not on this route; the closure round's route, which
-  comes after it, was not checked here.
+- The via.2 fault of febc2a6's base GDS is not on this route.
+
+The closure round's database (closure_1/eco.odb, from which the flow makes 6_final), streamed in
+the same way, gives 99 markers (16,190 edge markers left out), with both faults of febc2a6's base
+GDS:
+
+===========  =====  =====  =====  =====  =====  =====  =====  =====  =======
+Macro         m1.2   m1.7   m2.2   m2.7   m3.2   m3.7   m4.2   via.2  via3.2
+===========  =====  =====  =====  =====  =====  =====  =====  =====  =======
+QS1             22      9      8      6     19      1     17      1        1
+QS0              0     10      1      0      4      0      0      0        0
+===========  =====  =====  =====  =====  =====  =====  =====  =====  =======
+
+- 40 markers lie more than 2 um inside QS1 or QS0, 19 inside QS1 within 2 um of its edge, and 40
+  outside within 6 um of an edge.
+- The via.2 fault is the router's via1 of net1391 (QS1's write-data pin ``din0[22]``, driven by
+  the wire repeater ``wire1400``) at (1651.63, 748.85) um, 0.135 um from a via of QS1's bit-cell
+  array; the net runs on met2 from y = 711.2 um up to it and on met1 west to x = 1629.0 um, 64
+  to 102 um inside the macro, through its obstructions.
+- The via3.2 fault is net8570's, as on the route before the round.
+- 9 nets have a wire or via more than 2 um inside an SRAM: the list above but ``net2465``.
 
 Nets inside the macros
 ----------------------
@@ -109,5 +129,5 @@ north-east corner, which the routing row of signoff/pending describes, and no ru
 those corners clean. Routing the 10 nets again with no capacity over the SRAMs, as the ECO rounds
 do for the nets that they change (eco/macro_crossing.tcl), was not tried: the incremental global
 router does not route again a net whose pins did not change, and a detailed route of a round
-takes two to three hours here. ``make macro-drc`` has not run on a 6_final.gds of the committed flow in this
-checkout, nor on a stepping-B GDS.
+takes two to three hours here. ``make macro-drc`` has not run on a 6_final.gds of the committed flow, written by the
+flow's own GDS step, in this checkout, nor on a stepping-B GDS.
