@@ -63,7 +63,7 @@ threads gave the same eleven counts as ``n13``'s (71,602, 39,971, ... 3,102 and 
 10 min. The closure round then touched 90 of 49,690 instances (87 added, 3 resized), as on
 ``n16``, with none of its 1,893 rerouted nets reaching into an SRAM, and its route ended, at its
 second attempt after DRT-1231 as on ``n16``, with ``n16``'s 2,433 router violations (its second attempt 1 h 44 min at
-8 threads). Its final reports and GDS were being written when these figures were taken.
+8 threads), and the flow wrote 6_final.gds from its database.
 
 The route's database (5_route.odb, with fill cells) was written as DEF and streamed with the
 flow's def2stream.py and LEFs in a scratch folder, and ``make macro-drc`` with that GDS found 161
@@ -111,6 +111,9 @@ QS0              0     10      1      0      4      0      0      0        0
 - The via3.2 fault is net8570's, as on the route before the round.
 - 9 nets have a wire or via more than 2 um inside an SRAM: the list above but ``net2465``.
 
+``make macro-drc`` on ``n17``'s 6_final.gds, as the flow's GDS step wrote it, lists the same 99
+markers (9 min at two cuts of 4 threads).
+
 Nets inside the macros
 ----------------------
 
@@ -126,8 +129,8 @@ What is not done
 
 The faults are not mended: they are the route's leftovers at QS1's south-west corner and QS0's
 north-east corner, which the routing row of signoff/pending describes, and no run has routed
-those corners clean. Routing the 10 nets again with no capacity over the SRAMs, as the ECO rounds
+those corners clean. Routing these nets again with no capacity over the SRAMs, as the ECO rounds
 do for the nets that they change (eco/macro_crossing.tcl), was not tried: the incremental global
 router does not route again a net whose pins did not change, and a detailed route of a round
-takes two to three hours here. ``make macro-drc`` has not run on a 6_final.gds of the committed flow, written by the
-flow's own GDS step, in this checkout, nor on a stepping-B GDS.
+takes two to three hours here. ``make macro-drc`` has not run on a stepping-B GDS, and the base's sign-off has not run on
+``n17``.

@@ -597,12 +597,12 @@ Runs
      - router 2,433; router check 2,359, DRC 277
      - 741,107 (sign-off's cell area)
    * - n17, the committed flow rebuilt in a clean build folder (commits febc2a6 and 2f5b6cd)
-     - route equal to n13's (router 2,665 after eleven iterations); closure round as n16's (90 instances, router 2,433); final GDS not read
+     - route equal to n13's (router 2,665 after eleven iterations); closure round as n16's (90 instances, router 2,433); 6_final.gds; no sign-off run
      - 
      - 
      - 
      - 
-     - macro-drc: 161 markers on the route (one via3.2), 99 on the closure round's database (one via.2, one via3.2)
+     - macro-drc: 161 markers on the route (one via3.2), 99 on the closure round's database and on 6_final.gds (one via.2, one via3.2)
      - 
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair

@@ -154,9 +154,9 @@ markers, 143 at QS1, among them the via3.2 fault, which is the via of a net whos
 route left on QS1's vccd1 ring; 85 lie over 2 um inside a macro, where the route's leftover wires
 run through the obstructions (runs/macro_drc.rst). On `n17`'s closure-round database, from which
 the flow makes 6_final (router 2,433, as `n16`), it finds 99 markers with both faults; the via.2
-fault is the via of QS1's write-data net `net1391`, whose wire runs 64 to 102 um inside QS1. The
-faults are not mended, and the check has not run on a 6_final.gds written by the flow's GDS step
-here. Antenna repair after the
+fault is the via of QS1's write-data net `net1391`, whose wire runs 64 to 102 um inside QS1, and
+`make macro-drc` on `n17`'s 6_final.gds lists the same 99. The faults are not mended, and the check
+has not run on a stepping-B GDS here. Antenna repair after the
 route is off while the route is bounded: the closure rounds that put antenna diodes or repaired
 slew on every routed net left the router at five times `n4`'s violations (runs/closure_eco.rst).
 14 upper clock nets (0.43 to 0.69 ns at ss on `n10`'s placement estimate) are not split: the tree
