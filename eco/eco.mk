@@ -23,6 +23,18 @@ ECO_GRT_INFINITE_CAP ?= 1
 # closure round on n4's route before fill (5_route.odb) got only warnings
 # (RSZ-0075) on the same nets and buffered elsewhere.
 ECO_SETUP_ARGS ?= -skip_buffering -skip_buffer_removal
+# Setup is repaired to a margin over the round's own timing, since the
+# changed and rerouted nets come out slower once routed and extracted. On
+# run n17's final database, with the platform's wire values, the repair
+# ended at -0.172 ns with no margin (42 instances; the same round on n16
+# signed off at -0.268 ns), at +0.034 ns with 0.3 ns (293 instances) and at
+# +0.028 ns with 0.5 ns (524 instances); with the capacitance scale below
+# and 0.3 ns, at 0.000 ns (330 instances; runs/stepping_b.rst).
+ECO_SETUP_MARGIN_NS ?= 0.3
+# The changed nets' estimates take the slow corner's wire capacitance
+# scaled so that estimates agree with the base's extraction
+# (eco/stepping_b_estimates.tcl)
+ECO_EST_C_SCALE ?= 1.07
 ECO_BASE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/heather_aqm
 
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/sky130hd/heather_aqm/$(ECO_BASE_VARIANT)
@@ -54,8 +66,10 @@ corner_timing = { $(7) CORNER_NAME=$(1) CORNER_DB=$(2) CORNER_SPEF=$(3) CORNER_S
 
 # Inputs of each round
 ECO_SETTINGS = $(ECO_VARIANT) $(ECO_BASE_VARIANT) $(ECO_PERIOD) $(ECO_TOUCH_LIMIT_PCT) $(ECO_SETUP_ARGS) $(ECO_NEIGHBOUR_UM) $(ECO_GRT_INFINITE_CAP) \
+               $(ECO_SETUP_MARGIN_NS) $(ECO_EST_C_SCALE) \
                $(FLOW_HOME) $(PDK_ROOT)
 ECO_ROUND_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
+                   $(FLOW_ROOT)/eco/stepping_b_estimates.tcl \
                    $(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc $(FLOW_ROOT)/constraints/heather_aqm_b_func.sdc \
                    $(FLOW_ROOT)/constraints/heather_aqm_func.sdc $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc \
                    $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/repair_modes.tcl \
@@ -76,7 +90,10 @@ $(ECO_RESULTS)/round_$(1)/round.done: $(ECO_KEYS)/round_$(1).key
 	ECO_ROUND=$(1) ECO_INPUT_DB=$(4) ECO_INPUT_PARASITICS=$(5) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) \
 	  ECO_SDC=$(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc ECO_ANTENNA_ARGS= ECO_DESIGN_ARGS= ECO_CLOCK_BALANCE=0 ECO_GRT_INFINITE_CAP=$(ECO_GRT_INFINITE_CAP) \
 	  ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_NS) ECO_EST_C_SCALE=$(ECO_EST_C_SCALE) \
+	  ECO_PLATFORM_FASTROUTE_TCL=$(FLOW_HOME)/platforms/sky130hd/fastroute.tcl \
+	  $(ECO_ORFS) FASTROUTE_TCL=$(FLOW_ROOT)/eco/stepping_b_estimates.tcl \
+	  run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
 	ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) \
 	  $(FLOW_ROOT)/eco/route_attempts.sh $(ECO_RESULTS)/round_$(1) eco_route_$(1) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_route.tcl
