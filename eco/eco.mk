@@ -10,10 +10,13 @@ ECO_ROUNDS ?= 1
 ECO_TOUCH_LIMIT_PCT ?= 3
 # Nets of cells this close to a changed cell are routed again (eco_round.tcl)
 ECO_NEIGHBOUR_UM ?= 3
-# The changed nets' incremental global routes take unlimited capacity, so
-# that they do not go round the macro rows, but none over the SRAMs
-# (eco/eco_round.tcl, eco/macro_crossing.tcl)
-ECO_GRT_INFINITE_CAP ?= 1
+# The changed nets' incremental global routes keep to the grid's
+# capacities, and none may cross an SRAM (eco/eco_round.tcl,
+# eco/macro_crossing.tcl). With unlimited capacity, which rounds before
+# took so that changed nets would not go round the macro rows, the round
+# on run n17's final database sent ten of FS0's write-data nets over FS0
+# on li1 and stopped (runs/stepping_b.rst).
+ECO_GRT_INFINITE_CAP ?= 0
 # Setup repair resizes, swaps pins and clones, but neither buffers nor
 # removes buffers. On the final databases of runs r3 and n4, repair_timing
 # with either stopped with RSZ-0074 (a net's global route reached one of
@@ -29,11 +32,13 @@ ECO_SETUP_ARGS ?= -skip_buffering -skip_buffer_removal
 # ended at -0.172 ns with no margin (42 instances; the same round on n16
 # signed off at -0.268 ns), at +0.034 ns with 0.3 ns (293 instances) and at
 # +0.028 ns with 0.5 ns (524 instances); with the capacitance scale below
-# and 0.3 ns, at 0.000 ns (330 instances; runs/stepping_b.rst).
+# and 0.3 ns, at 0.000 ns (330 instances), and with the grid's capacities
+# and the kept cells (below and eco/stepping_b_round.tcl) as committed, at
+# -0.014 ns (346 instances; runs/stepping_b.rst).
 ECO_SETUP_MARGIN_NS ?= 0.3
 # The changed nets' estimates take the slow corner's wire capacitance
 # scaled so that estimates agree with the base's extraction
-# (eco/stepping_b_estimates.tcl)
+# (eco/stepping_b_round.tcl)
 ECO_EST_C_SCALE ?= 1.07
 ECO_BASE_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/heather_aqm
 
@@ -69,7 +74,7 @@ ECO_SETTINGS = $(ECO_VARIANT) $(ECO_BASE_VARIANT) $(ECO_PERIOD) $(ECO_TOUCH_LIMI
                $(ECO_SETUP_MARGIN_NS) $(ECO_EST_C_SCALE) \
                $(FLOW_HOME) $(PDK_ROOT)
 ECO_ROUND_INPUTS = $(ECO_ROUND_SCRIPTS) $(FLOW_ROOT)/eco/route_attempts.sh $(FLOW_ROOT)/eco/corner_timing.tcl \
-                   $(FLOW_ROOT)/eco/stepping_b_estimates.tcl \
+                   $(FLOW_ROOT)/eco/stepping_b_round.tcl \
                    $(FLOW_ROOT)/eco/heather_aqm_b_flow.sdc $(FLOW_ROOT)/constraints/heather_aqm_b_func.sdc \
                    $(FLOW_ROOT)/constraints/heather_aqm_func.sdc $(FLOW_ROOT)/constraints/heather_aqm_crossings.sdc \
                    $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/route.mk $(FLOW_ROOT)/flow/pre_global_route.tcl $(FLOW_ROOT)/flow/repair_modes.tcl \
@@ -92,7 +97,7 @@ $(ECO_RESULTS)/round_$(1)/round.done: $(ECO_KEYS)/round_$(1).key
 	  ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) \
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_NS) ECO_EST_C_SCALE=$(ECO_EST_C_SCALE) \
 	  ECO_PLATFORM_FASTROUTE_TCL=$(FLOW_HOME)/platforms/sky130hd/fastroute.tcl \
-	  $(ECO_ORFS) FASTROUTE_TCL=$(FLOW_ROOT)/eco/stepping_b_estimates.tcl \
+	  $(ECO_ORFS) FASTROUTE_TCL=$(FLOW_ROOT)/eco/stepping_b_round.tcl \
 	  run RUN_SCRIPT=$(ECO_RESULTS)/round_$(1)/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$(1)
 	ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_RESULTS)/round_$(1) ECO_TOUCH_LIMIT_PCT=$(ECO_TOUCH_LIMIT_PCT) \
 	  $(FLOW_ROOT)/eco/route_attempts.sh $(ECO_RESULTS)/round_$(1) eco_route_$(1) \

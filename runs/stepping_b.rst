@@ -462,3 +462,101 @@ printed were read here, not its report, and the run was not repeated on this mac
 Each of these classes is open on the base too; signoff/pending lists them under
 ``heather_aqm_b``. ``n16b``'s setup miss is larger than ``n10b``'s, so the README keeps
 ``n10b``'s figures as stepping B's best.
+
+Round on run n17 (run n17b), with a setup margin on calibrated estimates
+-----------------------------------------------------------------------
+
+Why ``n16b`` missed. ``signoff run signoff/heather_aqm.toml --only parasitics`` on run ``n17``'s
+final database (``n17`` is the committed flow rebuilt from a clean checkout, with the same route
+and closure round as ``n16``; runs/runs.rst) gave the round its parasitics. A session that reads
+the database as the round does (both corners, the stepping-B constraints, the extracted
+parasitics, scan controls held) read setup at ss at 12.207 ns -0.408 ns, as ``signoff run
+signoff/heather_aqm_b.toml --only slack`` read it on the same database (-0.408 ns over 106
+endpoints, worst ``u_drain_rate.in_flow_q[4]`` to the gate of ``u_drain_rate.u_t2_gate``). The
+round's starting point therefore agrees with sign-off. The round as committed before (no setup
+margin) was repeated in a scratch folder at 4 threads: it touched the same 42 instances as
+``n16b`` and logged the same +0.770 ns after its incremental route, but its repair had stopped at
+-0.172 ns on its own timing (RSZ-0062, "Unable to repair all setup violations"). The +0.770 ns is
+the slack with every net estimated from its global route, which the round logs only to show
+detours; it is not what the repair judged on.
+
+The repair times a changed net on its global-route estimate, with the platform's wire values
+(setRC.tcl). Estimating every net of the base that way, in one session at ss against the same
+extraction, gave these differences in the slack of the worst endpoints (the 150 worst by the
+extraction, of which those that the estimate also lists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire capacitance, all layers
+     - Worst slack
+     - Endpoints compared
+     - Median difference to extraction
+     - Mean
+   * - extracted parasitics
+     - -0.425 ns
+     -
+     -
+     -
+   * - platform's values
+     - -0.170 ns
+     - 99
+     - +0.176 ns
+     - +0.183 ns
+   * - scaled by 1.04
+     - -0.300 ns
+     - 105
+     - +0.078 ns
+     - +0.088 ns
+   * - scaled by 1.07
+     - -0.394 ns
+     - 107
+     - -0.004 ns
+     - +0.014 ns
+   * - scaled by 1.10
+     - -0.490 ns
+     - 110
+     - -0.079 ns
+     - -0.059 ns
+
+Repairs in scratch folders at 4 threads, each round's full pre-route step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup margin, wire values
+     - End of repair (own timing)
+     - Instances touched
+   * - none, platform's (as committed before)
+     - -0.172 ns, 2 endpoints under 0
+     - 42 (0.08%)
+   * - 0.3 ns, platform's
+     - +0.034 ns, 64 endpoints under the margin
+     - 293 (0.59%)
+   * - 0.5 ns, platform's
+     - +0.028 ns, 462 endpoints under the margin
+     - 524 (1.05%)
+   * - 0.3 ns, capacitance scaled by 1.07 at ss
+     - 0.000 ns, 95 endpoints under the margin
+     - 330 (0.66%)
+   * - 0.3 ns, platform's, with buffering
+     - stopped with RSZ-0074 (``net1754``, 1 of 5 pins reached)
+     -
+
+The round now repairs setup to 0.3 ns (``ECO_SETUP_MARGIN_NS``) with the slow corner's wire
+capacitance scaled by 1.07 (``ECO_EST_C_SCALE``, eco/stepping_b_estimates.tcl, which the round
+reads as its ``FASTROUTE_TCL``), commit 00cff34. A margin of 0.5 ns gained nothing at the worst
+endpoint and touched nearly twice the instances, so more rerouted nets.
+
+The first ``make eco-b`` with these settings (8 threads, unlimited capacity for the changed nets'
+global routes, as before) touched 330 instances and routed 1,121 changed nets and 5,296
+neighbours' nets again, and then stopped on its own check: 11 of the 6,417 nets reached into an
+SRAM, ten of FS0's write-data nets (their drivers ``wire13xx`` resized) over FS0 on li1, and
+``net2049`` over QS1 on met1. With the grid's capacities (``ECO_GRT_INFINITE_CAP=0``) the next
+try touched 344 instances (repair ended at -0.014 ns) and stopped on ``net2049`` alone. That net
+already crosses QS1 on the base: its driver ``wire2058`` lies under QS1's south edge at (1766,
+642), its loads west of QS1 at (1341, 734), and its guides run on met1 83 um inside the macro; the
+repair had resized its load ``_39708_``, so the round routed it again, and it crossed again. The
+round now keeps the cells of every net whose guides cross an SRAM from the repair
+(eco/stepping_b_round.tcl): 269 cells of 71 nets on ``n17``'s final database. The neighbours'
+nets that cross an SRAM already kept their wires.
