@@ -597,13 +597,13 @@ Runs
      - router 2,433; router check 2,359, DRC 277
      - 741,107 (sign-off's cell area)
    * - n17, the committed flow rebuilt in a clean build folder (commits febc2a6 and 2f5b6cd)
-     - route equal to n13's (router 2,665 after eleven iterations); closure round as n16's (90 instances, router 2,433); 6_final.gds; no sign-off run
-     - 
-     - 
-     - 
-     - 
-     - macro-drc: 161 markers on the route (one via3.2), 99 on the closure round's database and on 6_final.gds (one via.2, one via3.2)
-     - 
+     - route equal to n13's (router 2,665 after eleven iterations); closure round as n16's (90 instances, router 2,433); signed off at commit 00cff34 (OPEN, 24 passed; record passed against n16's rows)
+     - -0.018 at 12.6, ss, extracted (2 endpoints)
+     - -0.034 at 12.6
+     - +0.089 routed
+     - 2,114 after the tree (n13's)
+     - router 2,433; router check 2,359, DRC 277; macro-drc: 161 markers on the route (one via3.2), 99 on the closure round's database and on 6_final.gds (one via.2, one via3.2)
+     - 741,107 (sign-off's cell area)
    * - y1, x1 with the strips' mouths and inner corners kept free of every cell from detailed placement on
      - global route; stopped in repair
      - -0.082 at 12.2 placed; -0.614 after the tree

@@ -52,6 +52,11 @@ over 2 endpoints against -0.105 ns over 11, DRC 277 against 1,495, no wire on FS
 against 856, and 2,359 violations by the sign-off router check against 2,556; it is worse in LVS
 shorts (31 against `n14`'s 30 and `n13`'s 22) and in slew pins at ss (168 against 160), since the
 closure round now leaves FS0's seven write-data nets unbuffered. The table gives `n16` and `n10`.
+Run `n17` is the same flow rebuilt from a clean checkout on this machine, with the same route and
+closure round; `signoff run signoff/heather_aqm.toml` on it at commit 00cff34, whose base stages
+have the inputs of commit 109aff8, read SIGNOFF OPEN (24 classes passed, every failing item listed
+in signoff/pending, the record check passed against `n16`'s rows), and `make views-base` built
+its hand-off views.
 The stepping-B figures come from run `n10b`, the committed round (8 threads) on `n10`'s route at
 commit ae1548e, whose database and views were built by the `make views` step of that run's
 `make signoff`, its design.json by `make eco-b`, and its sign-off by
@@ -94,7 +99,7 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Logic | equal to RTL and synthesis | equiv, rtl, gatesim, structure, crossings pass | pass |
 | Coverage | 90% lines and branches | coverage passes | 99.6% and 99.5% |
 | Mutants | 85% and 70% | mutants pass | 29 of 30 and 17 of 20 (two others proved equivalent) |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | not built for `n16` | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | the base's built on `n17` (`make views-base`) | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
 | Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n16` (run `n16b`, 42 instances touched, completed on another machine): SIGNOFF FAIL, setup -0.268 ns over 46 endpoints, 850 antenna nets, 23 LVS shorts, 182 slew pins at ss | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
