@@ -26,19 +26,19 @@ heather_aqm_b,bench_sustained_dequeues,4000
 heather_aqm_b,bench_sustained_end_ns,184861
 heather_aqm_b,bench_sustained_enqueues,4000
 heather_aqm_b,bench_sustained_start_ns,87197
-heather_aqm_b,cell_area_um2,743205
+heather_aqm_b,cell_area_um2,743065
 heather_aqm_b,core_area_um2,3.70961e+06
 heather_aqm_b,cycles_per_dequeue,2
 heather_aqm_b,cycles_per_enqueue,2
 heather_aqm_b,die_area_um2,3.79176e+06
-heather_aqm_b,eco_touched_pct,0.416575
+heather_aqm_b,eco_touched_pct,0.694779
 heather_aqm_b,excepted_endpoints,348
 heather_aqm_b,exceptions,22
-heather_aqm_b,hold_slack_ns,0.096
+heather_aqm_b,hold_slack_ns,0.09752
 heather_aqm_b,max_delays_ns,12
 heather_aqm_b,period_ns,12.207
-heather_aqm_b,power_mw,156.328
-heather_aqm_b,setup_slack_ns,-0.239426
+heather_aqm_b,power_mw,156.392
+heather_aqm_b,setup_slack_ns,-0.144608
 heather_aqm_b,synth_cells,38939
 heather_aqm_b,timed_endpoints,52681
-heather_aqm_b,wire_length_um,4.16549e+06
+heather_aqm_b,wire_length_um,4.18033e+06

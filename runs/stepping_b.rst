@@ -560,3 +560,30 @@ repair had resized its load ``_39708_``, so the round routed it again, and it cr
 round now keeps the cells of every net whose guides cross an SRAM from the repair
 (eco/stepping_b_round.tcl): 269 cells of 71 nets on ``n17``'s final database. The neighbours'
 nets that cross an SRAM already kept their wires.
+
+``make eco-b`` at commit 7591944 (8 threads), the round ``n17b``:
+
+- Repair: setup 0.3 ns margin, scan controls held, ended at -0.014 ns on the round's own timing
+  (RSZ-0062, 68 endpoints under the margin); 7 hold endpoints repaired to +0.100 ns. 346 of 49,777
+  instances touched (0.70%): 23 added, 323 resized, 208 moved. 269 cells of 71 nets that cross an
+  SRAM kept. 1,157 changed nets and 5,552 neighbours' nets routed again (11 neighbours' nets that
+  cross an SRAM kept their wires); none of the 6,712 reaches into an SRAM.
+- Route: the first attempt stopped in its fifth iteration with DRT-1231 on
+  ``u_csr.parameter_set[6].floor_q[3]``'s ``RESET_B``; the second, with the 6 nets of that cell
+  cleared, routed: 39,539, 14,035, 12,261, 7,356, 4,762, 3,839, 3,585, 3,137, 2,922, 2,843 and
+  2,549 violations after its eleven iterations (from 07:28 to 09:35).
+- ``signoff run signoff/heather_aqm_b.toml --record``: SIGNOFF FAIL, 24 passed; open routing,
+  antenna, DRC, LVS, slack, electrical; record failed only because signoff/pending still held a
+  row for it (removed with these figures). Setup -0.145 ns at ss in func at 12.207 ns over 37 of
+  23,032 endpoints (2.147 ns in all), worst ``u_csr.select_group[0]`` to
+  ``u_csr.counter_kind_block[0].counter[6].count_q[31]``; hold +0.098 ns; router check 2,466,
+  DRC 324, LVS 41 shorts and 149 macro-edge wires, 842 antenna nets, 231 slew pins and 7
+  capacitance pins at ss, port skew 0.376 ns; frozen, equiv and IR drop (0.475%, estimate) pass;
+  eco_touched_pct 0.695. The repair's own -0.014 ns came out 0.13 ns worse after routing and
+  extraction (n16b's round: -0.172 ns and -0.268 ns).
+- ``make macro-drc`` on its 6_final.gds: FAIL, 121 markers (20 m1.2, 24 m1.7, 11 m2.2, 11 m2.7,
+  37 m3.2, 3 m3.7, 13 m4.2, 1 via.2, 1 via3.2), the base's via.2 and via3.2 faults among them.
+
+``n17b`` is the best stepping-B figure (before: ``n10b``'s -0.239 ns). It misses setup, and it is
+worse than ``n10b`` in LVS shorts (41 against 39) and slew pins at ss (231 against 207); the
+other classes are no worse than ``n10b``'s. The views of stepping B were not built for it.

@@ -57,16 +57,17 @@ closure round; `signoff run signoff/heather_aqm.toml` on it at commit 00cff34, w
 have the inputs of commit 109aff8, read SIGNOFF OPEN (24 classes passed, every failing item listed
 in signoff/pending, the record check passed against `n16`'s rows), and `make views-base` built
 its hand-off views.
-The stepping-B figures come from run `n10b`, the committed round (8 threads) on `n10`'s route at
-commit ae1548e, whose database and views were built by the `make views` step of that run's
-`make signoff`, its design.json by `make eco-b`, and its sign-off by
-`signoff run signoff/heather_aqm_b.toml --record` (runs/stepping_b.rst). The round on `n16` (run
-`n16b`, 42 instances touched, no changed net over an SRAM) was completed by `make signoff` of
-commit febc2a6 from a clean checkout on another machine: SIGNOFF FAIL with setup -0.268 ns at ss
-over 46 endpoints, worse than `n10b`; only the failing items that its log printed were read here
-(runs/stepping_b.rst), and signoff/pending lists them under `heather_aqm_b`. No stepping-B round on
-the base that the committed flow builds has been signed off. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 83c9f59 (ci: 9 passed,
-0 failed), whose flow stages have the inputs of commit 109aff8, which these figures come from.
+The stepping-B figures come from run `n17b`: `make eco-b` at commit 7591944 (8 threads) on `n17`'s
+final database, with the parasitics of `signoff run signoff/heather_aqm.toml --only parasitics`
+on it, then `signoff run signoff/heather_aqm_b.toml --record`, which renewed the stepping-B rows of
+runs/signoff.csv (runs/stepping_b.rst). The round repairs setup to a 0.3 ns margin, with the
+changed nets' wire capacitance at ss scaled by 1.07 so that its estimates agree with the base's
+extraction, keeps its changed nets' global routes to the grid's capacities, and keeps the cells
+of nets that already cross an SRAM (eco/eco.mk, eco/stepping_b_round.tcl). Its sign-off reads
+SIGNOFF FAIL with 24 classes passed: setup -0.145 ns over 37 endpoints, and the base's open
+layout classes; with the record row removed from signoff/pending (this commit) every failing
+item is listed there. CI (`HOME= bash .ci/run` in a fresh clone) passed on commit 7591944 (ci: 9 passed, 0 failed),
+whose base stages have the inputs of commit 109aff8.
 
 Release 1.0 is the commit tagged `v1.0` (2ee4b4f). Its base figures are run `n7b`'s (runs/runs.rst); its stepping-B figure was round 1 on `n4`'s -0.460 ns, which runs `n9b` and `n10b` have since bettered. It is
 released with its misses listed, not signed off: the base reads SIGNOFF OPEN and stepping B SIGNOFF FAIL, and every class
@@ -100,7 +101,7 @@ sign-off passes (22 for the base, listed above). CI (`bash .ci/run`) passed on t
 | Coverage | 90% lines and branches | coverage passes | 99.6% and 99.5% |
 | Mutants | 85% and 70% | mutants pass | 29 of 30 and 17 of 20 (two others proved equivalent) |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, both revisions | the base's built on `n17` (`make views-base`) | both built for `n10` and `n10b` by `make signoff` (`make views`), each corner in its own session |
-| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | the round on `n16` (run `n16b`, 42 instances touched, completed on another machine): SIGNOFF FAIL, setup -0.268 ns over 46 endpoints, 850 antenna nets, 23 LVS shorts, 182 slew pins at ss | round 1 on `n10` (run `n10b`, commit ae1548e, 208 instances touched, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints, hold +0.096 ns, router check 2,572, DRC 449, LVS 39 shorts and 458 macro-edge wires, port skew 0.695 ns; frozen, equiv and IR pass; seven rounds missed, this the best |
+| Stepping B, 12.207 ns | SIGNOFF PASS by timing ECO | run `n17b` (commit 7591944, 346 instances touched, 0.69%): SIGNOFF FAIL, setup -0.145 ns over 37 endpoints, hold +0.098 ns, router check 2,466, DRC 324, LVS 41 shorts and 149 macro-edge wires, 842 antenna nets, 231 slew pins at ss, port skew 0.376 ns; frozen, equiv and IR pass; make macro-drc: 121 markers | round 1 on `n10` (run `n10b`, commit ae1548e, 0.42%): SIGNOFF FAIL, setup -0.239 ns over 119 endpoints |
 
 SRAM-based figures rest on the macros' typical-only Liberty and are estimates.
 
@@ -144,9 +145,8 @@ write-data nets unbuffered rather than route a buffer's net over the macro, and 
 pins' own side was not tried; 6 capacitance pins, all SRAM read-data pins); setup slack
 (-0.018 ns at ss, 12.6 ns, over 2 endpoints, the input `deq_req_valid` into the enable of the
 dequeue stage's clock gate; the best before was `n14`'s -0.105 ns); utilization (41.8% placed
-against 44%); and stepping B (runs/stepping_b.rst, runs/eco_route.rst), whose round on `n16` fails
-in the same classes and in the record check, since runs/signoff.csv holds `n10b`'s stepping-B figures
-(the `heather_aqm_b` rows).
+against 44%); and stepping B (run `n17b`: setup -0.145 ns at ss over 37 endpoints, and the base's
+open layout classes; runs/stepping_b.rst).
 
 The DRC of the SRAMs' areas is open with a `tool:` row (`macro_drc` in signoff/pending): signoff's
 drc takes the kit's SRAMs as black boxes, so a via of the layout too near a macro's own via is not
@@ -160,8 +160,7 @@ route left on QS1's vccd1 ring; 85 lie over 2 um inside a macro, where the route
 run through the obstructions (runs/macro_drc.rst). On `n17`'s closure-round database, from which
 the flow makes 6_final (router 2,433, as `n16`), it finds 99 markers with both faults; the via.2
 fault is the via of QS1's write-data net `net1391`, whose wire runs 64 to 102 um inside QS1, and
-`make macro-drc` on `n17`'s 6_final.gds lists the same 99. The faults are not mended, and the check
-has not run on a stepping-B GDS here. Antenna repair after the
+`make macro-drc` on `n17`'s 6_final.gds lists the same 99. The faults are not mended; on `n17b`'s GDS the check lists 121 markers with both faults. Antenna repair after the
 route is off while the route is bounded: the closure rounds that put antenna diodes or repaired
 slew on every routed net left the router at five times `n4`'s violations (runs/closure_eco.rst).
 14 upper clock nets (0.43 to 0.69 ns at ss on `n10`'s placement estimate) are not split: the tree
